@@ -13,45 +13,19 @@ module tmb_fp_mul #(
 );
 
   // B_BF16 keeps only the top 8 bits of b's significand
-  localparam int NB     = (B_BF16 != 0) ? 8 : 24;
-  localparam int PW     = 24 + NB;
-  localparam int LEVELS = tree_levels(NB);
-
-  function automatic int rows_after(input int rows);
-    return rows - rows / 3;
-  endfunction
-
-  function automatic int tree_levels(input int rows);
-    int count;
-    int level;
-    count = rows;
-    level = 0;
-    while (count > 2) begin
-      count = rows_after(count);
-      level++;
-    end
-    return level;
-  endfunction
-
-  function automatic int rows_at(input int rows, input int level);
-    int count;
-    count = rows;
-    for (int i = 0; i < level; i++) begin
-      count = rows_after(count);
-    end
-    return count;
-  endfunction
+  localparam int NB = (B_BF16 != 0) ? 8 : 24;
+  localparam int PW = 24 + NB;
 
   // ==========================================================================
-  // Stage 1: classes, exponent, partial product tree
+  // Stage 1: classes, exponent, significand product
   // ==========================================================================
 
-  logic       a_zero;
-  logic       b_zero;
-  logic       a_inf;
-  logic       b_inf;
-  logic       a_nan;
-  logic       b_nan;
+  logic          a_zero;
+  logic          b_zero;
+  logic          a_inf;
+  logic          b_inf;
+  logic          a_nan;
+  logic          b_nan;
   logic [23:0]   a_sig;
   logic [NB-1:0] b_sig;
 
@@ -78,37 +52,10 @@ module tmb_fp_mul #(
 
   assign exp_sum = {2'b00, a[30:23]} + {2'b00, b[30:23]} - 10'd127;
 
-  // Carry-save tree of 3:2 compressors over whole rows
-  logic [PW-1:0] tree [LEVELS+1][NB];
+  // Synthesis builds the product as one compressor tree and carry network
+  logic [PW-1:0] product;
 
-  for (genvar i = 0; i < NB; i++) begin : g_row
-    assign tree[0][i] = b_sig[i] ? (PW'(a_sig) << i) : '0;
-  end
-
-  for (genvar level = 0; level < LEVELS; level++) begin : g_level
-    localparam int IN_ROWS = rows_at(NB, level);
-    localparam int GROUPS  = IN_ROWS / 3;
-
-    for (genvar g = 0; g < GROUPS; g++) begin : g_csa
-      logic [PW-1:0] x;
-      logic [PW-1:0] w;
-      logic [PW-1:0] z;
-
-      assign x = tree[level][3*g];
-      assign w = tree[level][3*g+1];
-      assign z = tree[level][3*g+2];
-      assign tree[level+1][2*g]   = x ^ w ^ z;
-      assign tree[level+1][2*g+1] = ((x & w) | (x & z) | (w & z)) << 1;
-    end
-
-    for (genvar r = 3 * GROUPS; r < IN_ROWS; r++) begin : g_pass
-      assign tree[level+1][r - GROUPS] = tree[level][r];
-    end
-
-    for (genvar r = IN_ROWS - GROUPS; r < NB; r++) begin : g_idle
-      assign tree[level+1][r] = '0;
-    end
-  end
+  assign product = a_sig * b_sig;
 
   // Stage 1 registers
   logic          s1_sign;
@@ -116,30 +63,26 @@ module tmb_fp_mul #(
   logic          s1_inf;
   logic          s1_zero;
   logic [9:0]    s1_exp;
-  logic [PW-1:0] s1_sum;
-  logic [PW-1:0] s1_carry;
+  logic [PW-1:0] s1_product;
 
   always_ff @(posedge clk) begin
     if (en) begin
-      s1_sign  <= a[31] ^ b[31];
-      s1_nan   <= special_nan;
-      s1_inf   <= special_inf;
-      s1_zero  <= special_zero;
-      s1_exp   <= exp_sum;
-      s1_sum   <= tree[LEVELS][0];
-      s1_carry <= tree[LEVELS][1];
+      s1_sign    <= a[31] ^ b[31];
+      s1_nan     <= special_nan;
+      s1_inf     <= special_inf;
+      s1_zero    <= special_zero;
+      s1_exp     <= exp_sum;
+      s1_product <= product;
     end
   end
 
   // ==========================================================================
-  // Stage 2: final add, normalize, round, pack
+  // Stage 2: normalize, round, pack
   // ==========================================================================
 
-  logic [PW-1:0] product;
-  logic [47:0]   product_full;
+  logic [47:0] product_full;
 
-  assign product      = s1_sum + s1_carry;
-  assign product_full = 48'(product) << (48 - PW);
+  assign product_full = 48'(s1_product) << (48 - PW);
 
   // Normalize by one place
   logic        high;
