@@ -1,0 +1,21 @@
+// ============================================================================
+// tmb_sync.sv : two-flop synchronizer
+// ============================================================================
+
+module tmb_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  // No reset, so that a reset of this domain creates no edge on q
+  logic [WIDTH-1:0] first_stage;
+
+  always_ff @(posedge clk) begin
+    first_stage <= d;
+    q           <= first_stage;
+  end
+
+endmodule
