@@ -18,11 +18,11 @@ package tmb_pkg;
   localparam int FP_MUL_LATENCY   = 2;
   localparam int FP_ADD_LATENCY   = 2;
   localparam int FP_EXP_LATENCY   = 4;
-  localparam int FP_RECIP_LATENCY = 4;
+  localparam int FP_RECIP_LATENCY = 3;
 
   // Tile latencies, in tile clock edges
-  localparam int TILE_GRAD_LATENCY  = 32;
-  localparam int TILE_PAR_LATENCY   = 36;
+  localparam int TILE_GRAD_LATENCY  = FP_EXP_LATENCY + FP_RECIP_LATENCY + 14;
+  localparam int TILE_PAR_LATENCY   = TILE_GRAD_LATENCY + 4;
   localparam int GR_PASS_GAP_TOKENS = 1;
 
 endpackage
