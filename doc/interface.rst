@@ -369,7 +369,7 @@ state just before token 64c. Checkpoint 0 is used as it is sent and is
 normally zero.
 
 Parameter-gradient beat b holds {gu, gw} of pass channel 4l + b in lane l
-(0 to 7), which is channel b of tile l. Bits 511:256 of these beats are zero.
+(0 to 7), which is channel b of tile l.
 
 3.4 Rates
 ---------
