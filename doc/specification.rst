@@ -146,3 +146,580 @@ datapath uses the forward stream's.
 This gives 17 multipliers and 13 adders per lane, with four multipliers
 having a BF16 operand (``mul(xr, V)``, ``mul(q, V)``, ``mul(G, r)`` and
 ``mul(ga, V)``), plus the multiplier for gw in the accumulator unit.
+
+2.3 Chunks, passes and slots
+----------------------------
+
+The forward pass wrote a checkpoint every 64 tokens, so a sequence has 32
+chunks. Checkpoint c is (a(64c - 1), b(64c - 1)), the state just before token
+64c, and checkpoint 0 is used as it is sent (normally zero). Tile j handles
+channels 32p + 4j + n (n = 0 to 3) in pass p, one channel a cycle in turn, so
+one chunk of its four channels takes a slot of 4 x 64 = 256 cycles.
+
+In each slot the recompute datapath rebuilds one chunk forward from its
+checkpoint and writes (a(t-1), b(t-1)) of every token into one bank of the
+tile's pair. In the same slot the gradient datapath reads the chunk that was
+recomputed in the previous slot from the other bank, tokens descending. The
+banks swap at every slot start. Chunks run from 31 down to 0 in each pass.
+The slots of sequence N are numbered from 0, and the schedule is given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Slot s
+     - Recompute job
+     - Gradient job
+   * - 0
+     - pass 0, chunk 31
+     - last chunk of sequence N - 1, if any
+   * - 1 to 31
+     - pass 0, chunk 31 - s
+     - pass 0, chunk 32 - s
+   * - 32
+     - pass 1, chunk 31
+     - pass 0, chunk 0
+   * - 33 to 63
+     - pass 1, chunk 63 - s
+     - pass 1, chunk 64 - s
+   * - 64 (slot 0 of N + 1)
+     - next sequence, if any
+     - pass 1, chunk 0
+
+A sequence therefore occupies 64 slots, or 16,384 cycles, in steady state,
+and the engine takes 2,048 x 64 / 16,384 = 8 channel-tokens per cycle. The
+gradient side leaves ``GR_PASS_GAP_TOKENS`` bubble tokens after each pass's
+last token, so that the tiles' four parameter-gradient cycles never meet a
+token result. This lengthens the slot that follows by as many groups of 4
+cycles, and a sequence takes 16,384 + 2 x 4 x ``GR_PASS_GAP_TOKENS`` =
+16,392 cycles in steady state. A lone sequence adds the load of pass 0's 528
+checkpoint-stream beats, one slot without a gradient job and the pipeline's
+fill and drain, about 17,200 cycles in all.
+
+2.4 Lockstep advance, bubbles and drain
+---------------------------------------
+
+All tiles advance in lockstep. The sequencer issues tokens in groups of 4
+cycles, one cycle for each channel n, and a group runs or waits as a whole.
+Each slot has an optional recompute job and an optional gradient job, the
+latter being the recompute job of the previous slot. In each group each side
+issues its next token if its inputs are present and a bubble token otherwise.
+The recompute side needs one fwd token (2 beats), and also the checkpoint at
+a chunk's first token and the parameter set at a pass's first token. The
+gradient side needs one rev token (2 beats).
+
+A group runs when either side issues a token, or when results of earlier
+tokens are still in the tile pipelines, and in either case only when the
+output buffer has room for everything that the running groups can still
+write. Otherwise every tile and its banks stop at the tile's root clock gate
+(section 8). A slot ends when both sides have issued their 64 tokens, and the
+banks swap at the start of the next slot.
+
+A bubble token changes no state. Every loop multiplies by 1.0 and adds -0.0
+or passes the old value through, and no bank is selected, no output is valid
+and nothing accumulates. Counters advance only on valid tokens. Bubbles can
+therefore fall at any token, including in the middle of a pass, and the
+results do not depend on them. Because results in flight always drain, a
+sequence's results never wait for the next sequence's input, and after the
+last input of a workload the tiles keep advancing until the last
+parameter-gradient beat is out.
+
+A slot's recompute job is added at the slot's start only if its pass's
+checkpoints and parameters are all loaded, and only if the sequence's tile
+enables equal those of the running sequence. Otherwise the engine first
+drains the running sequence.
+
+2.5 Parameters
+--------------
+
+The parameters of a pass reach the tiles with its first recompute token.
+``tmb_ckpt_store`` computes d = exp(w) and e = exp(u) with one FP32 exp unit as
+the pass's parameter beats arrive, and holds one set of 32 channels' {e, d}
+(2,048 bits) for each pass. A pass's parameter beats are accepted only once
+that pass's own set is free, which is when the tiles have taken it with the
+pass's first recompute token. The checkpoint stream can therefore load both
+passes of a sequence before any forward beat is sent.
+
+A tile keeps two parameter sets, P[0] and P[1], one for each pass. A
+recompute token with ``ctl_rc_pass_first`` writes P[``ctl_rc_pass``][n], and
+every pipeline stage that uses d or e uses the set of its own token's pass.
+``tmb_param_accum`` keeps d of the pass that it is closing until gw is out.
+P[p] is overwritten only long after the gradient of the previous pass p has
+finished, because two passes lie between them.
+
+2.6 Streams and tile enables
+----------------------------
+
+The streams are AXI4-Stream, and their beat layouts and orders are given in
+the interface specification. Lane l of half h of a token beat holds pass
+channel 16h + l, so half 0 lanes 4i to 4i + 3 feed tile i and half 1 the same
+lanes feed tile i + 4. Parameter-gradient beat b holds {gu, gw} of channel b
+of tile l in lane l, which is the order in which the tiles produce them.
+
+The core domain copies the tile enables from CTRL at the start of each
+sequence. The input lanes of a disabled tile are discarded, its lanes of
+every grad beat are zero, its root and bank gates stay closed and its banks
+are never selected. A sequence whose enables differ from those of the
+running sequence starts only after the running sequence has drained, so the
+two never share a slot.
+
+2.7 Input errors
+----------------
+
+After a core reset the sender must restart all four streams at the first beat
+of pass 0. The engine counts the beats of every input stream in its pass, and
+TLAST must be on exactly the pass's last beat. A missing or unexpected TLAST
+sets the error status, raises the interrupt if it is enabled, and stops all
+input until the next core reset. Without this rule, the rest of a sequence
+that a core reset interrupted would be paired with the next sequence's
+checkpoints and would give wrong results without any sign.
+
+.. include:: arithmetic.rst
+
+4 Units
+=======
+
+The units are listed in the following table, one module per file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 70
+
+   * - Level
+     - Unit
+     - Function
+   * - tile
+     - ``tmb_tile``
+     - partition top, ``LANES`` copies of the lane, tile control
+   * - tile
+     - ``tmb_lane``
+     - recompute, gradient and accumulators of four interleaved channels
+   * - tile
+     - ``tmb_recompute``
+     - exp(k), exp(k) * v, the two state loops, bank writes
+   * - tile
+     - ``tmb_gradient``
+     - bank reads in reverse, gk and gv, the two carry loops
+   * - tile
+     - ``tmb_param_accum``
+     - gu and sw accumulators, and gw = d * sw once a pass by its own
+       multiplier
+   * - tile
+     - ``tmb_tile_ctrl``
+     - bank select and addresses, parameter sets P[0] and P[1]
+   * - tile
+     - ``tmb_fp_add``, ``tmb_fp_mul``, ``tmb_fp_exp``, ``tmb_fp_recip``
+     - pipelined FP32 operators
+   * - top
+     - ``tmb_stream_in``
+     - edge register and skid buffer of one stream's column slice, tready
+       from a register
+   * - top
+     - ``tmb_column``
+     - one column's lanes to one channel-token a cycle for each of its two
+       tiles, checkpoint and parameter words
+   * - top
+     - ``tmb_grad_out``
+     - result gathering, output buffer, parameter-gradient beats
+   * - top
+     - ``tmb_sequencer``
+     - slots, passes and sequences, the advance decision, root gate enables,
+       TLAST checks
+   * - top
+     - ``tmb_ckpt_store``
+     - checkpoint SRAM writes from the stream, reads for each recompute slot,
+       d and e of both passes by one exp unit
+   * - top
+     - ``tmb_mbist``
+     - March C- on every SRAM at the core clock, started over APB
+   * - top
+     - ``tmb_bank_mux``
+     - tile or BIST at each bank's inputs
+   * - top
+     - ``tmb_apb_regs``, ``tmb_cdc``
+     - APB3 registers, handshake crossings to the core domain
+   * - both
+     - ``tmb_sram_256x64``, ``tmb_sram_256x128``, ``tmb_clock_gate``,
+       ``tmb_sync``, ``tmb_reset_sync``
+     - wrappers of the SRAM macros, the clock gate cell and synchronizers
+
+The operators' ports and latencies are given in section 3.3.
+
+5 Lane Pipeline
+===============
+
+Each loop holds exactly four registers, so that each of the four interleaved
+channels meets its own value again. The state loops and the carry loops are a
+two-stage multiply by d followed by a two-stage add, and the gu and sw
+accumulators are a four-stage add loop made of the adder and two further
+registers. Deeper pipelining breaks the recurrence, so a loop that misses
+timing is mended by restructuring its operators, never by adding stages.
+
+With E = ``FP_EXP_LATENCY`` and R = ``FP_RECIP_LATENCY``, the gradient
+datapath's operations finish at the stages given in the following table,
+counted from the input register. The carry loops close where g1 and g2 are
+ready, so that ga of a token is available at stage E + R + 4 and gb at
+E + R + 6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Result
+     - Stage
+   * - x
+     - E
+   * - q, then den
+     - E + 2, E + 4
+   * - num (bank word a needed at E + 4, b at E + 2)
+     - E + 6
+   * - r
+     - E + 4 + R
+   * - y, g1
+     - E + 6 + R
+   * - g2, h, v - y, updated ga
+     - E + 8 + R
+   * - hvy, gv before rounding, sw term, updated gb
+     - E + 10 + R
+   * - gk before rounding, gu and sw sums
+     - E + 12 + R
+
+Rounding to BF16 and the output register give ``TILE_GRAD_LATENCY`` =
+E + R + 14 tile cycles from the input register to ``out_gr_data``, which is
+21 cycles with E = 4 and R = 3. The parameter gradients of a pass follow
+``TILE_PAR_LATENCY`` = ``TILE_GRAD_LATENCY`` + 4 cycles after each channel of
+the pass's last token, which lies between ``TILE_GRAD_LATENCY`` + 4 and
+``TILE_GRAD_LATENCY`` + 4 ``GR_PASS_GAP_TOKENS`` as the gap requires.
+
+The recompute datapath writes (a(t-1), b(t-1)) at the same tile-cycle offset
+D from its input register as the gradient datapath reads its bank, so that in
+every tile cycle one bank is written and the other read and they swap
+together. A lane has 2 exp units, 1 reciprocal, 17 multipliers (four with a
+BF16 operand) and 13 adders, plus the gw multiplier. At about 1,500 cells a
+multiplier this suggests about 43,000 cells a lane, above the 26,000 planned,
+and the first synthesis decides the planned size (section 9.1).
+
+6 Memories
+==========
+
+The memories are the kit's SRAM macros behind the project's wrappers. Their
+use is given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 7 20 37
+
+   * - Instances
+     - Macro
+     - Count
+     - Word
+     - Use
+   * - ``u_bank<j>_0``, ``u_bank<j>_1``
+     - fakeram_256x64
+     - 16
+     - {b, a} at 4 (t mod 64) + n
+     - one chunk's states of tile j, one bank written and one read every
+       cycle at full load
+   * - ``u_ckpt0`` to ``u_ckpt3``
+     - fakeram_256x128
+     - 4
+     - {b, a} of channels 2m and 2m + 1
+     - checkpoints, one write a beat, 16 reads a recompute slot
+
+The sizes follow from the data. A bank holds 64 tokens x 4 channels = 256
+words of two FP32 states. The checkpoint store holds 2 passes x 32
+checkpoints x 16 beats = 1,024 words of 128 bits, exactly the four macros.
+Checkpoint beat m of checkpoint c of pass p is written to ``u_ckpt<2p + c /
+16>`` (integer division) at address 16 (c mod 16) + m, so ``u_ckpt0`` and
+``u_ckpt1`` hold pass 0 (checkpoints 0 to 15 and 16 to 31) and ``u_ckpt2``
+and ``u_ckpt3`` pass 1.
+
+An SRAM is selected only in a cycle in which it is written or its read data
+is used, and its read data is registered in the next cycle, because the
+macro's output is undefined after a cycle without select. A disabled tile's
+banks are never selected. Each bank pair has a clock gate of its own beside
+its tile's root gate, enabled with that gate or by the BIST, so that a
+stopped tile and its banks stop together.
+
+A checkpoint region is never written and read in one cycle. The next
+sequence's checkpoint beats for a pass are accepted only once the running
+sequence's recompute has read checkpoint 0 of that pass, and
+``ckpt_tready`` stays low until then. Within one sequence pass 1's beats go to
+``u_ckpt2`` and ``u_ckpt3`` while pass 0 reads ``u_ckpt0`` and ``u_ckpt1``.
+
+The BIST runs March C- on the four checkpoint SRAMs and the banks of the
+enabled tiles, all in parallel at the core clock, so a full test runs with
+every tile enabled. It takes 10 operations a word, 2,560 cycles for 256 words.
+It starts only when the engine is idle, and every tready stays low while it
+runs. Its start, results and conflicts are given in the interface
+specification.
+
+The kit's simulation model of these macros ORs each write into the old word,
+so every simulation uses the project's own model. It overwrites on a write,
+gives registered read data, drives its output unknown after an edge without
+select and on a write cycle, and makes the whole array unknown after an edge
+with select and an unknown address or write enable.
+
+7 Clocks, Resets and Modes
+==========================
+
+7.1 Clocks and modes
+--------------------
+
+The clocks are listed in the following table. Every mode has 30 ps setup and
+8 ps hold uncertainty, and 5% on-chip variation, or 10% on the SRAMs, whose
+Liberty is typical only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 14 44
+
+   * - Clock
+     - Port
+     - Period (func)
+     - Period (shift)
+     - Domain
+   * - ``core_clk``
+     - core_clk
+     - 1.111 ns
+     - 10 ns
+     - streams, datapath, SRAMs, BIST, sequencer
+   * - ``apb_pclk``
+     - apb_pclk
+     - 10 ns
+     - 10 ns
+     - APB registers, asynchronous to core_clk
+
+The core clock is one eighth of the 7.2 Gb/s HBM3E pin rate. The modes are
+``func`` (scan_en = 0, test_mode = 0) and ``shift`` (scan_en = 1,
+test_mode = 1). The slow corner is SS at 0.63 V and 100 C, the fast corner
+FF.
+
+7.2 Resets
+----------
+
+``core_rst_n`` and ``apb_presetn`` assert asynchronously and are released
+through ``tmb_reset_sync`` in their own domain. Registers take the released
+reset synchronously, because the kit's scan flops have no asynchronous reset.
+The tile registers its reset once and uses the registered copy. Every clock
+gate is held open, and advance and every tready held low, from the assertion
+of the core reset until the tiles' registered reset has been released for one
+edge, so that no tile misses its release.
+
+A core reset alone stops the engine and discards any partial sequence. The
+APB registers keep their values, and the APB end re-sends CTRL to the core
+domain after the release. A sequence's first slot waits until the core domain
+has received CTRL, so every sequence runs with the enables held in CTRL. An
+APB reset alone returns the APB registers to their reset values and leaves a
+running sequence to finish with the configuration that the core domain copied
+at its start. The port-level effect of each reset is given in the interface
+specification.
+
+7.3 Crossings
+-------------
+
+All crossings use ``tmb_cdc``, a toggle handshake over two-flop ``tmb_sync``
+stages, with the data held stable while the toggle crosses. The synchronizer
+stages have no reset. Each end sees the other domain's reset through a reset
+synchronizer of its own and treats it as its own. On either domain's reset
+both ends clear their toggles to 0, and after the release both stay idle for
+4 of their own cycles, so that the zeros have passed both synchronizers
+before the next request. A reset therefore creates no toggle edge and no
+request, also at power-up from random flop values. An APB request dropped by
+a reset completes with PSLVERR.
+
+8 Power Management
+==================
+
+Each tile slot has one root clock gate in the top (``u_root_gate<j>``),
+placed at the tile's clock pin, and a second gate for its two banks
+(``u_bank_gate<j>``). The gates' enables are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Gate
+     - Enable
+   * - ``u_root_gate<j>``
+     - advance and tile enable j of the running sequence, forced open by
+       reset and test_mode
+   * - ``u_bank_gate<j>``
+     - the root gate's enable, or the BIST on tile j's banks
+
+The sequencer decides advance two cycles ahead from the input buffers'
+occupancy and the output buffer's room, and the decision is carried in
+registers to one beside each gate. The gate's clock arrives ahead of the
+tile's registers, and an enable from the sequencer itself would arrive late.
+Inside the tile, clock gates hold the parameter registers, the accumulators
+and every pipeline stage without valid data. In the top, each column's stream
+registers are gated by their transfer, and a disabled tile's column registers
+are stopped.
+
+When the streams are empty every root gate is closed, and standard-cell power
+must be at most 15% of full load. With two tiles enabled over APB the other
+six stay stopped and unselected, and standard-cell power must be at most 35%
+of full load. Both figures are taken from runs on the routed netlist.
+
+9 Partitions, Floorplan and Budgets
+===================================
+
+9.1 Sizes
+---------
+
+The planned sizes are given in the following table. The limits set cells to
+twice the plan, and sign-off allows 1.5 times that setting.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Part
+     - Planned
+     - Ceiling
+   * - ``tmb_tile``
+     - 26,000 cells
+     - 52,000 in the limits, at most 78,000 synthesized
+   * - ``tmb_top`` own logic
+     - 17,000 cells
+     - 34,000 in the limits, at most 51,000 synthesized
+   * - SRAMs
+     - 16,850 um2
+     - 4 of 16.72 x 84 um and 16 of 16.72 x 42 um
+
+The first synthesis counts the cells, and ``LANES`` is set within 1 to 2 to
+come nearest the planned tile. If a one-lane tile is still off the plan, the
+plan is corrected to the count. ``LANES`` = 2 would need 128-bit bank words,
+which is a change of the memory plan.
+
+9.2 Floorplan
+-------------
+
+The outline is about 3:2 and is rederived from the first synthesis. The
+tiles are placed in four columns and two rows. Column i, counted from the
+west, holds tile i in the south row and tile i + 4 in the north row, because
+half 0 lanes 4i to 4i + 3 feed tile i and half 1 the same lanes feed tile
+i + 4. Each tile starts at 58% utilization, and the plan's tile of 58 x
+108 um implies a mean cell of about 0.14 um2. The outline is derived in the
+following table for both tile sizes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - 26,000 cells a tile
+     - 43,000 cells a tile
+   * - Tile
+     - 58 x 108 um
+     - 77 x 134 um
+   * - Column: tile, 6 um gap, bank, 12 um channel
+     - 92.7 um
+     - 111.7 um
+   * - West block: two SRAM columns and a 12 um channel
+     - 45.4 um
+     - 45.4 um
+   * - Width
+     - about 410 um
+     - about 485 um
+   * - Height: two rows, 12 um channel, 40 um strip
+     - about 275 um
+     - about 327 um
+
+A tile's bank pair stands east of it as a column of two 16.72 x 42 um
+macros in R0 orientation, whose pins are on their west edge and face the
+tile across a 6 um gap. The gap holds the bank multiplexers and hold
+buffers. Channels between tiles are at most 12 um wide, between a bank column
+and the next tile and between the rows. A strip about 40 um high along the
+south edge holds the stream registers, the column logic and the output
+gathering under each column. The west block holds the four checkpoint SRAMs
+in two columns, the western one mirrored (MY) and the eastern one in R0, with
+their pins facing a 12 um logic channel, and beneath it the sequencer, the
+APB registers and the BIST controller near the west-edge pins.
+
+All four streams sit on the south edge in the network interface's lane order,
+with channel 0 at the west end. The pins of lanes 4i to 4i + 3 of fwd, rev
+and grad (4 x (32 + 48 + 32) = 448 pins) lie below column i, and the
+checkpoint pins at the west end. APB, test and clock pins are on the west
+edge. The tile's stream, control and scan pins are on its south edge and its
+bank pins on its east edge, in the order of the SRAM pins. Signals route on
+M1 to M6 in the tile and M1 to M7 in the top, and the top uses M7 over the
+tiles to reach the north row. M8 and M9 carry power only.
+
+9.3 Power grid and IR drop
+--------------------------
+
+The tile's grid is M1 and M2 rails with M5 and M6 straps, and its supply
+pins are the M6 straps. The top adds M5 straps over the SRAMs, M7 straps over
+the whole die that join the tiles' M6 pins, and an M8 and M9 mesh. VDD and
+VSS bumps form a 50 um checkerboard over the whole block, about 8 x 5 sites
+on the smaller outline, and each bump is given to sign-off as source points
+on the M9 straps under its pad.
+
+The limit is 3% per rail at 1.25 times full-load power. Static drop is
+proportional to current, so this is 3% / 1.25 = 2.4% at full-load power. The
+drops of the two levels add, so the budget is shared as 1.8% for the top and
+0.6% for the tile. The analysis takes each SRAM at 2.5 mW when accessed every
+cycle. The SRAM Liberty's clock-pin energy gives about 2.4 mW at 900 MHz, and
+the sign-off configuration adds the difference as macro power.
+
+9.4 Timing budgets
+------------------
+
+The port budgets are given in the following table at the 1.111 ns period.
+The part inside is what remains for the engine's own first or last register
+stage, before the 30 ps setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Port
+     - Outside
+     - Inside
+     - Period
+   * - fwd, rev, grad
+     - 45%, 500 ps
+     - 611 ps
+     - 1.111 ns
+   * - ckpt
+     - 40%, 444 ps
+     - 667 ps
+     - 1.111 ns
+   * - tile ports
+     - 40%, 444 ps
+     - 667 ps
+     - 1.111 ns
+   * - APB, irq
+     - 50%, 5 ns
+     - 5 ns
+     - 10 ns
+   * - scan ports in shift
+     - 50%, 5 ns
+     - 5 ns
+     - 10 ns
+
+The longest top path into a north-row tile runs from the column register in
+the strip, about 250 um, within the 444 ps outside the tile. The bank gates'
+branch is balanced to the tile's mean register arrival, which is its clock
+pin plus the tile's own insertion delay (up to about 300 ps at SS), because
+bank read data launched from an early bank clock, with 218 ps clock to
+output, would otherwise miss hold at the tile's registers. The SRAM's own
+50 ps hold is then met by hold buffers in the gap, and the tile's SDC gives
+bank read data a minimum input delay taken from the planned bank clock
+arrival. Flat timing across the levels is checked on both routed netlists
+with their parasitics.
+
+9.5 Scan
+--------
+
+Every register is on a scan chain of at most 500 flops, and all chains of
+both levels lie within 10% of each other in length. Each level's chain count
+is its flop count divided by 455, rounded up, which leaves 10% of headroom for
+a later fix. With N chains at this rule every chain holds between
+455 (N - 1) / N and 455 flops, so levels of 10 chains or more are balanced
+within 10%. The tile's count is fixed in its RTL ports (``TILE_CHAINS``) from
+the first synthesis, and the top's scan ports carry every chain of both
+levels, ``TOP_CHAINS`` + 8 ``TILE_CHAINS`` in all. Chains stop at no
+synchronizer's first stage.
