@@ -301,7 +301,7 @@ place (ulp) of the exact result's binade. Operands whose exact result is
 infinite or below 2^-126 are left out. The random sample of the exponential
 is 100,000 uniform 32-bit patterns and 100,000 operands with E from 100 to
 133, and that of the reciprocal is 200,000 uniform 32-bit patterns, all with
-seed 1. The results are given in the following table.
+seed 1, and each sample is drawn afresh from that seed. The results are given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -319,9 +319,9 @@ seed 1. The results are given in the following table.
      - 0.064 ulp
    * - exp
      - random FP32
-     - 150,085
-     - 0.869 ulp
-     - 0.205 ulp
+     - 149,716
+     - 0.852 ulp
+     - 0.206 ulp
    * - reciprocal
      - every BF16 value
      - 64,514
@@ -329,10 +329,11 @@ seed 1. The results are given in the following table.
      - 0.266 ulp
    * - reciprocal
      - random FP32
-     - 196,928
-     - 0.944 ulp
-     - 0.254 ulp
+     - 196,847
+     - 0.953 ulp
+     - 0.253 ulp
 
 Both operators are thus faithful on every measured operand. The same script
-checks add, subtract and multiply against IEEE FP32 with flushing, on 100,000
-random pairs each.
+checks add, subtract and multiply against IEEE FP32 with flushing on 100,000
+random pairs each, and the narrowing to BF16 against the nearest BF16 value on
+100,000 random operands.

@@ -66,6 +66,40 @@ def check_basic(rng, count):
     return failures
 
 
+def nearest_bf16(bits):
+    sign, exponent = bits >> 31, (bits >> 23) & 0xFF
+    if exponent == 0xFF and bits & 0x7FFFFF:
+        return 0x7FC0
+    if exponent == 0:
+        return sign << 15
+    low = bits >> 16
+    high = low + 1
+    value = abs(value_of(bits))
+    low_value = abs(value_of(low << 16))
+    high_value = abs(value_of(high << 16)) if (high & 0x7F80) != 0x7F80 else Fraction(2) ** 128
+    if value - low_value < high_value - value:
+        return low
+    if value - low_value > high_value - value:
+        return high
+    return low if low & 1 == 0 else high
+
+
+def check_narrowing(rng, count):
+    failures = 0
+    for _ in range(count):
+        bits = random_operand(rng)
+        if rng.random() < 0.1:
+            bits = (bits & 0xFFFF0000) | 0x8000
+        if (bits >> 23) & 0xFF == 0xFF and not bits & 0x7FFFFF:
+            continue
+        expected = nearest_bf16(bits)
+        got = tmb_fp.f32_to_bf16(bits)
+        if got != expected:
+            failures += 1
+            print(f"bf16 {bits:08x}: model {got:04x}, nearest {expected:04x}")
+    return failures
+
+
 # ----------------------------------------------------------------------------
 # Accuracy of exp and the reciprocal
 # ----------------------------------------------------------------------------
@@ -129,21 +163,29 @@ def main():
     parser.add_argument("--bound", type=float, default=1.0, help="largest error allowed, in ulp")
     args = parser.parse_args()
 
-    rng = random.Random(args.seed)
     passed = 0
     failed = 0
 
-    failures = check_basic(rng, args.count)
+    failures = check_basic(random.Random(args.seed), args.count)
     print(f"add, sub, mul: {failures} of {3 * args.count} differ from IEEE FP32 with flushing")
     if failures:
         failed += 1
     else:
         passed += 1
 
+    failures = check_narrowing(random.Random(args.seed), args.count)
+    print(f"bf16: {failures} of {args.count} differ from the nearest BF16 value")
+    if failures:
+        failed += 1
+    else:
+        passed += 1
+
     bf16_inputs = [h << 16 for h in range(0x10000)]
+    rng = random.Random(args.seed)
     exp_random = [rng.getrandbits(32) for _ in range(args.count)]
     exp_random += [(rng.getrandbits(1) << 31) | (rng.randint(100, 133) << 23) | rng.getrandbits(23)
                    for _ in range(args.count)]
+    rng = random.Random(args.seed)
     recip_random = [rng.getrandbits(32) for _ in range(2 * args.count)]
 
     checks = (
