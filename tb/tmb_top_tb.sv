@@ -1,0 +1,1026 @@
+// ============================================================================
+// tmb_top_tb.sv : self-checking testbench of the engine
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module tmb_top_tb;
+
+  import tmb_pkg::*;
+
+  // ==========================================================================
+  // Sizes and registers
+  // ==========================================================================
+
+  localparam int FWD_BEATS   = 8192;
+  localparam int REV_BEATS   = 8192;
+  localparam int CKPT_BEATS  = 1056;
+  localparam int GRAD_BEATS  = 8200;
+  localparam int PASS_FWD    = 4096;
+  localparam int PASS_CKPT   = 528;
+  localparam int PASS_GRAD   = 4100;
+  localparam int CHUNK_GRAD  = 128;
+  localparam int SEQUENCES   = 3;
+  localparam int SRAMS       = 20;
+
+  localparam logic [11:0] REG_ID         = 12'h000;
+  localparam logic [11:0] REG_CTRL       = 12'h004;
+  localparam logic [11:0] REG_STATUS     = 12'h008;
+  localparam logic [11:0] REG_BIST       = 12'h00C;
+  localparam logic [11:0] REG_BIST_FAIL  = 12'h010;
+  localparam logic [11:0] REG_IRQ_STATUS = 12'h014;
+  localparam logic [11:0] REG_SEQ_COUNT  = 12'h018;
+
+  localparam logic [31:0] ID_VALUE        = 32'h544D_4201;
+  localparam logic [31:0] CTRL_RESET      = 32'h0000_00FF;
+  localparam logic [31:0] CTRL_MASK       = 32'h0000_07FF;
+  localparam logic [31:0] IRQ_EN_SEQ      = 32'h0000_0100;
+  localparam logic [31:0] IRQ_EN_BIST     = 32'h0000_0200;
+  localparam logic [31:0] IRQ_EN_TLAST    = 32'h0000_0400;
+  localparam logic [31:0] STATUS_BUSY     = 32'h0000_0001;
+  localparam logic [31:0] STATUS_BIST_BUSY = 32'h0000_0002;
+  localparam logic [31:0] STATUS_BIST_DONE = 32'h0000_0004;
+  localparam logic [31:0] STATUS_BIST_FAIL = 32'h0000_0008;
+  localparam logic [31:0] STATUS_TLAST    = 32'h0000_0010;
+  localparam logic [31:0] STATUS_IN_RESET = 32'h0000_0020;
+  localparam logic [31:0] IRQ_SEQ_DONE    = 32'h0000_0001;
+  localparam logic [31:0] IRQ_BIST_DONE   = 32'h0000_0002;
+  localparam logic [31:0] IRQ_TLAST       = 32'h0000_0004;
+
+  // Accesses per SRAM
+  localparam longint BANK_WRITES_PER_SEQUENCE = 8192;
+  localparam longint BANK_READS_PER_SEQUENCE  = 8192;
+  localparam longint CKPT_WRITES_PER_SEQUENCE = 256;
+  localparam longint CKPT_READS_PER_SEQUENCE  = 256;
+  localparam longint BIST_WRITES             = 5 * 256;
+  localparam longint BIST_READS              = 5 * 256;
+
+  // ==========================================================================
+  // Clocks and resets
+  // ==========================================================================
+
+  real  period_ns;
+  logic core_clk;
+  logic apb_pclk;
+  logic core_rst_n;
+  logic apb_presetn;
+
+  initial begin
+    realtime high;
+    realtime low;
+
+    period_ns = 1.111;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high = $floor(period_ns * 500.0) / 1000.0;
+    low  = period_ns - high;
+
+    core_clk = 1'b0;
+    #0.25;
+    forever begin
+      #(low) core_clk = 1'b1;
+      #(high) core_clk = 1'b0;
+    end
+  end
+
+  // apb_pclk starts at an unrelated phase, because the two clocks are asynchronous
+  initial begin
+    apb_pclk = 1'b0;
+    #3.7;
+    forever begin
+      #5.0 apb_pclk = 1'b1;
+      #5.0 apb_pclk = 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Design
+  // ==========================================================================
+
+  logic                  fwd_tvalid;
+  logic                  fwd_tready;
+  logic [511:0]          fwd_tdata;
+  logic                  fwd_tlast;
+  logic                  rev_tvalid;
+  logic                  rev_tready;
+  logic [767:0]          rev_tdata;
+  logic                  rev_tlast;
+  logic                  ckpt_tvalid;
+  logic                  ckpt_tready;
+  logic [127:0]          ckpt_tdata;
+  logic                  ckpt_tlast;
+  logic                  ckpt_tuser;
+  logic                  grad_tvalid;
+  logic                  grad_tready;
+  logic [511:0]          grad_tdata;
+  logic                  grad_tlast;
+  logic                  grad_tuser;
+  logic                  apb_psel;
+  logic                  apb_penable;
+  logic                  apb_pwrite;
+  logic [11:0]           apb_paddr;
+  logic [31:0]           apb_pwdata;
+  logic [31:0]           apb_prdata;
+  logic                  apb_pready;
+  logic                  apb_pslverr;
+  logic                  irq;
+  logic                  scan_en;
+  logic                  test_mode;
+  logic [SCAN_PORTS-1:0] scan_in;
+  logic [SCAN_PORTS-1:0] scan_out;
+  logic                  fwd_tuser_unused;
+  logic                  rev_tuser_unused;
+
+  assign scan_en   = 1'b0;
+  assign test_mode = 1'b0;
+  assign scan_in   = '0;
+
+  tmb_top dut (
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .apb_pclk    (apb_pclk),
+    .apb_presetn (apb_presetn),
+    .fwd_tvalid  (fwd_tvalid),
+    .fwd_tready  (fwd_tready),
+    .fwd_tdata   (fwd_tdata),
+    .fwd_tlast   (fwd_tlast),
+    .rev_tvalid  (rev_tvalid),
+    .rev_tready  (rev_tready),
+    .rev_tdata   (rev_tdata),
+    .rev_tlast   (rev_tlast),
+    .ckpt_tvalid (ckpt_tvalid),
+    .ckpt_tready (ckpt_tready),
+    .ckpt_tdata  (ckpt_tdata),
+    .ckpt_tlast  (ckpt_tlast),
+    .ckpt_tuser  (ckpt_tuser),
+    .grad_tvalid (grad_tvalid),
+    .grad_tready (grad_tready),
+    .grad_tdata  (grad_tdata),
+    .grad_tlast  (grad_tlast),
+    .grad_tuser  (grad_tuser),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .irq         (irq),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // ==========================================================================
+  // Stream agents and APB master
+  // ==========================================================================
+
+  tmb_axis_source #(.WIDTH(512), .DEPTH(SEQUENCES * FWD_BEATS)) u_fwd (
+    .clk    (core_clk),
+    .tvalid (fwd_tvalid),
+    .tready (fwd_tready),
+    .tdata  (fwd_tdata),
+    .tlast  (fwd_tlast),
+    .tuser  (fwd_tuser_unused)
+  );
+
+  tmb_axis_source #(.WIDTH(768), .DEPTH(SEQUENCES * REV_BEATS)) u_rev (
+    .clk    (core_clk),
+    .tvalid (rev_tvalid),
+    .tready (rev_tready),
+    .tdata  (rev_tdata),
+    .tlast  (rev_tlast),
+    .tuser  (rev_tuser_unused)
+  );
+
+  tmb_axis_source #(.WIDTH(128), .DEPTH(SEQUENCES * CKPT_BEATS)) u_ckpt (
+    .clk    (core_clk),
+    .tvalid (ckpt_tvalid),
+    .tready (ckpt_tready),
+    .tdata  (ckpt_tdata),
+    .tlast  (ckpt_tlast),
+    .tuser  (ckpt_tuser)
+  );
+
+  tmb_axis_sink #(.WIDTH(512), .DEPTH(SEQUENCES * GRAD_BEATS)) u_grad (
+    .clk    (core_clk),
+    .rst_n  (core_rst_n),
+    .tvalid (grad_tvalid),
+    .tready (grad_tready),
+    .tdata  (grad_tdata),
+    .tlast  (grad_tlast),
+    .tuser  (grad_tuser)
+  );
+
+  tmb_apb_master u_apb (
+    .pclk    (apb_pclk),
+    .presetn (apb_presetn),
+    .psel    (apb_psel),
+    .penable (apb_penable),
+    .pwrite  (apb_pwrite),
+    .paddr   (apb_paddr),
+    .pwdata  (apb_pwdata),
+    .prdata  (apb_prdata),
+    .pready  (apb_pready),
+    .pslverr (apb_pslverr)
+  );
+
+  // ==========================================================================
+  // Failures and finish
+  // ==========================================================================
+
+  string test_name;
+  int    failures = 0;
+  bit    finished = 1'b0;
+
+  task automatic fail(input string message);
+    failures = failures + 1;
+    $display("FAIL %0t ns: %s", $realtime, message);
+  endtask
+
+  task automatic finish_run();
+    finished = 1'b1;
+    failures = failures + u_grad.errors;
+    if (u_grad.errors != 0) begin
+      $display("grad: %0d beats differ from the expected ones", u_grad.errors);
+    end
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%s: %0d failures", test_name, failures);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Watchdog
+  // ==========================================================================
+
+  longint core_cycle      = 0;
+  longint watchdog_cycles = 30000;
+
+  always @(posedge core_clk) begin
+    core_cycle = core_cycle + 1;
+    if (!finished && core_cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog after %0d core cycles: grad beat %0d of %0d, fwd %0d, rev %0d, ckpt %0d",
+                     core_cycle, u_grad.position, u_grad.length, u_fwd.position, u_rev.position, u_ckpt.position));
+      finish_run();
+    end
+  end
+
+  task automatic core_cycles(input int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic apb_cycles(input int count);
+    repeat (count) @(posedge apb_pclk);
+  endtask
+
+  // ==========================================================================
+  // Port checks
+  // ==========================================================================
+
+  bit core_started     = 1'b0;
+  bit apb_started      = 1'b0;
+  int core_reset_edges = 0;
+
+  // Nothing is taken or given from the first edge after core_rst_n falls
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      if (core_reset_edges > 0 && (fwd_tready !== 1'b0 || rev_tready !== 1'b0 || ckpt_tready !== 1'b0 || grad_tvalid !== 1'b0)) begin
+        fail($sformatf("stream handshake active in core reset: tready %b%b%b, grad_tvalid %b",
+                       fwd_tready, rev_tready, ckpt_tready, grad_tvalid));
+      end
+      core_reset_edges = core_reset_edges + 1;
+    end else begin
+      core_reset_edges = 0;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (core_started && $isunknown({fwd_tready, rev_tready, ckpt_tready, grad_tvalid, grad_tlast, grad_tuser, irq})) begin
+      fail("unknown control output in the core domain");
+    end
+  end
+
+  always @(posedge apb_pclk) begin
+    if (apb_started && $isunknown({apb_pready, apb_pslverr})) begin
+      fail("unknown control output in the APB domain");
+    end
+  end
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  // Both resets are held for at least four APB cycles and released at an edge of their own clock
+  task automatic power_up();
+    core_rst_n  = 1'b0;
+    apb_presetn = 1'b0;
+    apb_cycles(5);
+    @(posedge apb_pclk);
+    apb_presetn <= 1'b1;
+    @(posedge core_clk);
+    core_rst_n <= 1'b1;
+    core_cycles(2);
+    core_started = 1'b1;
+    apb_started  = 1'b1;
+  endtask
+
+  // A core reset asserts at once, away from any edge, and releases at a core edge
+  task automatic core_reset_assert();
+    #0.3;
+    core_rst_n = 1'b0;
+  endtask
+
+  task automatic core_reset_release();
+    @(posedge core_clk);
+    core_rst_n <= 1'b1;
+  endtask
+
+  // ==========================================================================
+  // APB access
+  // ==========================================================================
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data, input bit expect_error = 1'b0);
+    bit error;
+    u_apb.write(address, data, error);
+    if (error !== expect_error) begin
+      fail($sformatf("APB write %h to %h: pslverr %b, expected %b", data, address, error, expect_error));
+    end
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data, input bit expect_error = 1'b0);
+    bit error;
+    u_apb.read(address, data, error);
+    if (error !== expect_error) begin
+      fail($sformatf("APB read of %h: pslverr %b, expected %b", address, error, expect_error));
+    end
+  endtask
+
+  task automatic apb_expect(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask = '1);
+    logic [31:0] data;
+    apb_read(address, data);
+    if ((data & mask) !== (expected & mask)) begin
+      fail($sformatf("register %h reads %h, expected %h under mask %h", address, data, expected, mask));
+    end
+  endtask
+
+  // Polls a register until the masked value appears
+  task automatic apb_wait(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] value,
+                          input int attempts, input string what);
+    logic [31:0] data;
+    for (int attempt = 0; attempt < attempts; attempt++) begin
+      apb_read(address, data);
+      if ((data & mask) === value) begin
+        return;
+      end
+    end
+    fail($sformatf("%s: register %h still %h", what, address, data));
+  endtask
+
+  // ==========================================================================
+  // Sequences
+  // ==========================================================================
+
+  // The vector files hold two sequences back to back, with each beat's flags
+  // above its data bits
+  logic [515:0] fwd_file      [2 * FWD_BEATS];
+  logic [771:0] rev_file      [2 * REV_BEATS];
+  logic [131:0] ckpt_file     [2 * CKPT_BEATS];
+  logic [515:0] grad_file     [2 * GRAD_BEATS];
+  logic [515:0] two_tile_file [2 * GRAD_BEATS];
+
+  localparam logic [7:0] TWO_TILES = 8'h21;
+
+  task automatic load_vectors();
+    $readmemh("tests/cases/workload_fwd.hex", fwd_file);
+    $readmemh("tests/cases/workload_rev.hex", rev_file);
+    $readmemh("tests/cases/workload_ckpt.hex", ckpt_file);
+    $readmemh("tests/cases/workload_grad.hex", grad_file);
+    $readmemh("tests/cases/two_tile_grad.hex", two_tile_file);
+  endtask
+
+  int          sequence_count = 0;
+  int          sequence_source    [SEQUENCES];
+  logic [7:0]  sequence_enables   [SEQUENCES];
+  int          sequence_fwd_base  [SEQUENCES];
+  int          sequence_rev_base  [SEQUENCES];
+  int          sequence_ckpt_base [SEQUENCES];
+  int          sequence_grad_base [SEQUENCES];
+
+  // Appends sequence 0 or 1 of the vectors to every stream's program and its
+  // grad beats to the expected ones, for every tile or for tiles 0 and 5
+  task automatic add_sequence(input int source, input logic [7:0] enables);
+    int index;
+
+    index = sequence_count;
+    if (enables != 8'hFF && enables != TWO_TILES) begin
+      fail($sformatf("no expected beats for tile_enable %h", enables));
+    end
+    sequence_source[index]    = source;
+    sequence_enables[index]   = enables;
+    sequence_fwd_base[index]  = u_fwd.length;
+    sequence_rev_base[index]  = u_rev.length;
+    sequence_ckpt_base[index] = u_ckpt.length;
+    sequence_grad_base[index] = u_grad.length;
+
+    for (int beat = FWD_BEATS * source; beat < FWD_BEATS * (source + 1); beat++) begin
+      u_fwd.push(fwd_file[beat][511:0], fwd_file[beat][512], 1'b0);
+      u_rev.push(rev_file[beat][767:0], rev_file[beat][768], 1'b0);
+    end
+    for (int beat = CKPT_BEATS * source; beat < CKPT_BEATS * (source + 1); beat++) begin
+      u_ckpt.push(ckpt_file[beat][127:0], ckpt_file[beat][128], ckpt_file[beat][129]);
+    end
+    for (int beat = GRAD_BEATS * source; beat < GRAD_BEATS * (source + 1); beat++) begin
+      logic [515:0] word;
+      word = (enables == 8'hFF) ? grad_file[beat] : two_tile_file[beat];
+      u_grad.push(word[511:0], word[512], word[513]);
+    end
+
+    sequence_count = sequence_count + 1;
+  endtask
+
+  function automatic int sequence_end(input int index);
+    return sequence_grad_base[index] + GRAD_BEATS;
+  endfunction
+
+  // Waits until the sink has taken every grad beat up to the given position
+  task automatic wait_grad(input int position);
+    while (u_grad.position < position) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  // Streams may be held back to a beat limit, and all are released here
+  task automatic release_streams();
+    @(negedge core_clk);
+    u_fwd.limit  = u_fwd.length;
+    u_rev.limit  = u_rev.length;
+    u_ckpt.limit = u_ckpt.length;
+  endtask
+
+  task automatic hold_streams();
+    @(negedge core_clk);
+    u_fwd.limit  = u_fwd.position;
+    u_rev.limit  = u_rev.position;
+    u_ckpt.limit = u_ckpt.position;
+  endtask
+
+  // Restarts every stream at the first beat of a sequence, as a sender does after a core reset
+  task automatic restart_streams(input int index);
+    u_fwd.restart_to  = sequence_fwd_base[index];
+    u_rev.restart_to  = sequence_rev_base[index];
+    u_ckpt.restart_to = sequence_ckpt_base[index];
+    u_fwd.restart     = 1'b1;
+    u_rev.restart     = 1'b1;
+    u_ckpt.restart    = 1'b1;
+    u_grad.position   = sequence_grad_base[index];
+  endtask
+
+  task automatic set_rates(input int gap_percent, input int stall_percent);
+    u_fwd.gap_percent    = gap_percent;
+    u_rev.gap_percent    = gap_percent;
+    u_ckpt.gap_percent   = gap_percent;
+    u_grad.stall_percent = stall_percent;
+  endtask
+
+  // ==========================================================================
+  // SRAM selects
+  // ==========================================================================
+
+  longint unsigned select_base [SRAMS];
+  longint unsigned write_base  [SRAMS];
+  longint unsigned read_base   [SRAMS];
+  longint unsigned write_expected [SRAMS];
+  longint unsigned read_expected  [SRAMS];
+
+  task automatic selects_start();
+    for (int index = 0; index < SRAMS; index++) begin
+      select_base[index]    = tmb_sram_stats_pkg::selects[index];
+      write_base[index]     = tmb_sram_stats_pkg::writes[index];
+      read_base[index]      = tmb_sram_stats_pkg::reads[index];
+      write_expected[index] = 0;
+      read_expected[index]  = 0;
+    end
+  endtask
+
+  task automatic expect_sequence_accesses(input logic [7:0] enables);
+    for (int tile = 0; tile < TILES; tile++) begin
+      if (enables[tile]) begin
+        for (int bank = 0; bank < 2; bank++) begin
+          write_expected[2*tile + bank] += BANK_WRITES_PER_SEQUENCE;
+          read_expected[2*tile + bank]  += BANK_READS_PER_SEQUENCE;
+        end
+      end
+    end
+    for (int ckpt = 16; ckpt < SRAMS; ckpt++) begin
+      write_expected[ckpt] += CKPT_WRITES_PER_SEQUENCE;
+      read_expected[ckpt]  += CKPT_READS_PER_SEQUENCE;
+    end
+  endtask
+
+  task automatic expect_bist_accesses(input logic [7:0] enables);
+    for (int index = 0; index < SRAMS; index++) begin
+      if (index >= 16 || enables[index / 2]) begin
+        write_expected[index] += BIST_WRITES;
+        read_expected[index]  += BIST_READS;
+      end
+    end
+  endtask
+
+  // Every select must be one of the accesses counted for the run, and a
+  // disabled tile's banks see none
+  task automatic selects_check(input string what);
+    for (int index = 0; index < SRAMS; index++) begin
+      longint unsigned selects;
+      longint unsigned writes;
+      longint unsigned reads;
+      selects = tmb_sram_stats_pkg::selects[index] - select_base[index];
+      writes  = tmb_sram_stats_pkg::writes[index] - write_base[index];
+      reads   = tmb_sram_stats_pkg::reads[index] - read_base[index];
+      if (selects != write_expected[index] + read_expected[index] || writes != write_expected[index] || reads != read_expected[index]) begin
+        fail($sformatf("%s: SRAM %0d has %0d selects (%0d writes, %0d reads), expected %0d writes and %0d reads",
+                       what, index, selects, writes, reads, write_expected[index], read_expected[index]));
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Windows for power
+  // ==========================================================================
+
+  // The full-load window runs from the first grad beat of a sequence to the
+  // first grad beat of the last chunk that leaves, because both sides of every
+  // tile have work between them.
+  task automatic print_window(input string name, input int first_beat, input int last_chunk_beat);
+    $display("FIGURE %s_start_ns %0.3f", name, u_grad.arrival[first_beat]);
+    $display("FIGURE %s_end_ns %0.3f", name, u_grad.arrival[last_chunk_beat]);
+  endtask
+
+  // ==========================================================================
+  // Run: workload
+  // ==========================================================================
+
+  task automatic run_workload();
+    longint first_end;
+    longint second_end;
+
+    watchdog_cycles = 40000;
+    add_sequence(0, 8'hFF);
+    add_sequence(1, 8'hFF);
+    power_up();
+    apb_wait(REG_STATUS, STATUS_IN_RESET, 0, 20, "core domain ready");
+    selects_start();
+
+    release_streams();
+    wait_grad(sequence_end(1));
+    core_cycles(100);
+
+    first_end  = u_grad.arrival_cycle[sequence_end(0) - 1];
+    second_end = u_grad.arrival_cycle[sequence_end(1) - 1];
+    $display("FIGURE cycles %0d", second_end - first_end);
+    print_window("load", 0, sequence_end(1) - PASS_GRAD + PASS_FWD - CHUNK_GRAD);
+
+    expect_sequence_accesses(8'hFF);
+    expect_sequence_accesses(8'hFF);
+    selects_check("workload");
+    apb_expect(REG_SEQ_COUNT, 2);
+    apb_expect(REG_STATUS, 0);
+  endtask
+
+  // ==========================================================================
+  // Run: registers, idle, two tiles
+  // ==========================================================================
+
+  task automatic check_registers();
+    logic [31:0] data;
+
+    apb_expect(REG_ID, ID_VALUE);
+    apb_expect(REG_ID | 12'h003, ID_VALUE);
+    apb_expect(REG_CTRL, CTRL_RESET);
+    apb_expect(REG_STATUS, 0);
+    apb_expect(REG_BIST, 0);
+    apb_expect(REG_BIST_FAIL, 0);
+    apb_expect(REG_IRQ_STATUS, 0);
+    apb_expect(REG_SEQ_COUNT, 0);
+
+    // Read and write fields
+    apb_write(REG_CTRL, 32'hFFFF_F5A5);
+    apb_expect(REG_CTRL, 32'hFFFF_F5A5 & CTRL_MASK);
+    apb_write(REG_CTRL, 32'h0000_0000);
+    apb_expect(REG_CTRL, 0);
+
+    // Read-only and unmapped addresses
+    apb_write(REG_ID, 32'h0, 1'b1);
+    apb_write(REG_STATUS, 32'hFFFF_FFFF, 1'b1);
+    apb_write(REG_BIST_FAIL, 32'hFFFF_FFFF, 1'b1);
+    apb_write(REG_SEQ_COUNT, 32'hFFFF_FFFF, 1'b1);
+    apb_expect(REG_ID, ID_VALUE);
+    apb_expect(REG_SEQ_COUNT, 0);
+    apb_read(12'h01C, data, 1'b1);
+    if (data !== 0) fail($sformatf("unmapped read gives %h with PSLVERR", data));
+    apb_read(12'hFFC, data, 1'b1);
+    apb_write(12'h800, 32'h1234_5678, 1'b1);
+
+    // A BIST start of 0 does nothing
+    apb_write(REG_BIST, 32'h0);
+    apb_expect(REG_STATUS, 0);
+  endtask
+
+  task automatic run_idle_two_tiles();
+    int idle_cycles;
+
+    watchdog_cycles = 30000;
+    add_sequence(0, TWO_TILES);
+    power_up();
+    apb_wait(REG_STATUS, STATUS_IN_RESET, 0, 20, "core domain ready");
+    check_registers();
+    apb_write(REG_CTRL, 32'(TWO_TILES) | IRQ_EN_SEQ);
+    selects_start();
+
+    // Idle with clocks running and empty streams
+    idle_cycles = 3000;
+    $display("FIGURE idle_start_ns %0.3f", $realtime);
+    repeat (idle_cycles) begin
+      @(posedge core_clk);
+      if (grad_tvalid || irq) fail("grad_tvalid or irq while idle");
+    end
+    $display("FIGURE idle_end_ns %0.3f", $realtime);
+    selects_check("idle");
+
+    // One sequence on tiles 0 and 5
+    release_streams();
+    wait_grad(sequence_end(0));
+    core_cycles(100);
+    print_window("partial", 0, sequence_end(0) - PASS_GRAD + PASS_FWD - CHUNK_GRAD);
+    expect_sequence_accesses(TWO_TILES);
+    selects_check("two tiles");
+
+    // Sequence-done interrupt
+    if (irq !== 1'b1) fail("no irq after the sequence");
+    apb_expect(REG_IRQ_STATUS, IRQ_SEQ_DONE);
+    apb_expect(REG_SEQ_COUNT, 1);
+    apb_write(REG_IRQ_STATUS, IRQ_SEQ_DONE);
+    apb_expect(REG_IRQ_STATUS, 0);
+    core_cycles(4);
+    if (irq !== 1'b0) fail("irq still high after its status was cleared");
+  endtask
+
+  // ==========================================================================
+  // Run: tile enables changed between sequences, APB reset alone
+  // ==========================================================================
+
+  // Sequences of 8, 2 and 8 tiles follow each other. The APB reset falls
+  // during the second sequence while a CTRL write is in its handshake, so
+  // the third sequence shows whether that write or a repeated one reached
+  // the core.
+  task automatic run_enables();
+    bit          error;
+    bit          aborted;
+    logic [31:0] data;
+
+    watchdog_cycles = 62000;
+    add_sequence(0, 8'hFF);
+    add_sequence(1, TWO_TILES);
+    add_sequence(0, 8'hFF);
+    power_up();
+    apb_wait(REG_STATUS, STATUS_IN_RESET, 0, 20, "core domain ready");
+    selects_start();
+
+    // Only the first sequence is offered until its successor's enables are written
+    @(negedge core_clk);
+    u_fwd.limit  = sequence_fwd_base[1];
+    u_rev.limit  = sequence_rev_base[1];
+    u_ckpt.limit = sequence_ckpt_base[1];
+    wait_grad(1);
+    apb_write(REG_CTRL, 32'(TWO_TILES));
+    release_streams();
+
+    // APB reset during the two-tile sequence, with a CTRL write caught in its handshake
+    wait_grad(sequence_grad_base[1] + 1000);
+    fork
+      begin
+        logic [31:0] unused;
+        u_apb.transfer(1'b1, REG_CTRL, 32'h0000_0003, unused, error, aborted);
+      end
+      begin
+        @(posedge apb_pclk);
+        @(posedge apb_pclk);
+        #1.3;
+        apb_presetn = 1'b0;
+      end
+    join
+    if (!aborted) fail($sformatf("CTRL write finished (pslverr %b) although the APB reset caught it", error));
+    apb_cycles(5);
+    @(posedge apb_pclk);
+    apb_presetn <= 1'b1;
+
+    // Accesses from the first APB cycle after the release
+    apb_expect(REG_CTRL, CTRL_RESET);
+    apb_expect(REG_SEQ_COUNT, 1);
+
+    wait_grad(sequence_end(2));
+    core_cycles(100);
+    expect_sequence_accesses(8'hFF);
+    expect_sequence_accesses(TWO_TILES);
+    expect_sequence_accesses(8'hFF);
+    selects_check("enables");
+    apb_expect(REG_SEQ_COUNT, 3);
+  endtask
+
+  // ==========================================================================
+  // Run: random gaps and back-pressure, sender ordering
+  // ==========================================================================
+
+  // The first sequence's checkpoints are all loaded before any forward or
+  // reverse beat is offered, and the second sequence's reverse beats are held
+  // until the first sequence's last grad beat.
+  task automatic run_stress();
+    int seed;
+
+    watchdog_cycles = 80000;
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+    add_sequence(0, 8'hFF);
+    add_sequence(1, 8'hFF);
+    power_up();
+    apb_wait(REG_STATUS, STATUS_IN_RESET, 0, 20, "core domain ready");
+    set_rates(30, 55);
+    selects_start();
+
+    @(negedge core_clk);
+    u_ckpt.limit = u_ckpt.length;
+    u_fwd.limit  = 0;
+    u_rev.limit  = 0;
+    for (int cycle = 0; cycle < 6000 && u_ckpt.accepted < CKPT_BEATS; cycle++) begin
+      @(posedge core_clk);
+    end
+    if (u_ckpt.accepted < CKPT_BEATS) begin
+      fail($sformatf("only %0d of a sequence's %0d checkpoint beats taken without forward data", u_ckpt.accepted, CKPT_BEATS));
+    end
+
+    @(negedge core_clk);
+    u_fwd.limit = u_fwd.length;
+    u_rev.limit = sequence_rev_base[1];
+    wait_grad(sequence_end(0));
+    @(negedge core_clk);
+    u_rev.limit = u_rev.length;
+
+    wait_grad(sequence_end(1));
+    core_cycles(100);
+    expect_sequence_accesses(8'hFF);
+    expect_sequence_accesses(8'hFF);
+    selects_check("stress");
+    apb_expect(REG_SEQ_COUNT, 2);
+  endtask
+
+  // ==========================================================================
+  // Run: TLAST errors and core reset alone
+  // ==========================================================================
+
+  int watched_source = -1;
+  int watched_beat   = 0;
+  bit watched_seen   = 1'b0;
+  int edges_after    = 0;
+  bit ready_fault    = 1'b0;
+
+  // Every tready is low from the fourth edge after the offending beat's transfer
+  always @(posedge core_clk) begin
+    if (watched_seen) begin
+      edges_after = edges_after + 1;
+      if (edges_after > 4 && core_rst_n && (fwd_tready || rev_tready || ckpt_tready)) begin
+        ready_fault = 1'b1;
+      end
+    end else if ((watched_source == 0 && fwd_tvalid && fwd_tready && u_fwd.position == watched_beat) ||
+                 (watched_source == 2 && ckpt_tvalid && ckpt_tready && u_ckpt.position == watched_beat)) begin
+      watched_seen = 1'b1;
+      edges_after  = 0;
+    end
+  end
+
+  task automatic tlast_error(input string what, input int source, input int beat);
+    watched_source = source;
+    watched_beat   = beat;
+    watched_seen   = 1'b0;
+    ready_fault    = 1'b0;
+    u_grad.ignore  = 1'b1;
+    release_streams();
+
+    for (int cycle = 0; cycle < 6000 && !watched_seen; cycle++) begin
+      @(posedge core_clk);
+    end
+    if (!watched_seen) fail($sformatf("%s: the bad beat was never taken", what));
+    core_cycles(60);
+    if (irq !== 1'b1) fail($sformatf("%s: no irq", what));
+    apb_expect(REG_STATUS, STATUS_TLAST, STATUS_TLAST);
+    apb_expect(REG_IRQ_STATUS, IRQ_TLAST);
+    core_cycles(200);
+    if (ready_fault) fail($sformatf("%s: tready high after the fourth edge past the bad beat", what));
+    watched_source = -1;
+    watched_seen   = 1'b0;
+  endtask
+
+  task automatic core_reset_and_restart();
+    hold_streams();
+    core_reset_assert();
+    restart_streams(0);
+    apb_cycles(6);
+    u_grad.ignore = 1'b0;
+    core_reset_release();
+  endtask
+
+  task automatic run_core_reset();
+    bit          error;
+    bit          aborted;
+    int          ready_edges [3];
+    logic [31:0] ctrl;
+
+    watchdog_cycles = 40000;
+    add_sequence(0, 8'hFF);
+    power_up();
+    apb_wait(REG_STATUS, STATUS_IN_RESET, 0, 20, "core domain ready");
+    ctrl = 32'hFF | IRQ_EN_TLAST | IRQ_EN_SEQ;
+    apb_write(REG_CTRL, ctrl);
+
+    // Unexpected TLAST on a checkpoint parameter beat
+    u_ckpt.last_flag[20] = 1'b1;
+    tlast_error("unexpected ckpt tlast", 2, 20);
+    u_ckpt.last_flag[20] = 1'b0;
+    core_reset_and_restart();
+    apb_wait(REG_STATUS, STATUS_IN_RESET, 0, 20, "core domain after the first reset");
+    apb_expect(REG_IRQ_STATUS, 0);
+    apb_expect(REG_STATUS, 0, STATUS_TLAST);
+    if (irq !== 1'b0) fail("irq high after a core reset");
+
+    // Missing TLAST at the end of pass 0's checkpoints, with no forward data
+    hold_streams();
+    u_ckpt.last_flag[PASS_CKPT - 1] = 1'b0;
+    @(negedge core_clk);
+    u_ckpt.limit = u_ckpt.length;
+    tlast_error("missing ckpt tlast", 2, PASS_CKPT - 1);
+    u_ckpt.last_flag[PASS_CKPT - 1] = 1'b1;
+    core_reset_and_restart();
+    apb_wait(REG_STATUS, STATUS_IN_RESET, 0, 20, "core domain after the second reset");
+
+    // Unexpected TLAST on a forward beat
+    u_fwd.last_flag[300] = 1'b1;
+    tlast_error("unexpected fwd tlast", 0, 300);
+    u_fwd.last_flag[300] = 1'b0;
+    core_reset_and_restart();
+    apb_wait(REG_STATUS, STATUS_IN_RESET, 0, 20, "core domain after the third reset");
+    apb_expect(REG_CTRL, ctrl);
+
+    // Core reset in mid-traffic with a CTRL write in its handshake
+    release_streams();
+    while (u_fwd.position < 1000) @(posedge core_clk);
+    fork
+      begin
+        logic [31:0] unused;
+        u_apb.transfer(1'b1, REG_CTRL, 32'h0F, unused, error, aborted);
+      end
+      begin
+        @(posedge apb_pclk);
+        @(posedge apb_pclk);
+        #2.7;
+        core_reset_assert();
+        restart_streams(0);
+      end
+    join
+    if (aborted || !error) fail($sformatf("CTRL write caught by the core reset gave pslverr %b", error));
+    apb_expect(REG_CTRL, ctrl);
+    apb_expect(REG_STATUS, STATUS_IN_RESET);
+    apb_write(REG_CTRL, 32'h0F, 1'b1);
+    apb_write(REG_BIST, 32'h1, 1'b1);
+    apb_read(REG_SEQ_COUNT, ctrl, 1'b1);
+    ctrl = 32'hFF | IRQ_EN_TLAST | IRQ_EN_SEQ;
+
+    // Every stream offers its first beat in the first cycle after the release
+    core_reset_release();
+    ready_edges = '{0, 0, 0};
+    for (int edge_count = 1; edge_count <= 9; edge_count++) begin
+      @(posedge core_clk);
+      if (fwd_tready && ready_edges[0] == 0) ready_edges[0] = edge_count;
+      if (rev_tready && ready_edges[1] == 0) ready_edges[1] = edge_count;
+      if (ckpt_tready && ready_edges[2] == 0) ready_edges[2] = edge_count;
+    end
+    if (ready_edges[0] == 0 || ready_edges[1] == 0 || ready_edges[2] == 0) begin
+      fail($sformatf("tready not high by the 8th edge after the core reset: fwd %0d, rev %0d, ckpt %0d",
+                     ready_edges[0], ready_edges[1], ready_edges[2]));
+    end
+
+    // First core-domain access once the core is out of reset
+    apb_wait(REG_STATUS, STATUS_IN_RESET, 0, 20, "core domain after the mid-traffic reset");
+    apb_expect(REG_SEQ_COUNT, 0);
+    apb_expect(REG_CTRL, ctrl);
+
+    selects_start();
+    wait_grad(sequence_end(0));
+    core_cycles(100);
+    expect_sequence_accesses(8'hFF);
+    selects_check("after the core reset");
+    apb_expect(REG_SEQ_COUNT, 1);
+    apb_expect(REG_IRQ_STATUS, IRQ_SEQ_DONE);
+  endtask
+
+  // ==========================================================================
+  // Run: memory BIST
+  // ==========================================================================
+
+  task automatic bist_run(input logic [7:0] enables, input logic [31:0] fail_bits);
+    apb_write(REG_CTRL, 32'(enables) | IRQ_EN_BIST);
+    apb_write(REG_BIST, 32'h1);
+    apb_expect(REG_STATUS, STATUS_BIST_BUSY, STATUS_BIST_BUSY | STATUS_BIST_DONE);
+    apb_wait(REG_STATUS, STATUS_BIST_BUSY | STATUS_BIST_DONE, STATUS_BIST_DONE, 200, "BIST end");
+    apb_expect(REG_BIST_FAIL, fail_bits);
+    apb_expect(REG_STATUS, (fail_bits != 0) ? STATUS_BIST_FAIL : 0, STATUS_BIST_FAIL);
+    apb_expect(REG_IRQ_STATUS, IRQ_BIST_DONE);
+    if (irq !== 1'b1) fail("no irq after the BIST");
+    apb_write(REG_IRQ_STATUS, IRQ_BIST_DONE);
+    core_cycles(4);
+    if (irq !== 1'b0) fail("irq still high after the BIST status was cleared");
+  endtask
+
+  task automatic run_bist();
+    logic [31:0] data;
+
+    watchdog_cycles = 35000;
+    add_sequence(1, 8'hFF);
+    power_up();
+    apb_wait(REG_STATUS, STATUS_IN_RESET, 0, 20, "core domain ready");
+    selects_start();
+
+    // Every SRAM, then only the checkpoint store and tiles 0 to 3
+    bist_run(8'hFF, 0);
+    expect_bist_accesses(8'hFF);
+    bist_run(8'h0F, 0);
+    expect_bist_accesses(8'h0F);
+    selects_check("BIST");
+
+    // BIST start with a checkpoint held, then during traffic
+    apb_write(REG_CTRL, 32'hFF);
+    selects_start();
+    @(negedge core_clk);
+    u_ckpt.limit = 20;
+    while (u_ckpt.accepted < 20) @(posedge core_clk);
+    core_cycles(10);
+    apb_expect(REG_STATUS, STATUS_BUSY, STATUS_BUSY);
+    apb_write(REG_BIST, 32'h1, 1'b1);
+    release_streams();
+    wait_grad(3000);
+    apb_write(REG_BIST, 32'h1, 1'b1);
+    apb_expect(REG_STATUS, STATUS_BUSY, STATUS_BUSY | STATUS_BIST_BUSY | STATUS_BIST_DONE);
+
+    wait_grad(sequence_end(0));
+    core_cycles(100);
+    expect_sequence_accesses(8'hFF);
+    selects_check("sequence after the BIST");
+    apb_expect(REG_BIST_FAIL, 0);
+    apb_expect(REG_STATUS, STATUS_BIST_DONE);
+  endtask
+
+  // A stuck bit set through the SRAM model's plusargs must show in BIST_FAIL
+  task automatic run_bist_fault();
+    int fault_index;
+
+    watchdog_cycles = 12000;
+    if (!$value$plusargs("sram_fault=%d", fault_index)) begin
+      fail("the fault run needs +sram_fault");
+      return;
+    end
+    power_up();
+    apb_wait(REG_STATUS, STATUS_IN_RESET, 0, 20, "core domain ready");
+    bist_run(8'hFF, 32'h1 << fault_index);
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin
+    core_rst_n  = 1'b0;
+    apb_presetn = 1'b0;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    $display("test %s, core clock period %0.3f ns", test_name, period_ns);
+    load_vectors();
+
+    case (test_name)
+      "workload":       run_workload();
+      "idle_two_tiles": run_idle_two_tiles();
+      "enables":        run_enables();
+      "stress":         run_stress();
+      "core_reset":     run_core_reset();
+      "bist":           run_bist();
+      "bist_fault":     run_bist_fault();
+      default:          fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    finish_run();
+  end
+
+endmodule
