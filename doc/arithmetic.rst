@@ -300,8 +300,9 @@ The error of the exponential and the reciprocal was measured by
 place (ulp) of the exact result's binade. Operands whose exact result is
 infinite or below 2^-126 are left out. The random sample of the exponential
 is 100,000 uniform 32-bit patterns and 100,000 operands with E from 100 to
-133, and that of the reciprocal is 200,000 uniform 32-bit patterns, all with
-seed 1, and each sample is drawn afresh from that seed. The results are given in the following table.
+133, and that of the reciprocal is 200,000 uniform 32-bit patterns. Each
+sample is drawn from seed 1 of Python's generator. The results are given in
+the following table.
 
 .. list-table::
    :header-rows: 1
