@@ -1,0 +1,138 @@
+# ============================================================================
+# tools.mk : tool commands for synthesis, simulation and equivalence
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Tools and threads
+# ----------------------------------------------------------------------------
+
+SYNTH := gatesyn
+SIM   := poppy
+EQUIV := eqcheck
+
+# The layout flow runs on laypnr in place of OpenROAD, with the same commands
+LAYOUT_EXE := /usr/local/bin/laypnr
+
+SYNTH_THREADS := 4
+EQUIV_THREADS := 8
+EQUIV_WALL_S  := 2400
+
+# ----------------------------------------------------------------------------
+# Libraries at SS
+# ----------------------------------------------------------------------------
+
+FLOW_HOME ?= /opt/orfs/flow
+ASAP7_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# SLVT is left to layout repair, which must keep it under 28% of the cells
+SYNTH_VTS  := RVT LVT
+SYNTH_LIBS := $(foreach vt,$(SYNTH_VTS), \
+                $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+                $(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                $(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                $(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
+SRAM_LIBS  := $(ASAP7_LIB)/fakeram_256x64.lib $(ASAP7_LIB)/fakeram_256x128.lib
+
+SYNTH_DONT_USE   := DFFHQx4_ASAP7_75t_* SDF* *x1p*_ASAP7* *xp*_ASAP7*
+SYNTH_CLOCK_GATE := ICGx1_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+SYNTH_DIR    := build/synth
+TILE_NETLIST := $(SYNTH_DIR)/tmb_tile/tmb_tile.v
+TOP_NETLIST  := $(SYNTH_DIR)/tmb_top/tmb_top.v
+
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+
+# Stamp of the inputs' content, rewritten only when it changes, so that a new date alone redoes nothing
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+endef
+
+# run_synthesis: level, black boxes, libraries
+define run_synthesis
+	rm -rf $(SYNTH_DIR)/$(1)/stages $(SYNTH_DIR)/$(1)/hints
+	SYNTH_TOP=$(1) SYNTH_OUT=$(SYNTH_DIR)/$(1) SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_FILES="$(call design_files,$(1))" SYNTH_BLACKBOX="$(2)" SYNTH_LIBS="$(3)" \
+	SYNTH_SDC=constraints/$(1)_func.sdc SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) \
+	$(SYNTH) tools/synth.tcl > $(SYNTH_DIR)/$(1)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/$(1)/synth.log; exit 1; }
+	grep -E 'FLOW-040|FLOW-046' $(SYNTH_DIR)/$(1)/synth.log || true
+endef
+
+SYNTH_INPUTS = designs/$(1).json $(call design_files,$(1)) constraints/$(1)_func.sdc tools/synth.tcl
+
+$(SYNTH_DIR)/tmb_tile/inputs.sha256: FORCE
+	$(call content_stamp,$(call SYNTH_INPUTS,tmb_tile),$(SYNTH_LIBS) $(SYNTH_DONT_USE) $(SYNTH_CLOCK_GATE))
+
+$(SYNTH_DIR)/tmb_top/inputs.sha256: FORCE
+	$(call content_stamp,$(call SYNTH_INPUTS,tmb_top),$(SYNTH_LIBS) $(SRAM_LIBS) $(SYNTH_DONT_USE) $(SYNTH_CLOCK_GATE))
+
+$(TILE_NETLIST): $(SYNTH_DIR)/tmb_tile/inputs.sha256
+	$(call run_synthesis,tmb_tile,,$(SYNTH_LIBS))
+
+# The tile is a black box here: it is hardened apart and joins the top as a macro
+$(TOP_NETLIST): $(SYNTH_DIR)/tmb_top/inputs.sha256
+	$(call run_synthesis,tmb_top,tmb_tile,$(SYNTH_LIBS) $(SRAM_LIBS))
+
+# ----------------------------------------------------------------------------
+# Equivalence of a tile netlist with the RTL
+# ----------------------------------------------------------------------------
+
+# The checker refuses paths through links and inputs in its own folder, so it runs in the real folder with its
+# inputs one folder below. Scan outputs come off both sides, because the RTL ties them low.
+EQUIV_DIR       = $(abspath $(shell readlink -f build))/equiv
+EQUIV_CONSTANTS := {scan_en: 0, test_mode: 0}
+
+# run_equivalence: level, netlist, name of the check
+define run_equivalence
+	rm -rf $(EQUIV_DIR)/$(3) && mkdir -p $(EQUIV_DIR)/$(3)/in
+	$(SYNTH) ref --top $(1) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) --remove-port scan_out \
+	  --findings $(EQUIV_DIR)/$(3)/in/findings.txt -o $(EQUIV_DIR)/$(3)/in/ref.v \
+	  $(call design_files,$(1)) > $(EQUIV_DIR)/$(3)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/$(3)/ref.log; exit 1; }
+	python3 tools/drop_ports.py scan_out < $(2) > $(EQUIV_DIR)/$(3)/in/net.v
+	cp -r $(SYNTH_DIR)/$(1)/stages $(SYNTH_DIR)/$(1)/hints $(EQUIV_DIR)/$(3)/in/
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(1)'"; \
+	  echo "verilog_design2_top: '$(1)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(SYNTH_LIBS)))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['core_clk']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: $(EQUIV_CONSTANTS)"; \
+	  echo "hints: ['in/hints', 'in/stages']"; \
+	  echo "threads: $(EQUIV_THREADS)"; \
+	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
+	  echo "report_json: report.json"; \
+	} > $(EQUIV_DIR)/$(3)/job.yaml
+	cd $(EQUIV_DIR)/$(3) && $(EQUIV) --config job.yaml > equiv.log 2>&1; \
+	  status=$$?; tail -5 equiv.log; echo "equivalence $(3): exit $$status"; test $$status -eq 0
+endef
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+
+SIM_DIR := build/sim
+
+# run_simulation: bench top, files, plusargs, name of the run
+define run_simulation
+	mkdir -p $(SIM_DIR)/$(4)
+	$(SIM) sim --threads 4 --top $(1) $(2) $(3) > $(SIM_DIR)/$(4)/sim.log 2>&1; \
+	  status=$$?; tail -3 $(SIM_DIR)/$(4)/sim.log; test $$status -eq 0 && tail -1 $(SIM_DIR)/$(4)/sim.log | grep -q 'BENCH PASS'
+endef
+
+.PHONY: FORCE
+FORCE:
