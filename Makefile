@@ -1,0 +1,99 @@
+# ============================================================================
+# Makefile : model, synthesis, layout, views, CI and sign-off
+# ============================================================================
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+include tools/tools.mk
+
+TILE_SDC := constraints/tmb_tile_flow.sdc
+TOP_SDC  := constraints/tmb_top_flow.sdc
+
+-include flow/flow.mk
+
+SIGNOFF_THREADS := 8
+
+.PHONY: help model vectors synth-tile synth-top synth equiv-tile-synth equiv-tile
+.PHONY: views ci ci-bench ci-layout ci-early signoff signoff-tile signoff-top
+
+help:
+	@echo "model vectors synth-tile synth-top equiv-tile-synth equiv-tile"
+	@echo "tile-floorplan tile-gpl tile-place tile-cts tile-route tile-final (and top-*)"
+	@echo "views ci signoff"
+
+# ----------------------------------------------------------------------------
+# Reference model and bench vectors
+# ----------------------------------------------------------------------------
+
+model:
+	python3 model/test_model.py
+
+vectors:
+	python3 model/gen_vectors.py tests/cases
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+synth-tile: $(TILE_NETLIST)
+
+synth-top: $(TOP_NETLIST)
+
+synth: synth-tile synth-top
+
+# ----------------------------------------------------------------------------
+# Equivalence of the tile with its RTL
+# ----------------------------------------------------------------------------
+
+equiv-tile-synth: $(TILE_NETLIST)
+	$(call run_equivalence,tmb_tile,$(TILE_NETLIST),tmb_tile_synth)
+
+equiv-tile: tile-gpl
+	$(call run_equivalence,tmb_tile,$(TILE_PLACED_V),tmb_tile_placed)
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+VIEWS_DIR := build/views
+
+views: tile-views top-final
+	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)/sdc
+	cp $(TILE_VIEW_FILES) $(TOP_VIEW_FILES) $(VIEWS_DIR)/
+	cp constraints/tmb_tile_func.sdc constraints/tmb_tile_shift.sdc \
+	   constraints/tmb_top_func.sdc constraints/tmb_top_shift.sdc $(VIEWS_DIR)/sdc/
+	ls -l $(VIEWS_DIR) $(VIEWS_DIR)/sdc
+
+# ----------------------------------------------------------------------------
+# CI
+# ----------------------------------------------------------------------------
+
+CI_DIR := build/ci
+
+ci: ci-bench ci-layout ci-early
+	@echo "ci: all steps passed"
+
+ci-bench:
+	signoff run signoff/tmb_tile.toml --only lock,design,bench --out $(CI_DIR)/tmb_tile_bench
+	signoff run signoff/tmb_top.toml --only lock,design,bench --out $(CI_DIR)/tmb_top_bench
+
+ci-layout: tile-gpl
+	$(call run_equivalence,tmb_tile,$(TILE_PLACED_V),tmb_tile_placed)
+	$(FLOORPLAN_CHECK)
+
+ci-early: tile-gpl $(TOP_NETLIST)
+	signoff run signoff/tmb_tile.toml --early $(TILE_PLACED_DEF) --out $(CI_DIR)/tmb_tile_early
+	signoff run signoff/tmb_top.toml --early $(TOP_NETLIST) --out $(CI_DIR)/tmb_top_early
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+signoff: signoff-tile signoff-top
+
+signoff-tile: tile-final tile-views
+	signoff run signoff/tmb_tile.toml -j $(SIGNOFF_THREADS)
+
+signoff-top: signoff-tile top-final
+	signoff run signoff/tmb_top.toml -j $(SIGNOFF_THREADS)
