@@ -1,0 +1,482 @@
+// ============================================================================
+// tmb_gradient.sv : reverse bank reads, gk and gv, carry loops
+// ============================================================================
+
+module tmb_gradient
+  import tmb_pkg::*;
+(
+  input  logic                         clk,
+
+  input  logic [TILE_PAR_LATENCY:0]    gr_valid,
+  input  logic [TILE_PAR_LATENCY:0]    gr_first,
+  input  logic [TILE_PAR_LATENCY:0]    gr_pass,
+  input  logic [1:0]                   channel,
+  input  logic                         carry_enable,
+  input  logic [1:0][3:0][63:0]        param_sets,
+
+  input  logic [47:0]                  gr_data,
+  input  logic [63:0]                  bank_data,
+
+  output logic [31:0]                  hvy,
+  output logic [31:0]                  sws,
+  output logic [31:0]                  out_gr_data
+);
+
+  // --------------------------------------------------------------------------
+  // Stages
+  // --------------------------------------------------------------------------
+
+  // Stage s is the register loaded s edges after the tile input register.
+  localparam int S_X    = FP_EXP_LATENCY;
+  localparam int S_Q    = S_X + 2;
+  localparam int S_QV   = S_Q + 2;
+  localparam int S_READ = S_X + 3;
+  localparam int S_DEN  = S_READ + 2;
+  localparam int S_NUM  = S_QV + 2;
+  localparam int S_R    = S_DEN + FP_RECIP_LATENCY;
+  localparam int S_GA   = S_R;
+  localparam int S_GB   = S_R + 2;
+  localparam int S_H    = S_GB + 2;
+  localparam int S_HVY  = S_H + 2;
+  localparam int S_GK   = S_HVY + 2;
+  localparam int S_OUT  = S_GK + 1;
+
+  localparam logic [31:0] ONE      = 32'h3f80_0000;
+  localparam logic [31:0] POS_ZERO = 32'h0000_0000;
+  localparam logic [31:0] NEG_ZERO = 32'h8000_0000;
+
+  if (S_OUT != TILE_GRAD_LATENCY) begin : g_latency_check
+    $error("tmb_gradient: output stage %0d differs from TILE_GRAD_LATENCY", S_OUT);
+  end
+
+  if (FP_MUL_LATENCY != 2 || FP_ADD_LATENCY != 2) begin : g_loop_check
+    $error("tmb_gradient: the carry loops need a 2-stage multiply and a 2-stage add");
+  end
+
+  logic [1:0] channel_at [S_OUT:0];
+
+  for (genvar s = 0; s <= S_OUT; s++) begin : g_channel
+    assign channel_at[s] = channel - 2'(s);
+  end
+
+  logic [31:0] k_in;
+  logic [31:0] v_in;
+  logic [31:0] gy_in;
+
+  assign k_in  = {gr_data[15:0], 16'd0};
+  assign v_in  = {gr_data[31:16], 16'd0};
+  assign gy_in = {gr_data[47:32], 16'd0};
+
+  // --------------------------------------------------------------------------
+  // Operand delays
+  // --------------------------------------------------------------------------
+
+  logic [31:0] x;
+  logic [31:0] q;
+  logic [31:0] num;
+  logic [31:0] xga;
+  logic [31:0] gaa;
+  logic [31:0] gv;
+
+  logic [31:0] v_delay   [S_GB:1];
+  logic [31:0] gy_delay  [S_R:1];
+  logic [31:0] x_delay   [S_H:S_X+1];
+  logic [31:0] q_delay   [S_GB:S_Q+1];
+  logic [31:0] a_delay   [S_GA:S_READ+1];
+  logic [31:0] b_delay   [S_GB:S_READ+1];
+  logic [31:0] num_delay [S_R:S_NUM+1];
+  logic [31:0] xga_delay [S_H:S_GA+3];
+  logic [31:0] gaa_delay [S_H:S_GA+3];
+  logic [31:0] gv_delay  [S_GK:S_HVY+1];
+
+  always_ff @(posedge clk) begin
+    if (gr_valid[0]) begin
+      v_delay[1]  <= v_in;
+      gy_delay[1] <= gy_in;
+    end
+    for (int s = 1; s < S_GB; s++) begin
+      if (gr_valid[s]) begin
+        v_delay[s+1] <= v_delay[s];
+      end
+    end
+    for (int s = 1; s < S_R; s++) begin
+      if (gr_valid[s]) begin
+        gy_delay[s+1] <= gy_delay[s];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (gr_valid[S_X]) begin
+      x_delay[S_X+1] <= x;
+    end
+    for (int s = S_X + 1; s < S_H; s++) begin
+      if (gr_valid[s]) begin
+        x_delay[s+1] <= x_delay[s];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (gr_valid[S_Q]) begin
+      q_delay[S_Q+1] <= q;
+    end
+    for (int s = S_Q + 1; s < S_GB; s++) begin
+      if (gr_valid[s]) begin
+        q_delay[s+1] <= q_delay[s];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (gr_valid[S_READ]) begin
+      a_delay[S_READ+1] <= bank_data[31:0];
+      b_delay[S_READ+1] <= bank_data[63:32];
+    end
+    for (int s = S_READ + 1; s < S_GA; s++) begin
+      if (gr_valid[s]) begin
+        a_delay[s+1] <= a_delay[s];
+      end
+    end
+    for (int s = S_READ + 1; s < S_GB; s++) begin
+      if (gr_valid[s]) begin
+        b_delay[s+1] <= b_delay[s];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (gr_valid[S_NUM]) begin
+      num_delay[S_NUM+1] <= num;
+    end
+    for (int s = S_NUM + 1; s < S_R; s++) begin
+      if (gr_valid[s]) begin
+        num_delay[s+1] <= num_delay[s];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (gr_valid[S_GA+2]) begin
+      xga_delay[S_GA+3] <= xga;
+      gaa_delay[S_GA+3] <= gaa;
+    end
+    for (int s = S_GA + 3; s < S_H; s++) begin
+      if (gr_valid[s]) begin
+        xga_delay[s+1] <= xga_delay[s];
+        gaa_delay[s+1] <= gaa_delay[s];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (gr_valid[S_HVY]) begin
+      gv_delay[S_HVY+1] <= gv;
+    end
+    for (int s = S_HVY + 1; s < S_GK; s++) begin
+      if (gr_valid[s]) begin
+        gv_delay[s+1] <= gv_delay[s];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Parameters of the token's pass
+  // --------------------------------------------------------------------------
+
+  logic [31:0] e;
+  logic [31:0] d_ga;
+  logic [31:0] d_gb;
+
+  always_ff @(posedge clk) begin
+    if (gr_valid[S_X-1]) begin
+      e <= param_sets[gr_pass[S_X-1]][channel_at[S_X-1]][63:32];
+    end
+    if (gr_valid[S_GA-1]) begin
+      d_ga <= param_sets[gr_pass[S_GA-1]][channel_at[S_GA-1]][31:0];
+    end
+    if (gr_valid[S_GB-1]) begin
+      d_gb <= param_sets[gr_pass[S_GB-1]][channel_at[S_GB-1]][31:0];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Numerator, denominator and reciprocal
+  // --------------------------------------------------------------------------
+
+  logic [31:0] qv;
+  logic [31:0] den;
+  logic [31:0] r;
+
+  tmb_fp_exp #(.A_BF16(1)) u_exp (
+    .clk (clk),
+    .en  (|gr_valid[S_X-1:0]),
+    .a   (k_in),
+    .y   (x)
+  );
+
+  tmb_fp_mul u_q_mul (
+    .clk (clk),
+    .en  (gr_valid[S_X] | gr_valid[S_X+1]),
+    .a   (x),
+    .b   (e),
+    .y   (q)
+  );
+
+  tmb_fp_mul #(.B_BF16(1)) u_qv_mul (
+    .clk (clk),
+    .en  (gr_valid[S_Q] | gr_valid[S_Q+1]),
+    .a   (q),
+    .b   (v_delay[S_Q]),
+    .y   (qv)
+  );
+
+  tmb_fp_add u_den_add (
+    .clk (clk),
+    .en  (gr_valid[S_READ] | gr_valid[S_READ+1]),
+    .a   (bank_data[63:32]),
+    .b   (q_delay[S_READ]),
+    .sub (1'b0),
+    .y   (den)
+  );
+
+  tmb_fp_add u_num_add (
+    .clk (clk),
+    .en  (gr_valid[S_QV] | gr_valid[S_QV+1]),
+    .a   (a_delay[S_QV]),
+    .b   (qv),
+    .sub (1'b0),
+    .y   (num)
+  );
+
+  tmb_fp_recip u_recip (
+    .clk (clk),
+    .en  (|gr_valid[S_R-1:S_DEN]),
+    .a   (den),
+    .y   (r)
+  );
+
+  // --------------------------------------------------------------------------
+  // Output gradient terms
+  // --------------------------------------------------------------------------
+
+  logic [31:0] y;
+  logic [31:0] g1;
+  logic [31:0] g2;
+  logic [31:0] h;
+  logic [31:0] vy;
+
+  tmb_fp_mul u_y_mul (
+    .clk (clk),
+    .en  (gr_valid[S_R] | gr_valid[S_R+1]),
+    .a   (num_delay[S_R]),
+    .b   (r),
+    .y   (y)
+  );
+
+  tmb_fp_mul #(.B_BF16(1)) u_g1_mul (
+    .clk (clk),
+    .en  (gr_valid[S_R] | gr_valid[S_R+1]),
+    .a   (r),
+    .b   (gy_delay[S_R]),
+    .y   (g1)
+  );
+
+  tmb_fp_mul u_g2_mul (
+    .clk (clk),
+    .en  (gr_valid[S_GB] | gr_valid[S_GB+1]),
+    .a   (g1),
+    .b   (y),
+    .y   (g2)
+  );
+
+  tmb_fp_mul u_h_mul (
+    .clk (clk),
+    .en  (gr_valid[S_GB] | gr_valid[S_GB+1]),
+    .a   (q_delay[S_GB]),
+    .b   (g1),
+    .y   (h)
+  );
+
+  tmb_fp_add u_vy_sub (
+    .clk (clk),
+    .en  (gr_valid[S_GB] | gr_valid[S_GB+1]),
+    .a   (v_delay[S_GB]),
+    .b   (y),
+    .sub (1'b1),
+    .y   (vy)
+  );
+
+  tmb_fp_mul u_hvy_mul (
+    .clk (clk),
+    .en  (gr_valid[S_H] | gr_valid[S_H+1]),
+    .a   (h),
+    .b   (vy),
+    .y   (hvy)
+  );
+
+  // --------------------------------------------------------------------------
+  // Carry loops
+  // --------------------------------------------------------------------------
+
+  // Each loop is a 2-stage multiply by d and a 2-stage add, so a channel
+  // meets its own carry again after four edges. A bubble multiplies by 1.0
+  // and adds a zero that leaves every value unchanged.
+  logic [31:0] ga;
+  logic [31:0] gb;
+  logic [31:0] ga_use;
+  logic [31:0] gb_use;
+  logic [31:0] ga_decayed;
+  logic [31:0] gb_decayed;
+  logic        ga_clear;
+  logic        gb_clear;
+
+  assign ga_clear = gr_valid[S_GA] & gr_first[S_GA];
+  assign gb_clear = gr_valid[S_GB] & gr_first[S_GB];
+  assign ga_use   = ga_clear ? POS_ZERO : ga;
+  assign gb_use   = gb_clear ? POS_ZERO : gb;
+
+  tmb_fp_mul u_ga_mul (
+    .clk (clk),
+    .en  (carry_enable),
+    .a   (gr_valid[S_GA] ? d_ga : ONE),
+    .b   (ga_use),
+    .y   (ga_decayed)
+  );
+
+  tmb_fp_add u_ga_add (
+    .clk (clk),
+    .en  (carry_enable),
+    .a   (ga_decayed),
+    .b   (gr_valid[S_GA+2] ? g1 : NEG_ZERO),
+    .sub (1'b0),
+    .y   (ga)
+  );
+
+  tmb_fp_mul u_gb_mul (
+    .clk (clk),
+    .en  (carry_enable),
+    .a   (gr_valid[S_GB] ? d_gb : ONE),
+    .b   (gb_use),
+    .y   (gb_decayed)
+  );
+
+  tmb_fp_add u_gb_sub (
+    .clk (clk),
+    .en  (carry_enable),
+    .a   (gb_decayed),
+    .b   (gr_valid[S_GB+2] ? g2 : POS_ZERO),
+    .sub (1'b1),
+    .y   (gb)
+  );
+
+  // --------------------------------------------------------------------------
+  // Carry terms
+  // --------------------------------------------------------------------------
+
+  logic [31:0] gav;
+  logic [31:0] gavb;
+  logic [31:0] gbb;
+  logic [31:0] xgavb;
+
+  tmb_fp_mul u_xga_mul (
+    .clk (clk),
+    .en  (gr_valid[S_GA] | gr_valid[S_GA+1]),
+    .a   (x_delay[S_GA]),
+    .b   (ga_use),
+    .y   (xga)
+  );
+
+  tmb_fp_mul #(.B_BF16(1)) u_gav_mul (
+    .clk (clk),
+    .en  (gr_valid[S_GA] | gr_valid[S_GA+1]),
+    .a   (ga_use),
+    .b   (v_delay[S_GA]),
+    .y   (gav)
+  );
+
+  tmb_fp_mul u_gaa_mul (
+    .clk (clk),
+    .en  (gr_valid[S_GA] | gr_valid[S_GA+1]),
+    .a   (ga_use),
+    .b   (a_delay[S_GA]),
+    .y   (gaa)
+  );
+
+  tmb_fp_add u_gavb_add (
+    .clk (clk),
+    .en  (gr_valid[S_GB] | gr_valid[S_GB+1]),
+    .a   (gav),
+    .b   (gb_use),
+    .sub (1'b0),
+    .y   (gavb)
+  );
+
+  tmb_fp_mul u_gbb_mul (
+    .clk (clk),
+    .en  (gr_valid[S_GB] | gr_valid[S_GB+1]),
+    .a   (gb_use),
+    .b   (b_delay[S_GB]),
+    .y   (gbb)
+  );
+
+  tmb_fp_mul u_xgavb_mul (
+    .clk (clk),
+    .en  (gr_valid[S_H] | gr_valid[S_H+1]),
+    .a   (x_delay[S_H]),
+    .b   (gavb),
+    .y   (xgavb)
+  );
+
+  tmb_fp_add u_gv_add (
+    .clk (clk),
+    .en  (gr_valid[S_H] | gr_valid[S_H+1]),
+    .a   (h),
+    .b   (xga_delay[S_H]),
+    .sub (1'b0),
+    .y   (gv)
+  );
+
+  tmb_fp_add u_sws_add (
+    .clk (clk),
+    .en  (gr_valid[S_H] | gr_valid[S_H+1]),
+    .a   (gaa_delay[S_H]),
+    .b   (gbb),
+    .sub (1'b0),
+    .y   (sws)
+  );
+
+  // --------------------------------------------------------------------------
+  // Key gradient and BF16 results
+  // --------------------------------------------------------------------------
+
+  logic [31:0] gk;
+
+  tmb_fp_add u_gk_add (
+    .clk (clk),
+    .en  (gr_valid[S_HVY] | gr_valid[S_HVY+1]),
+    .a   (hvy),
+    .b   (xgavb),
+    .sub (1'b0),
+    .y   (gk)
+  );
+
+  function automatic logic [15:0] to_bf16(input logic [31:0] value);
+    logic round_up;
+    round_up = value[15] & (value[16] | (|value[14:0]));
+    if (value[30:23] == 8'hff) begin
+      return (value[22:0] != 23'd0) ? 16'h7fc0 : value[31:16];
+    end
+    if (value[30:23] == 8'h00) begin
+      return {value[31], 15'd0};
+    end
+    return value[31:16] + {15'd0, round_up};
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (gr_valid[S_GK]) begin
+      out_gr_data <= {to_bf16(gv_delay[S_GK]), to_bf16(gk)};
+    end
+  end
+
+endmodule
