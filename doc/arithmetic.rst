@@ -160,7 +160,7 @@ The pipeline stages are arranged as follows.
    * - ``tmb_fp_recip``
      - specials, table, square
      - quadratic sum and rounding
-     - clamp, pack
+     - pack
      -
 
 3.4 Exponential
@@ -239,8 +239,8 @@ Any other operand is computed in integers as follows.
 1. The interval is i = floor(F / 2^16), and the rest is R = F mod 2^16. The
    square term uses R2 = floor(R / 4) (14 bits).
 2. S = C0[i] x 2^26 - C1[i] x R x 2^7 + C2[i] x R2^2 + 2^30, and
-   m = min(floor(S / 2^31), 2^24 - 1). The clamp keeps the fraction below 2,
-   which the exact 2 / m never reaches.
+   m = floor(S / 2^31). The table generator checks that m < 2^24 for every
+   fraction, so m needs no clamp.
 3. B = 253 - E. The result is zero of sign s if B <= 0, and otherwise has
    sign s, exponent B and fraction m mod 2^23.
 
@@ -333,8 +333,15 @@ the following table.
      - 196,847
      - 0.953 ulp
      - 0.253 ulp
+   * - reciprocal
+     - every fraction F
+     - 8,388,607
+     - 0.969 ulp
+     - 0.254 ulp
 
-Both operators are thus faithful on every measured operand. The same script
+The significand of a reciprocal depends on F alone, so the row of every
+fraction is the error over every normal operand whose result is normal. Both
+operators are thus faithful on every measured operand. The same script
 checks add, subtract and multiply against IEEE FP32 with flushing on 100,000
 random pairs each, and the narrowing to BF16 against the nearest BF16 value on
 100,000 random operands.

@@ -7,6 +7,8 @@ import argparse
 import os
 import sys
 
+import numpy as np
+
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import tmb_fp  # noqa: E402
@@ -57,6 +59,18 @@ def widths_of(entries):
     return tuple(max(values[k] for values in entries).bit_length() for k in range(3))
 
 
+def recip_stays_below_two(entries):
+    c0 = np.array([values[0] for values in entries], dtype=np.int64)
+    c1 = np.array([values[1] for values in entries], dtype=np.int64)
+    c2 = np.array([values[2] for values in entries], dtype=np.int64)
+    fraction = np.arange(1, 1 << 23, dtype=np.int64)
+    index = fraction >> 16
+    rest = fraction & 0xFFFF
+    root = rest >> 2
+    total = (c0[index] << 26) - ((c1[index] * rest) << 7) + c2[index] * root * root + (1 << 30)
+    return int(total.max()) < (1 << 55)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--rtl", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl"))
@@ -75,6 +89,7 @@ def main():
     assert all(min(values) > 0 for values in recip_entries)
     recip_widths = widths_of(recip_entries)
     assert recip_widths == (29, 25, 13), recip_widths
+    assert recip_stays_below_two(recip_entries)
     write_table(os.path.join(args.rtl, "tmb_fp_recip_table.sv"), "tmb_fp_recip_table",
                 tmb_fp.RECIP_INDEX_BITS, recip_entries, recip_widths, "2/m coefficients")
 

@@ -340,7 +340,7 @@ def f32_recip(a):
     square = (rest >> (rest_bits - RECIP_SQUARE_BITS)) ** 2
     c0, c1, c2 = _RECIP_TABLE[index]
     total = (c0 << 26) + ((c1 * rest) << 7) + c2 * square
-    sig = min((total + (1 << 30)) >> 31, (1 << 24) - 1)
+    sig = (total + (1 << 30)) >> 31
 
     biased = 253 - exponent
     if biased <= 0:

@@ -92,7 +92,8 @@ module tmb_fp_recip (
   // Stage 2: quadratic, rounded at 2^-23
   // ==========================================================================
 
-  // c1 is negative and the table holds its magnitude
+  // c1 is negative and the table holds its magnitude. The table generator
+  // proves that the sum stays below 2^55 for every fraction.
   logic [55:0] total;
 
   assign total = (56'(s1_c0) << 26) - ((56'(s1_c1) * 56'(s1_linear)) << 7) + 56'(s1_c2) * 56'(s1_square) + 56'h40000000;
@@ -103,7 +104,7 @@ module tmb_fp_recip (
   logic        s2_sign;
   logic        s2_underflow;
   logic [7:0]  s2_exp;
-  logic [24:0] s2_sig;
+  logic [23:0] s2_sig;
 
   always_ff @(posedge clk) begin
     if (en) begin
@@ -112,18 +113,15 @@ module tmb_fp_recip (
       s2_sign          <= s1_sign;
       s2_underflow     <= s1_underflow;
       s2_exp           <= s1_exp;
-      s2_sig           <= total[55:31];
+      s2_sig           <= total[54:31];
     end
   end
 
   // ==========================================================================
-  // Stage 3: clamp below 2, pack
+  // Stage 3: pack
   // ==========================================================================
 
-  logic [22:0] mantissa;
   logic [31:0] result;
-
-  assign mantissa = s2_sig[24] ? 23'h7FFFFF : s2_sig[22:0];
 
   always_comb begin
     if (s2_special) begin
@@ -131,7 +129,7 @@ module tmb_fp_recip (
     end else if (s2_underflow) begin
       result = {s2_sign, 31'd0};
     end else begin
-      result = {s2_sign, s2_exp, mantissa};
+      result = {s2_sign, s2_exp, s2_sig[22:0]};
     end
   end
 

@@ -152,6 +152,28 @@ def accuracy(function, exact, inputs):
     return worst, worst_input, total / count, count
 
 
+def recip_every_fraction(rng):
+    """Error over every fraction, which is the error over every normal operand."""
+    table = tmb_fp.recip_table()
+    c0 = np.array([values[0] for values in table], dtype=np.int64)
+    c1 = np.array([values[1] for values in table], dtype=np.int64)
+    c2 = np.array([values[2] for values in table], dtype=np.int64)
+    fraction = np.arange(1, 1 << 23, dtype=np.int64)
+    index = fraction >> 16
+    rest = fraction & 0xFFFF
+    root = rest >> 2
+    total = (c0[index] << 26) + ((c1[index] * rest) << 7) + c2[index] * root * root + (1 << 30)
+    sig = total >> 31
+
+    # The vector form must agree with the model
+    for value in rng.sample(range(1, 1 << 23), 2000):
+        if tmb_fp.f32_recip((127 << 23) | value) & 0x7FFFFF != int(sig[value - 1]) & 0x7FFFFF:
+            return None
+    error = np.abs(sig.astype(np.float64) - 2.0 ** 47 / (2.0 ** 23 + fraction.astype(np.float64)))
+    worst = int(error.argmax())
+    return float(error[worst]), int(fraction[worst]), float(error.mean()), len(fraction)
+
+
 # ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
@@ -197,6 +219,18 @@ def main():
     for name, function, exact, inputs in checks:
         worst, worst_input, mean, count = accuracy(function, exact, inputs)
         print(f"{name}: {count} inputs, largest error {worst:.3f} ulp at {worst_input:08x}, mean {mean:.3f} ulp")
+        if worst < args.bound:
+            passed += 1
+        else:
+            failed += 1
+
+    every = recip_every_fraction(random.Random(args.seed))
+    if every is None:
+        print("recip, every fraction: vector form differs from the model")
+        failed += 1
+    else:
+        worst, worst_fraction, mean, count = every
+        print(f"recip, every fraction: {count} fractions, largest error {worst:.3f} ulp at {worst_fraction:06x}, mean {mean:.3f} ulp")
         if worst < args.bound:
             passed += 1
         else:
