@@ -1,0 +1,80 @@
+# ============================================================================
+# flow.mk : layout stages of the tile and the top
+# ============================================================================
+
+# Each level runs the flow scripts in build/flow/<level>. A stage reuses the
+# saved database of the stage before it, so a change reruns only from the
+# stage that it touches (make tile-clean-<stage> forces that).
+
+LAYOUT_THREADS ?= 8
+LAYOUT_ROOT    ?= $(CURDIR)/build/flow
+
+layout_results = $(LAYOUT_ROOT)/$(1)/results/asap7/$(1)/base
+
+# The netlist and SDC enter as the flow's synthesis results, and -o keeps the
+# flow from rebuilding them.
+layout_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+  WORK_HOME=$(LAYOUT_ROOT)/$(1) \
+  OPENROAD_EXE=$(LAYOUT_EXE) \
+  NUM_CORES=$(LAYOUT_THREADS) \
+  TILE_NETLIST=$(abspath $(TILE_NETLIST)) TILE_SDC=$(abspath $(TILE_SDC)) \
+  TOP_NETLIST=$(abspath $(TOP_NETLIST)) TOP_SDC=$(abspath $(TOP_SDC)) \
+  TILE_VIEWS=$(LAYOUT_ROOT)/tmb_tile/views \
+  $(LAYOUT_FLAGS) \
+  -o $(call layout_results,$(1))/1_2_yosys.v \
+  -o $(call layout_results,$(1))/1_2_yosys.sdc
+
+# layout_run: level, script, log name, then variables for the script
+layout_run = $(call layout_make,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(2) RUN_LOG_NAME_STEM=$(3) $(4)
+
+# layout_def: level, stage database, name of the DEF and netlist
+layout_def = $(call layout_run,$(1),write_def.tcl,write_$(3), \
+  ODB_FILE=$(call layout_results,$(1))/$(2).odb DEF_FILE=$(LAYOUT_ROOT)/$(1)/$(1)_$(3).def)
+
+# ----------------------------------------------------------------------------
+# Tile
+# ----------------------------------------------------------------------------
+TILE_RESULTS    := $(call layout_results,tmb_tile)
+TILE_PLACED_DEF := $(LAYOUT_ROOT)/tmb_tile/tmb_tile_gpl.def
+TILE_PLACED_V   := $(LAYOUT_ROOT)/tmb_tile/tmb_tile_gpl.v
+
+$(TILE_RESULTS)/1_2_yosys.v: $(TILE_NETLIST)
+	mkdir -p $(dir $@)
+	cp $< $@
+
+$(TILE_RESULTS)/1_2_yosys.sdc: $(TILE_SDC)
+	mkdir -p $(dir $@)
+	cp $< $@
+
+.PHONY: tile-floorplan tile-gpl tile-place tile-place-report tile-cts tile-route tile-final
+tile-floorplan: $(TILE_RESULTS)/1_2_yosys.v $(TILE_RESULTS)/1_2_yosys.sdc
+	$(call layout_make,tmb_tile) floorplan
+	$(call layout_def,tmb_tile,2_floorplan,floorplan)
+
+# Through global placement with the chains stitched, as in CI
+tile-gpl: tile-floorplan
+	$(call layout_make,tmb_tile) $(TILE_RESULTS)/3_3_place_gp.odb
+	$(call layout_def,tmb_tile,3_3_place_gp,gpl)
+	$(call layout_run,tmb_tile,place_checks.tcl,place_checks,CHECK_ODB=3_3_place_gp.odb CHECK_SDC=2_floorplan.sdc)
+
+tile-place: tile-floorplan
+	$(call layout_make,tmb_tile) place
+	$(call layout_def,tmb_tile,3_place,place)
+
+tile-place-report: tile-place
+	$(call layout_run,tmb_tile,place_report.tcl,place_report)
+
+tile-cts: tile-place
+	$(call layout_make,tmb_tile) cts
+	$(call layout_def,tmb_tile,4_cts,cts)
+
+tile-route: tile-cts
+	$(call layout_make,tmb_tile) route
+	$(call layout_def,tmb_tile,5_route,route)
+
+tile-final: tile-route
+	$(call layout_make,tmb_tile) finish
+
+tile-clean-%:
+	$(call layout_make,tmb_tile) clean_$*

@@ -1,0 +1,27 @@
+# ============================================================================
+# place_report.tcl : placed timing, worst paths and routing congestion
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 3_place.odb 3_place.sdc
+
+set report $::env(REPORTS_DIR)/place_timing.rpt
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Setup slack, worst at the slow corner
+# ----------------------------------------------------------------------------
+report_worst_slack -max -digits 1 > $report
+report_tns -max -digits 1 >> $report
+report_worst_slack -min -digits 1 >> $report
+
+report_checks -path_delay max -corner slow -group_path_count 40 -endpoint_path_count 1 \
+  -format end >> $report
+report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_count 1 \
+  -fields {fanout capacitance slew} -digits 1 >> $report
+
+# ----------------------------------------------------------------------------
+# Congestion
+# ----------------------------------------------------------------------------
+global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/place_congestion.rpt
+report_design_area >> $report

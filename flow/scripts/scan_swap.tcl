@@ -1,0 +1,101 @@
+# ============================================================================
+# scan_swap.tcl : plain flops to scan flops, enable on scan_en
+# ============================================================================
+
+# The kit's scan flop has more pins than the plain one, so swapMaster refuses
+# it. Each flop is rebuilt as a new instance on the same nets and renamed.
+
+set block    [ord::get_db_block]
+set database [ord::get_db]
+
+set enable_port [$block findBTerm scan_en]
+if {$enable_port == "NULL"} {
+  error "no scan_en port"
+}
+set enable_net [$enable_port getNet]
+if {$enable_net == "NULL"} {
+  set enable_net [odb::dbNet_create $block scan_en]
+  $enable_port connect $enable_net
+}
+
+# ----------------------------------------------------------------------------
+# Swap
+# ----------------------------------------------------------------------------
+set swapped 0
+set flops   {}
+foreach inst [$block getInsts] {
+  if {[regexp {^DFFHQNx([0-9]+)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> drive vt]} {
+    lappend flops [list $inst $drive $vt]
+  }
+}
+
+foreach flop $flops {
+  lassign $flop inst drive vt
+  set name   [$inst getName]
+  set master [$database findMaster SDFHx${drive}_ASAP7_75t_${vt}]
+  set scan   [odb::dbInst_create $block $master ${name}__scan]
+
+  foreach pin {CLK D QN} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net != "NULL"} {
+      [$scan findITerm $pin] connect $net
+    }
+  }
+  [$scan findITerm SE] connect $enable_net
+
+  odb::dbInst_destroy $inst
+  $scan rename $name
+  incr swapped
+}
+
+# ----------------------------------------------------------------------------
+# Clock gates open in test
+# ----------------------------------------------------------------------------
+# Synthesis ties the test enable of the gates that it infers low. Those are
+# moved to test_mode, so that every gate passes the clock in shift.
+set test_net [[$block findBTerm test_mode] getNet]
+set opened 0
+set ties   {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set enable [$inst findITerm SE]
+  set net    [$enable getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver ne "" && [string match TIELO* [[$driver getMaster] getName]]} {
+    $enable disconnect
+    $enable connect $test_net
+    lappend ties $net
+    incr opened
+  }
+}
+foreach net [lsort -unique $ties] {
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [llength [$net getBTerms]] == 0} {
+    odb::dbInst_destroy [[lindex $iterms 0] getInst]
+    odb::dbNet_destroy $net
+  }
+}
+
+# ----------------------------------------------------------------------------
+# No plain flop left
+# ----------------------------------------------------------------------------
+set plain 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match DFF* $master] || [string match DHL* $master]} {
+    puts "Flop without scan: [$inst getName] ($master)"
+    incr plain
+  }
+}
+if {$plain > 0} {
+  error "$plain flops have no scan twin"
+}
+
+puts "Scan swap: $swapped flops now SDFH, enable on [$enable_net getName], $opened clock gates on test_mode"

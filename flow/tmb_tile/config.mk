@@ -1,0 +1,62 @@
+# ============================================================================
+# config.mk : tile layout settings by stage
+# ============================================================================
+
+LAYOUT_DIR := $(abspath $(dir $(DESIGN_CONFIG))/..)
+include $(LAYOUT_DIR)/floorplan.mk
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+export PLATFORM             = asap7
+export DESIGN_NAME          = tmb_tile
+export DESIGN_NICKNAME      = tmb_tile
+export SYNTH_NETLIST_FILES  = $(TILE_NETLIST)
+export SDC_FILE             = $(TILE_SDC)
+export LAYOUT_SDC           = $(TILE_SDC)
+
+export ASAP7_USE_VT        ?= RVT LVT SLVT
+export CORNER               = WC
+export CORNERS              = slow fast
+export SLOW_LIB_FILES       = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES       = $(BC_NLDM_LIB_FILES)
+
+# The bank macro is read only for its pin positions, which set the east pins
+export ADDITIONAL_LEFS      = $(PLATFORM_DIR)/lef/$(BANK_MACRO).lef
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+export DIE_AREA             = 0 0 $(TILE_WIDTH) $(TILE_HEIGHT)
+export CORE_AREA            = $(TILE_CORE_MARGIN) $(TILE_CORE_MARGIN) \
+                              $(shell echo "$(TILE_WIDTH) - $(TILE_CORE_MARGIN)" | bc) \
+                              $(shell echo "$(TILE_HEIGHT) - $(TILE_CORE_MARGIN)" | bc)
+export FOOTPRINT_TCL        = $(LAYOUT_DIR)/scripts/tile_pins.tcl
+export POST_FLOORPLAN_TCL   = $(LAYOUT_DIR)/scripts/scan_swap.tcl
+export PDN_TCL              = $(LAYOUT_DIR)/scripts/tile_pdn.tcl
+
+export MIN_ROUTING_LAYER    = M2
+export MAX_ROUTING_LAYER    = M6
+export MIN_CLK_ROUTING_LAYER = M4
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LAYOUT_DIR)/scripts/scan_stitch.tcl
+export PLACE_DENSITY        ?= 0.66
+export GPL_TIMING_DRIVEN    = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT      = 100
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL         = $(LAYOUT_DIR)/scripts/post_cts.tcl
+export HOLD_SLACK_MARGIN    = 10
+export SETUP_SLACK_MARGIN   = 0.0
+
+# ----------------------------------------------------------------------------
+# Routing and reports
+# ----------------------------------------------------------------------------
+export SKIP_REPORT_METRICS  = 1
