@@ -136,3 +136,17 @@ endef
 
 .PHONY: FORCE
 FORCE:
+
+# ----------------------------------------------------------------------------
+# Tools present
+# ----------------------------------------------------------------------------
+
+.PHONY: check-tools
+check-tools:
+	@for tool in $(SYNTH) $(SIM) $(EQUIV) $(LAYOUT_EXE); do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+	@$(SYNTH) --version | head -1
+	@$(LAYOUT_EXE) -version | head -1
+	@$(SIM) --version | head -1
+	@$(EQUIV) --version | head -1
