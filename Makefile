@@ -71,7 +71,8 @@ views: tile-views top-final
 
 CI_DIR := build/ci
 
-ci: ci-bench ci-layout ci-early
+ci: check-tools
+	$(MAKE) --output-sync=target -j 3 ci-bench ci-layout ci-early
 	@echo "ci: all steps passed"
 
 ci-bench:

@@ -111,12 +111,12 @@ set_output_delay {*}$apb_outside -min 0         $apb_outputs
 # Resets
 # ----------------------------------------------------------------------------
 
-# core_rst_n is asynchronous and reaches only its domain's reset synchronizer, so it is bounded by one core period
+# core_rst_n is asynchronous and reaches only the reset synchronizers of both domains, so one core period bounds it
 set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 # core_rst_n has no hold relation to any clock
 set_false_path -hold -from [get_ports core_rst_n]
 
-# apb_presetn is asynchronous and reaches only its domain's reset synchronizer, so it is bounded by one core period
+# apb_presetn is asynchronous and reaches only the reset synchronizers of both domains, so one core period bounds it
 set_max_delay $core_period -ignore_clock_latency -from [get_ports apb_presetn]
 # apb_presetn has no hold relation to any clock
 set_false_path -hold -from [get_ports apb_presetn]
@@ -125,12 +125,14 @@ set_false_path -hold -from [get_ports apb_presetn]
 # Crossings between apb_pclk and core_clk
 # ----------------------------------------------------------------------------
 
-# Handshake data is held stable while its toggle crosses two synchronizer stages, so one core period bounds it
+# Request data is launched with its toggle and held while the toggle crosses two synchronizer stages, so one
+# core period bounds it
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks core_clk]
 # The clocks are asynchronous, so the crossing has no hold relation
 set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks core_clk]
 
-# Answer data is held stable while its toggle crosses two synchronizer stages, so one core period bounds it
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_pclk]
+# Answer data is launched with its toggle and held while the toggle crosses two synchronizer stages, so one
+# APB period bounds it
+set_max_delay $apb_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_pclk]
 # The clocks are asynchronous, so the crossing has no hold relation
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_pclk]

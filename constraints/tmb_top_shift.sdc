@@ -83,12 +83,12 @@ set_output_delay {*}$apb_outside -min 0           $apb_outputs
 # Resets
 # ----------------------------------------------------------------------------
 
-# core_rst_n is asynchronous and reaches only its domain's reset synchronizer, so it is bounded by one shift period
+# core_rst_n is asynchronous and reaches only the reset synchronizers of both domains, so one period bounds it
 set_max_delay $shift_period -ignore_clock_latency -from [get_ports core_rst_n]
 # core_rst_n has no hold relation to any clock
 set_false_path -hold -from [get_ports core_rst_n]
 
-# apb_presetn is asynchronous and reaches only its domain's reset synchronizer, so it is bounded by one shift period
+# apb_presetn is asynchronous and reaches only the reset synchronizers of both domains, so one period bounds it
 set_max_delay $shift_period -ignore_clock_latency -from [get_ports apb_presetn]
 # apb_presetn has no hold relation to any clock
 set_false_path -hold -from [get_ports apb_presetn]
@@ -97,13 +97,13 @@ set_false_path -hold -from [get_ports apb_presetn]
 # Crossings between apb_pclk and core_clk
 # ----------------------------------------------------------------------------
 
-# The two clock trees are not balanced against each other and no chain crosses between them, so both clocks stay
-# asynchronous in shift and the functional handshake paths keep the bound of one period
+# The two clock trees are not balanced against each other and no scan chain joins them, so the clocks stay
+# asynchronous in shift too. Request data is held while its toggle crosses, so one period bounds it.
 set_max_delay $shift_period -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks core_clk]
 # The clocks are asynchronous, so the crossing has no hold relation
 set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks core_clk]
 
-# Answer data is held stable while its toggle crosses two synchronizer stages, so one period bounds it
+# Answer data is held while its toggle crosses, so one period bounds it
 set_max_delay $shift_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_pclk]
 # The clocks are asynchronous, so the crossing has no hold relation
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_pclk]

@@ -1,0 +1,98 @@
+# ============================================================================
+# tmb_top.toml : sign-off of the engine top level
+# ============================================================================
+
+include = "signoff/tmb_top.limits.toml"
+design  = "designs/tmb_top.json"
+
+# ----------------------------------------------------------------------------
+# Files
+# ----------------------------------------------------------------------------
+
+[files]
+synth = "build/synth/tmb_top/tmb_top.v"
+def   = "build/flow/tmb_top/tmb_top_final.def"
+gds   = "build/flow/tmb_top/results/asap7/tmb_top/base/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/tmb_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/tmb_top_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# The kit's model ORs each write into the old word, so the project's own models stand in for it
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "tmb_tile"
+lef  = "build/flow/tmb_tile/views/tmb_tile.lef"
+gds  = "build/flow/tmb_tile/results/asap7/tmb_tile/base/6_final.gds"
+lib  = { slow = "build/flow/tmb_tile/views/tmb_tile_slow.lib", typical = "build/flow/tmb_tile/views/tmb_tile_typical.lib", fast = "build/flow/tmb_tile/views/tmb_tile_fast.lib" }
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops, chains and the clock gates' test enables are joined in layout, and the RTL ties scan_out low"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+# The tester holds both resets released while it shifts
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "apb_presetn"]
+modes  = ["shift"]
+reason = "both resets are held released by the tester in shift, and no chain passes a reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "apb_presetn"]
+modes  = ["func"]
+reason = "each reset asserts asynchronously and is released through a tmb_reset_sync in each clock domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.u_cdc.a_toggle", "u_regs.u_cdc.b_toggle"]
+reason = "toggle handshake: each toggle crosses through a two-flop tmb_sync without reset"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.u_cdc.a_hold", "u_regs.u_cdc.b_hold"]
+reason = "request and answer words are held from the request until the answer, and are taken on the synchronized toggle edge"
+
+# ----------------------------------------------------------------------------
+# Power and routing
+# ----------------------------------------------------------------------------
+
+# Each SRAM draws 2.5 mW when accessed every cycle at 900 MHz. Its Liberty clock-pin energy gives 2.42 mW
+# (1.345 pJ a rising and a falling edge), and these figures add the rest to each instance.
+[power]
+workload = "test=workload"
+from_ns  = "load_start_ns"
+to_ns    = "load_end_ns"
+macro_mw = { fakeram_256x64 = 0.08, fakeram_256x128 = 0.08 }
+
+[routing]
+top_supply_layer = "M9"
