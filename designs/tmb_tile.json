@@ -16,21 +16,50 @@
     "rtl/tmb_tile.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "core_clk", "period_ns": 1.111, "target_ns": 1.111}],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "tmb_tile_tb",
-    "files": ["tb/tmb_tile_tb.sv"],
+    "files": [
+      "tb/models/tmb_sram_stats_pkg.sv",
+      "tb/models/fakeram_256x64.sv",
+      "tb/tmb_tile_tb.sv"
+    ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=workload +tile=5 +sequence=1",
+      "+test=bubbles +seed=1",
+      "+test=reset"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/tmb_model.py",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "flow/tmb_tile/config.mk", "sdc": ["constraints/tmb_tile_flow.sdc"]},
+  "flow": {
+    "config": "flow/tmb_tile/config.mk",
+    "sdc": [
+      "constraints/tmb_tile_flow.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
