@@ -20,6 +20,7 @@ module tmb_cdc #(
   input  logic                 b_peer_rst_n,
   output logic                 b_req,
   output logic [REQ_WIDTH-1:0] b_req_data,
+  input  logic                 b_ans,
   input  logic [ANS_WIDTH-1:0] b_ans_data
 );
 
@@ -99,10 +100,14 @@ module tmb_cdc #(
   logic [2:0] b_wait;
   logic       b_live;
   logic       b_arrived;
+  logic       b_owing;
+  logic       b_answer;
 
   assign b_clear   = !b_rst_n || !b_peer_rst_n;
   assign b_live    = (b_wait == IDLE_CYCLES);
   assign b_arrived = b_live && (b_request_sync != b_seen);
+  assign b_owing   = (b_seen != b_toggle);
+  assign b_answer  = b_ans && b_owing;
 
   tmb_sync u_request_sync (
     .clk (b_clk),
@@ -124,7 +129,7 @@ module tmb_cdc #(
       if (b_arrived) begin
         b_seen <= b_request_sync;
       end
-      if (b_req) begin
+      if (b_answer) begin
         b_toggle <= b_seen;
       end
     end
@@ -137,7 +142,7 @@ module tmb_cdc #(
   end
 
   always_ff @(posedge b_clk) begin
-    if (b_req && !b_clear) begin
+    if (b_answer && !b_clear) begin
       b_hold <= b_ans_data;
     end
   end

@@ -31,7 +31,7 @@ module tmb_cdc_tb;
     end
     b_half_ps = period / 2;
     slow_ps   = 2 * ((a_half_ps > b_half_ps) ? a_half_ps : b_half_ps);
-    age_limit = 10 + (8 * slow_ps) / (2 * a_half_ps);
+    age_limit = 10 + (12 * slow_ps) / (2 * a_half_ps);
   end
 
   initial begin
@@ -76,6 +76,7 @@ module tmb_cdc_tb;
   logic                 a_dropped;
   logic                 b_req;
   logic [REQ_WIDTH-1:0] b_req_data;
+  logic                 b_ans;
   logic [ANS_WIDTH-1:0] b_ans_data;
 
   tmb_cdc #(
@@ -96,6 +97,7 @@ module tmb_cdc_tb;
     .b_peer_rst_n (b_peer_rst_n),
     .b_req        (b_req),
     .b_req_data   (b_req_data),
+    .b_ans        (b_ans),
     .b_ans_data   (b_ans_data)
   );
 
@@ -124,7 +126,27 @@ module tmb_cdc_tb;
   int issued_max   = 0;
   int b_requests   = 0;
 
-  assign b_ans_data = answer_of(b_req_data);
+  // The answer comes in the request's cycle or up to three cycles later,
+  // with a stray strobe now and then that must change nothing.
+  int answer_delay = -1;
+
+  initial begin
+    b_ans = 1'b0;
+  end
+
+  assign b_ans_data = (answer_delay == 0) ? answer_of(b_req_data) : 32'hDEAD_BEEF;
+
+  always @(posedge b_clk) begin
+    #0.01;
+    if (!b_rst_n) begin
+      answer_delay = -1;
+    end else if (b_req) begin
+      answer_delay = $urandom_range(3);
+    end else if (answer_delay >= 0) begin
+      answer_delay--;
+    end
+    b_ans = (answer_delay == 0) || ((answer_delay < 0) && ($urandom_range(19) == 0));
+  end
 
   always @(posedge b_clk) begin
     if (b_req) begin
@@ -255,7 +277,7 @@ module tmb_cdc_tb;
     begin
       int completed_before;
       completed_before = completed;
-      #(100 * slow_ps * 1ps);
+      #(200 * slow_ps * 1ps);
       check(completed > completed_before + 10, "no traffic after the resets");
     end
 
