@@ -24,15 +24,20 @@ EQUIV_WALL_S  := 2400
 FLOW_HOME ?= /opt/orfs/flow
 ASAP7_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
+lib_set = $(foreach vt,$(1), \
+            $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+            $(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+            $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+            $(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+            $(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
+
 # SLVT is left to layout repair, which must keep it under 28% of the cells
 SYNTH_VTS  := RVT LVT
-SYNTH_LIBS := $(foreach vt,$(SYNTH_VTS), \
-                $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
-                $(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
-                $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
-                $(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
-                $(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
+SYNTH_LIBS := $(call lib_set,$(SYNTH_VTS))
 SRAM_LIBS  := $(ASAP7_LIB)/fakeram_256x64.lib $(ASAP7_LIB)/fakeram_256x128.lib
+
+# Layout repair may take any Vt, so equivalence reads all three
+EQUIV_LIBS := $(call lib_set,RVT LVT SLVT)
 
 SYNTH_DONT_USE   := DFFHQx4_ASAP7_75t_* SDF* *x1p*_ASAP7* *xp*_ASAP7*
 SYNTH_CLOCK_GATE := ICGx1_ASAP7_75t_R
@@ -91,7 +96,7 @@ EQUIV_CONSTANTS := {scan_en: 0, test_mode: 0}
 # run_equivalence: level, netlist, name of the check
 define run_equivalence
 	rm -rf $(EQUIV_DIR)/$(3) && mkdir -p $(EQUIV_DIR)/$(3)/in
-	$(SYNTH) ref --top $(1) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) --remove-port scan_out \
+	$(SYNTH) ref --top $(1) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) --remove-port scan_out \
 	  --findings $(EQUIV_DIR)/$(3)/in/findings.txt -o $(EQUIV_DIR)/$(3)/in/ref.v \
 	  $(call design_files,$(1)) > $(EQUIV_DIR)/$(3)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/$(3)/ref.log; exit 1; }
 	python3 tools/drop_ports.py scan_out < $(2) > $(EQUIV_DIR)/$(3)/in/net.v
@@ -101,7 +106,7 @@ define run_equivalence
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
 	  echo "verilog_design1_top: '$(1)'"; \
 	  echo "verilog_design2_top: '$(1)'"; \
-	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(SYNTH_LIBS)))]"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBS)))]"; \
 	  echo "mode: replace"; \
 	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
