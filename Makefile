@@ -71,8 +71,7 @@ views: tile-views top-final
 
 CI_DIR := build/ci
 
-ci: check-tools
-	$(MAKE) --output-sync=target -j 3 ci-bench ci-layout ci-early
+ci: check-tools ci-bench ci-layout ci-early
 	@echo "ci: all steps passed"
 
 ci-bench:
@@ -81,6 +80,7 @@ ci-bench:
 
 ci-layout: tile-gpl
 	$(call run_equivalence,tmb_tile,$(TILE_PLACED_V),tmb_tile_placed)
+	@test -n "$(FLOORPLAN_CHECK)" || { echo "ci: no floorplan check is defined"; exit 1; }
 	$(FLOORPLAN_CHECK)
 
 ci-early: tile-gpl $(TOP_NETLIST)
