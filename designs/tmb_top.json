@@ -61,7 +61,7 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/tmb_model.py",
-  "macros": ["fakeram_256x64", "fakeram_256x128"],
+  "macros": ["fakeram_256x64", "fakeram_256x128", "tmb_tile"],
   "platform": "asap7",
   "flow": {"config": "flow/tmb_top/config.mk", "sdc": ["constraints/tmb_top_flow.sdc"]},
   "goal": null,
