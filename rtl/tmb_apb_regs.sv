@@ -88,7 +88,6 @@ module tmb_apb_regs (
   logic                 cdc_ready;
   logic                 cdc_done;
   logic [ANS_WIDTH-1:0] cdc_answer;
-  logic                 cdc_dropped;
   logic                 core_request;
   logic [REQ_WIDTH-1:0] core_request_data;
   logic                 core_answer_strobe;
@@ -106,7 +105,7 @@ module tmb_apb_regs (
     .a_req_data   (request_data),
     .a_done       (cdc_done),
     .a_ans_data   (cdc_answer),
-    .a_dropped    (cdc_dropped),
+    .a_dropped    (),
     .b_clk        (core_clk),
     .b_rst_n      (core_own_rst_n),
     .b_peer_rst_n (core_apb_rst_n),
@@ -218,11 +217,10 @@ module tmb_apb_regs (
       if (access_go) begin
         issued <= 1'b1;
       end
-      if (waiting && !issued && core_in_reset) begin
-        waiting     <= 1'b0;
-        apb_pready  <= 1'b1;
-        apb_pslverr <= 1'b1;
-      end
+
+      // An access waiting in a core reset ends on the reset as this domain
+      // sees it. The crossing's drop report would come a cycle later and can
+      // be missed in the cycle in which the reset arrives.
       if (issued && cdc_done) begin
         waiting     <= 1'b0;
         issued      <= 1'b0;
@@ -233,11 +231,7 @@ module tmb_apb_regs (
           tile_enable <= apb_pwdata[7:0];
           irq_enable  <= apb_pwdata[10:8];
         end
-      end
-
-      // A core reset can cut the answer off at any point, so a request in
-      // flight ends on the reset itself as well as on the drop report.
-      if (issued && !cdc_done && (cdc_dropped || core_in_reset)) begin
+      end else if (waiting && core_in_reset) begin
         waiting     <= 1'b0;
         issued      <= 1'b0;
         apb_pready  <= 1'b1;
@@ -252,8 +246,6 @@ module tmb_apb_regs (
         resync_issued <= 1'b1;
       end else if (resync_issued && cdc_done) begin
         resync_needed <= 1'b0;
-        resync_issued <= 1'b0;
-      end else if (resync_issued && cdc_dropped) begin
         resync_issued <= 1'b0;
       end
     end
