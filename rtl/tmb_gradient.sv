@@ -60,12 +60,8 @@ module tmb_gradient
   end
 
   logic [31:0] k_in;
-  logic [31:0] v_in;
-  logic [31:0] gy_in;
 
-  assign k_in  = {gr_data[15:0], 16'd0};
-  assign v_in  = {gr_data[31:16], 16'd0};
-  assign gy_in = {gr_data[47:32], 16'd0};
+  assign k_in = {gr_data[15:0], 16'd0};
 
   // --------------------------------------------------------------------------
   // Operand delays
@@ -78,8 +74,8 @@ module tmb_gradient
   logic [31:0] gaa;
   logic [31:0] gv;
 
-  logic [31:0] v_delay   [S_GB:1];
-  logic [31:0] gy_delay  [S_R:1];
+  logic [15:0] v_delay   [S_GB:1];
+  logic [15:0] gy_delay  [S_R:1];
   logic [31:0] x_delay   [S_H:S_X+1];
   logic [31:0] q_delay   [S_GB:S_Q+1];
   logic [31:0] a_delay   [S_GA:S_READ+1];
@@ -91,8 +87,8 @@ module tmb_gradient
 
   always_ff @(posedge clk) begin
     if (gr_valid[0]) begin
-      v_delay[1]  <= v_in;
-      gy_delay[1] <= gy_in;
+      v_delay[1]  <= gr_data[31:16];
+      gy_delay[1] <= gr_data[47:32];
     end
     for (int s = 1; s < S_GB; s++) begin
       if (gr_valid[s]) begin
@@ -184,6 +180,7 @@ module tmb_gradient
   // Parameters of the token's pass
   // --------------------------------------------------------------------------
 
+  // A bubble loads 1.0 into the decay registers of the carry loops.
   logic [31:0] e;
   logic [31:0] d_ga;
   logic [31:0] d_gb;
@@ -192,11 +189,11 @@ module tmb_gradient
     if (gr_valid[S_X-1]) begin
       e <= param_sets[gr_pass[S_X-1]][channel_at[S_X-1]][63:32];
     end
-    if (gr_valid[S_GA-1]) begin
-      d_ga <= param_sets[gr_pass[S_GA-1]][channel_at[S_GA-1]][31:0];
+    if (gr_valid[S_GA-1] || gr_valid[S_GA]) begin
+      d_ga <= gr_valid[S_GA-1] ? param_sets[gr_pass[S_GA-1]][channel_at[S_GA-1]][31:0] : ONE;
     end
-    if (gr_valid[S_GB-1]) begin
-      d_gb <= param_sets[gr_pass[S_GB-1]][channel_at[S_GB-1]][31:0];
+    if (gr_valid[S_GB-1] || gr_valid[S_GB]) begin
+      d_gb <= gr_valid[S_GB-1] ? param_sets[gr_pass[S_GB-1]][channel_at[S_GB-1]][31:0] : ONE;
     end
   end
 
@@ -227,7 +224,7 @@ module tmb_gradient
     .clk (clk),
     .en  (gr_valid[S_Q] | gr_valid[S_Q+1]),
     .a   (q),
-    .b   (v_delay[S_Q]),
+    .b   ({v_delay[S_Q], 16'd0}),
     .y   (qv)
   );
 
@@ -278,7 +275,7 @@ module tmb_gradient
     .clk (clk),
     .en  (gr_valid[S_R] | gr_valid[S_R+1]),
     .a   (r),
-    .b   (gy_delay[S_R]),
+    .b   ({gy_delay[S_R], 16'd0}),
     .y   (g1)
   );
 
@@ -301,7 +298,7 @@ module tmb_gradient
   tmb_fp_add u_vy_sub (
     .clk (clk),
     .en  (gr_valid[S_GB] | gr_valid[S_GB+1]),
-    .a   (v_delay[S_GB]),
+    .a   ({v_delay[S_GB], 16'd0}),
     .b   (y),
     .sub (1'b1),
     .y   (vy)
@@ -328,19 +325,38 @@ module tmb_gradient
   logic [31:0] gb_use;
   logic [31:0] ga_decayed;
   logic [31:0] gb_decayed;
+  logic [31:0] ga_loop;
+  logic [31:0] gb_loop;
   logic        ga_clear;
   logic        gb_clear;
+  logic        ga_loop_clear;
+  logic        gb_loop_clear;
+  logic        g1_valid;
+  logic        g2_valid;
 
-  assign ga_clear = gr_valid[S_GA] & gr_first[S_GA];
-  assign gb_clear = gr_valid[S_GB] & gr_first[S_GB];
-  assign ga_use   = ga_clear ? POS_ZERO : ga;
-  assign gb_use   = gb_clear ? POS_ZERO : gb;
+  // Selects in front of the loop operators come straight from registers of
+  // their own, because the valid bits also fan out to every stage enable.
+  // The loops and the carry terms clear their carries apart, so that the
+  // terms' multipliers do not load the loop path.
+  always_ff @(posedge clk) begin
+    ga_clear      <= gr_valid[S_GA-1] & gr_first[S_GA-1];
+    gb_clear      <= gr_valid[S_GB-1] & gr_first[S_GB-1];
+    ga_loop_clear <= gr_valid[S_GA-1] & gr_first[S_GA-1];
+    gb_loop_clear <= gr_valid[S_GB-1] & gr_first[S_GB-1];
+    g1_valid      <= gr_valid[S_GA+1];
+    g2_valid      <= gr_valid[S_GB+1];
+  end
+
+  assign ga_use  = ga_clear ? POS_ZERO : ga;
+  assign gb_use  = gb_clear ? POS_ZERO : gb;
+  assign ga_loop = ga_loop_clear ? POS_ZERO : ga;
+  assign gb_loop = gb_loop_clear ? POS_ZERO : gb;
 
   tmb_fp_mul u_ga_mul (
     .clk (clk),
     .en  (carry_enable),
-    .a   (gr_valid[S_GA] ? d_ga : ONE),
-    .b   (ga_use),
+    .a   (d_ga),
+    .b   (ga_loop),
     .y   (ga_decayed)
   );
 
@@ -348,7 +364,7 @@ module tmb_gradient
     .clk (clk),
     .en  (carry_enable),
     .a   (ga_decayed),
-    .b   (gr_valid[S_GA+2] ? g1 : NEG_ZERO),
+    .b   (g1_valid ? g1 : NEG_ZERO),
     .sub (1'b0),
     .y   (ga)
   );
@@ -356,8 +372,8 @@ module tmb_gradient
   tmb_fp_mul u_gb_mul (
     .clk (clk),
     .en  (carry_enable),
-    .a   (gr_valid[S_GB] ? d_gb : ONE),
-    .b   (gb_use),
+    .a   (d_gb),
+    .b   (gb_loop),
     .y   (gb_decayed)
   );
 
@@ -365,7 +381,7 @@ module tmb_gradient
     .clk (clk),
     .en  (carry_enable),
     .a   (gb_decayed),
-    .b   (gr_valid[S_GB+2] ? g2 : POS_ZERO),
+    .b   (g2_valid ? g2 : POS_ZERO),
     .sub (1'b1),
     .y   (gb)
   );
@@ -391,7 +407,7 @@ module tmb_gradient
     .clk (clk),
     .en  (gr_valid[S_GA] | gr_valid[S_GA+1]),
     .a   (ga_use),
-    .b   (v_delay[S_GA]),
+    .b   ({v_delay[S_GA], 16'd0}),
     .y   (gav)
   );
 

@@ -32,6 +32,10 @@ module tmb_param_accum
   localparam logic [31:0] POS_ZERO = 32'h0000_0000;
   localparam logic [31:0] NEG_ZERO = 32'h8000_0000;
 
+  if (GR_PASS_GAP_TOKENS < 1) begin : g_gap_check
+    $error("tmb_param_accum: the accumulator clear needs a gap token between passes");
+  end
+
   if (S_GW + 1 != TILE_PAR_LATENCY) begin : g_latency_check
     $error("tmb_param_accum: output stage %0d differs from TILE_PAR_LATENCY", S_GW + 1);
   end
@@ -45,20 +49,28 @@ module tmb_param_accum
   // --------------------------------------------------------------------------
 
   // An add and two registers make four stages, one per channel. The loops
-  // run from a pass's first token until its last has left them.
-  logic        start;
+  // run from two stages ahead of a pass's first token until its last token
+  // has left them. The start of a pass clears the first register after the
+  // add, not the add's input, to keep the clear off the add's path. The
+  // value so cleared belongs to the gap token after the previous pass.
+  logic        clear;
+  logic        in_valid;
   logic [31:0] gu_sum;
   logic [31:0] sw_sum;
   logic [31:0] gu_loop [S_FINAL:S_IN+3];
   logic [31:0] sw_loop [S_FINAL:S_IN+3];
 
-  assign start = gr_valid[S_IN] & gr_first[S_IN];
+  assign clear = gr_valid[S_IN-2] & gr_first[S_IN-2];
+
+  always_ff @(posedge clk) begin
+    in_valid <= gr_valid[S_IN-1];
+  end
 
   tmb_fp_add u_gu_add (
     .clk (clk),
     .en  (accum_enable),
-    .a   (start ? POS_ZERO : gu_loop[S_FINAL]),
-    .b   (gr_valid[S_IN] ? hvy : NEG_ZERO),
+    .a   (gu_loop[S_FINAL]),
+    .b   (in_valid ? hvy : NEG_ZERO),
     .sub (1'b0),
     .y   (gu_sum)
   );
@@ -66,16 +78,16 @@ module tmb_param_accum
   tmb_fp_add u_sw_add (
     .clk (clk),
     .en  (accum_enable),
-    .a   (start ? POS_ZERO : sw_loop[S_FINAL]),
-    .b   (gr_valid[S_IN] ? sws : NEG_ZERO),
+    .a   (sw_loop[S_FINAL]),
+    .b   (in_valid ? sws : NEG_ZERO),
     .sub (1'b0),
     .y   (sw_sum)
   );
 
   always_ff @(posedge clk) begin
     if (accum_enable) begin
-      gu_loop[S_IN+3] <= gu_sum;
-      sw_loop[S_IN+3] <= sw_sum;
+      gu_loop[S_IN+3] <= clear ? POS_ZERO : gu_sum;
+      sw_loop[S_IN+3] <= clear ? POS_ZERO : sw_sum;
       gu_loop[S_FINAL] <= gu_loop[S_IN+3];
       sw_loop[S_FINAL] <= sw_loop[S_IN+3];
     end

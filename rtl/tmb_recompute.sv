@@ -43,14 +43,14 @@ module tmb_recompute
   // --------------------------------------------------------------------------
 
   logic [31:0] x;
-  logic [31:0] v_delay    [S_X:1];
+  logic [15:0] v_delay    [S_X:1];
   logic [63:0] ckpt_delay [S_X:1];
   logic [31:0] x_delay    [S_ADD:S_X+1];
   logic [31:0] d;
 
   always_ff @(posedge clk) begin
     if (rc_valid[0]) begin
-      v_delay[1] <= {rc_data[31:16], 16'd0};
+      v_delay[1] <= rc_data[31:16];
     end
     for (int s = 1; s < S_X; s++) begin
       if (rc_valid[s]) begin
@@ -70,20 +70,25 @@ module tmb_recompute
     end
   end
 
+  // The operands that enter a loop are set to 1.0 and -0.0 a stage early,
+  // so that no select sits in front of the loop operators.
   always_ff @(posedge clk) begin
     if (rc_valid[S_X]) begin
       x_delay[S_X+1] <= x;
     end
-    for (int s = S_X + 1; s < S_ADD; s++) begin
+    for (int s = S_X + 1; s < S_ADD - 1; s++) begin
       if (rc_valid[s]) begin
         x_delay[s+1] <= x_delay[s];
       end
     end
+    if (rc_valid[S_ADD-1] || rc_valid[S_ADD]) begin
+      x_delay[S_ADD] <= rc_valid[S_ADD-1] ? x_delay[S_ADD-1] : NEG_ZERO;
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (rc_valid[S_X-1]) begin
-      d <= param_sets[rc_pass[S_X-1]][channel_before_x][31:0];
+    if (rc_valid[S_X-1] || rc_valid[S_X]) begin
+      d <= rc_valid[S_X-1] ? param_sets[rc_pass[S_X-1]][channel_before_x][31:0] : ONE;
     end
   end
 
@@ -104,7 +109,7 @@ module tmb_recompute
     .clk (clk),
     .en  (rc_valid[S_X] | rc_valid[S_X+1]),
     .a   (x),
-    .b   (v_delay[S_X]),
+    .b   ({v_delay[S_X], 16'd0}),
     .y   (xv)
   );
 
@@ -121,15 +126,22 @@ module tmb_recompute
   logic [31:0] a_decayed;
   logic [31:0] b_decayed;
   logic        load;
+  logic        xv_valid;
 
-  assign load  = rc_valid[S_X] & rc_first[S_X];
+  // Selects in front of the loop operators come straight from registers of
+  // their own, because the valid bits also fan out to every stage enable.
+  always_ff @(posedge clk) begin
+    load     <= rc_valid[S_X-1] & rc_first[S_X-1];
+    xv_valid <= rc_valid[S_ADD-1];
+  end
+
   assign a_use = load ? ckpt_delay[S_X][31:0] : a;
   assign b_use = load ? ckpt_delay[S_X][63:32] : b;
 
   tmb_fp_mul u_a_mul (
     .clk (clk),
     .en  (state_enable),
-    .a   (rc_valid[S_X] ? d : ONE),
+    .a   (d),
     .b   (a_use),
     .y   (a_decayed)
   );
@@ -138,7 +150,7 @@ module tmb_recompute
     .clk (clk),
     .en  (state_enable),
     .a   (a_decayed),
-    .b   (rc_valid[S_ADD] ? xv : NEG_ZERO),
+    .b   (xv_valid ? xv : NEG_ZERO),
     .sub (1'b0),
     .y   (a)
   );
@@ -146,7 +158,7 @@ module tmb_recompute
   tmb_fp_mul u_b_mul (
     .clk (clk),
     .en  (state_enable),
-    .a   (rc_valid[S_X] ? d : ONE),
+    .a   (d),
     .b   (b_use),
     .y   (b_decayed)
   );
@@ -155,7 +167,7 @@ module tmb_recompute
     .clk (clk),
     .en  (state_enable),
     .a   (b_decayed),
-    .b   (rc_valid[S_ADD] ? x_delay[S_ADD] : NEG_ZERO),
+    .b   (x_delay[S_ADD]),
     .sub (1'b0),
     .y   (b)
   );

@@ -194,7 +194,7 @@ module tmb_tile_ctrl
 
   assign state_start = rc_valid_pipe[STATE_STAGE] & rc_first_pipe[STATE_STAGE];
   assign carry_start = gr_valid_pipe[CARRY_STAGE] & gr_first_pipe[CARRY_STAGE];
-  assign accum_start = gr_valid_pipe[ACCUM_STAGE] & gr_first_pipe[ACCUM_STAGE];
+  assign accum_start = gr_valid_pipe[ACCUM_STAGE-2] & gr_first_pipe[ACCUM_STAGE-2];
 
   assign state_stop = rc_valid_pipe[STATE_STAGE+3] & rc_last_pipe[STATE_STAGE+3]
                     & channel_at[STATE_STAGE+3] == 2'd3;
