@@ -10,7 +10,7 @@ package tmb_pkg;
   localparam int CHANNELS = 4;
 
   // Scan chains per level
-  localparam int TILE_CHAINS = 32;
+  localparam int TILE_CHAINS = 16;
   localparam int TOP_CHAINS  = 40;
   localparam int SCAN_PORTS  = TOP_CHAINS + TILES * TILE_CHAINS;
 
