@@ -1,0 +1,592 @@
+// ============================================================================
+// tmb_sequencer.sv : slots, passes, sequences and the advance decision
+// ============================================================================
+
+module tmb_sequencer
+  import tmb_pkg::*;
+#(
+  parameter int OUT_DEPTH = 8
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // Configuration and status
+  input  logic [7:0]  cfg_tile_enable,
+  input  logic        bist_start,
+  input  logic        bist_busy,
+  output logic        hold,
+  output logic        accept,
+  output logic        engine_busy,
+  output logic        seq_done,
+  output logic [31:0] seq_count,
+  output logic        tlast_error,
+
+  // Input streams
+  input  logic [2:0]  fwd_count,
+  input  logic [2:0]  rev_count,
+  input  logic        fwd_beat,
+  input  logic        fwd_last,
+  input  logic        rev_beat,
+  input  logic        rev_last,
+  input  logic        ckpt_tlast_error,
+
+  // Checkpoint store
+  input  logic        staging_full,
+  input  logic [1:0]  param_full,
+  output logic        staging_taken,
+  output logic [1:0]  param_taken,
+
+  // Output side
+  input  logic [3:0]  out_count,
+  input  logic        out_busy,
+  input  logic        out_last_sent,
+  output logic        cap_gr_valid,
+  output logic [1:0]  cap_gr_channel,
+  output logic        cap_par_valid,
+  output logic [1:0]  cap_par_beat,
+  output logic        expect_gr_valid,
+  output logic        expect_par_valid,
+
+  // Advance, two cycles ahead of the tile edge
+  output logic        advance_early,
+  output logic [7:0]  seq_tile_enable,
+
+  // Token cycle to the columns, one cycle ahead of the tile edge
+  output logic        col_advance,
+  output logic [1:0]  col_channel,
+  output logic        col_slot_start,
+  output logic        col_rc_valid,
+  output logic        col_rc_chunk_first,
+  output logic        col_rc_pass_first,
+  output logic        col_rc_pass,
+  output logic        col_gr_valid,
+  output logic        col_gr_chunk_first,
+  output logic        col_gr_pass_first,
+  output logic        col_gr_pass_last,
+  output logic        col_gr_pass
+);
+
+  // ==========================================================================
+  // Output timing
+  // ==========================================================================
+
+  // Shadow stage 0 mirrors the column register and stage 1 the tile's input
+  // register, so a tile output matches stage 1 + latency.
+  localparam int GR_TAP  = 1 + TILE_GRAD_LATENCY;
+  localparam int PAR_TAP = 1 + TILE_PAR_LATENCY;
+
+  // Groups between a token's group and the group whose edges write its beats
+  localparam int TOKEN_GROUPS   = (3 + GR_TAP) / 4;
+  localparam int PAR_GROUPS [4] = '{(0 + PAR_TAP) / 4,
+                                    (1 + PAR_TAP) / 4,
+                                    (2 + PAR_TAP) / 4,
+                                    (3 + PAR_TAP) / 4};
+  localparam int HISTORY        = (PAR_GROUPS[3] > TOKEN_GROUPS) ? PAR_GROUPS[3] : TOKEN_GROUPS;
+  localparam int GAP_END        = 64 + GR_PASS_GAP_TOKENS;
+
+  // ==========================================================================
+  // Reset hold
+  // ==========================================================================
+
+  // Gates stay open and inputs closed for four edges after release, so every
+  // tile takes its own registered reset release on an open edge.
+  logic [3:0] hold_shift;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_shift <= 4'b1111;
+    end else begin
+      hold_shift <= {hold_shift[2:0], 1'b0};
+    end
+  end
+
+  assign hold = hold_shift[3];
+
+  // ==========================================================================
+  // Input TLAST checks
+  // ==========================================================================
+
+  // A pass is 32 chunks of 64 tokens, two beats each
+  logic [11:0] fwd_position;
+  logic [11:0] rev_position;
+  logic        fwd_error;
+  logic        rev_error;
+
+  assign fwd_error = fwd_beat && (fwd_last != (fwd_position == 12'd4095));
+  assign rev_error = rev_beat && (rev_last != (rev_position == 12'd4095));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fwd_position <= 12'd0;
+      rev_position <= 12'd0;
+      tlast_error  <= 1'b0;
+    end else begin
+      if (fwd_beat) begin
+        fwd_position <= fwd_position + 12'd1;
+      end
+      if (rev_beat) begin
+        rev_position <= rev_position + 12'd1;
+      end
+      if (fwd_error || rev_error || ckpt_tlast_error) begin
+        tlast_error <= 1'b1;
+      end
+    end
+  end
+
+  // A BIST start is granted only with nothing held, so no beat may be taken
+  // in its own cycle
+  logic accept_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accept_q <= 1'b0;
+    end else begin
+      accept_q <= !hold && !bist_busy && !bist_start && !tlast_error;
+    end
+  end
+
+  assign accept = accept_q && !bist_start;
+
+  // A beat in a slice's edge register reaches the head before the group that
+  // is decided now reads it, so it counts as present
+  logic       fwd_edge;
+  logic       rev_edge;
+  logic [2:0] fwd_present;
+  logic [2:0] rev_present;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fwd_edge <= 1'b0;
+      rev_edge <= 1'b0;
+    end else begin
+      fwd_edge <= fwd_beat;
+      rev_edge <= rev_beat;
+    end
+  end
+
+  assign fwd_present = fwd_count + {2'b00, fwd_edge};
+  assign rev_present = rev_count + {2'b00, rev_edge};
+
+  // ==========================================================================
+  // Job state
+  // ==========================================================================
+
+  logic       slot_active;
+  logic       slot_first;
+  logic       rc_active;
+  logic       rc_pass;
+  logic [4:0] rc_chunk;
+  logic [6:0] rc_count;
+  logic       gr_active;
+  logic       gr_pass;
+  logic [4:0] gr_chunk;
+  logic [6:0] gr_count;
+  logic [6:0] gr_end;
+  logic       next_rc_pass;
+  logic [4:0] next_rc_chunk;
+  logic       pending_gr;
+  logic       pending_gr_pass;
+  logic [4:0] pending_gr_chunk;
+
+  // Decision stage
+  logic       adv_phase_last;
+  logic [1:0] adv_phase;
+  logic       can_decide;
+
+  // Group history, entry 1 is the last group that ran
+  logic [HISTORY:1] hist_gr_valid;
+  logic [HISTORY:1] hist_gr_last;
+
+  // Reservations
+  logic [1:0] fwd_pending;
+  logic [1:0] rev_pending;
+  logic [3:0] reserved;
+  logic [2:0] group_beats;
+  logic [1:0] write_beats;
+
+  // ==========================================================================
+  // Group decision
+  // ==========================================================================
+
+  logic slot_done;
+  logic slot_boundary;
+  logic new_sequence;
+  logic drained;
+  logic enables_ok;
+  logic rc_ready;
+  logic start_slot;
+  logic drain_needed;
+  logic fwd_ok;
+  logic rev_ok;
+  logic rc_issue;
+  logic gr_token;
+  logic gr_issue;
+  logic gr_real;
+  logic room_ok;
+  logic go;
+
+  assign can_decide = !advance_early || adv_phase_last;
+
+  assign slot_done = (!rc_active || (rc_count == 7'd64))
+                  && (!gr_active || (gr_count == gr_end));
+
+  assign slot_boundary = !slot_active || slot_done;
+
+  // Drain while any issued gradient token or parameter beat is still inside
+  always_comb begin
+    drain_needed = 1'b0;
+    for (int k = 1; k <= HISTORY; k++) begin
+      if ((k <= TOKEN_GROUPS) && hist_gr_valid[k]) begin
+        drain_needed = 1'b1;
+      end
+      if ((k <= PAR_GROUPS[3]) && hist_gr_last[k]) begin
+        drain_needed = 1'b1;
+      end
+    end
+  end
+
+  // Beats that the next group's four edges will write
+  always_comb begin
+    group_beats = 3'd0;
+    if (hist_gr_valid[TOKEN_GROUPS]) begin
+      group_beats = group_beats + 3'd2;
+    end
+    for (int b = 0; b < 4; b++) begin
+      if (hist_gr_last[PAR_GROUPS[b]]) begin
+        group_beats = group_beats + 3'd1;
+      end
+    end
+  end
+
+  // A new sequence waits for a full drain unless its enables match
+  assign drained = !pending_gr
+                && !drain_needed
+                && (reserved == 4'd0)
+                && !advance_early
+                && !col_advance;
+
+  assign new_sequence = !next_rc_pass && (next_rc_chunk == 5'd31);
+  assign enables_ok   = !new_sequence || drained || (cfg_tile_enable == seq_tile_enable);
+  assign rc_ready     = staging_full
+                     && ((next_rc_chunk != 5'd31) || param_full[next_rc_pass])
+                     && enables_ok;
+  assign start_slot   = can_decide && !hold && slot_boundary && (pending_gr || rc_ready);
+
+  assign fwd_ok   = (fwd_pending == 2'd0) ? (fwd_present >= 3'd2) : (fwd_present >= 3'd4);
+  assign rev_ok   = (rev_pending == 2'd0) ? (rev_present >= 3'd2) : (rev_present >= 3'd4);
+  assign rc_issue = slot_active && rc_active && (rc_count != 7'd64) && fwd_ok;
+  assign gr_token = gr_count < 7'd64;
+  assign gr_issue = slot_active && gr_active && (gr_count != gr_end) && (!gr_token || rev_ok);
+  assign gr_real  = gr_issue && gr_token;
+  assign room_ok  = ({1'b0, out_count} + {1'b0, reserved} + {2'b00, group_beats}) <= 5'(OUT_DEPTH);
+
+  assign go = can_decide
+           && !hold
+           && !start_slot
+           && room_ok
+           && (rc_issue || gr_issue || drain_needed);
+
+  // ==========================================================================
+  // Slot and job registers
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_active      <= 1'b0;
+      slot_first       <= 1'b0;
+      rc_active        <= 1'b0;
+      rc_pass          <= 1'b0;
+      rc_chunk         <= 5'd0;
+      rc_count         <= 7'd0;
+      gr_active        <= 1'b0;
+      gr_pass          <= 1'b0;
+      gr_chunk         <= 5'd0;
+      gr_count         <= 7'd0;
+      gr_end           <= 7'd64;
+      next_rc_pass     <= 1'b0;
+      next_rc_chunk    <= 5'd31;
+      pending_gr       <= 1'b0;
+      pending_gr_pass  <= 1'b0;
+      pending_gr_chunk <= 5'd0;
+      seq_tile_enable  <= 8'h00;
+    end else if (start_slot) begin
+      slot_active <= 1'b1;
+      slot_first  <= 1'b1;
+
+      // Gradient job of the last slot's recompute
+      gr_active <= pending_gr;
+      gr_pass   <= pending_gr_pass;
+      gr_chunk  <= pending_gr_chunk;
+      gr_count  <= 7'd0;
+      gr_end    <= (pending_gr_chunk == 5'd0) ? 7'(GAP_END) : 7'd64;
+
+      // Recompute job, if its checkpoint and parameters are staged
+      rc_active  <= rc_ready;
+      rc_pass    <= next_rc_pass;
+      rc_chunk   <= next_rc_chunk;
+      rc_count   <= 7'd0;
+      pending_gr <= rc_ready;
+      if (rc_ready) begin
+        pending_gr_pass  <= next_rc_pass;
+        pending_gr_chunk <= next_rc_chunk;
+        next_rc_chunk    <= next_rc_chunk - 5'd1;
+        if (next_rc_chunk == 5'd0) begin
+          next_rc_pass <= !next_rc_pass;
+        end
+        if (new_sequence) begin
+          seq_tile_enable <= cfg_tile_enable;
+        end
+      end
+    end else begin
+      if (can_decide && !hold && slot_boundary) begin
+        slot_active <= 1'b0;
+      end
+      if (go) begin
+        slot_first <= 1'b0;
+        if (rc_issue) begin
+          rc_count <= rc_count + 7'd1;
+        end
+        if (gr_issue) begin
+          gr_count <= gr_count + 7'd1;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Group register
+  // ==========================================================================
+
+  logic tok_slot_start;
+  logic tok_rc_valid;
+  logic tok_rc_chunk_first;
+  logic tok_rc_pass_first;
+  logic tok_rc_pass;
+  logic tok_gr_valid;
+  logic tok_gr_chunk_first;
+  logic tok_gr_pass_first;
+  logic tok_gr_pass_last;
+  logic tok_gr_pass;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      advance_early  <= 1'b0;
+      adv_phase      <= 2'd0;
+      adv_phase_last <= 1'b0;
+    end else if (go) begin
+      advance_early  <= 1'b1;
+      adv_phase      <= 2'd0;
+      adv_phase_last <= 1'b0;
+    end else if (advance_early && !adv_phase_last) begin
+      adv_phase      <= adv_phase + 2'd1;
+      adv_phase_last <= (adv_phase == 2'd2);
+    end else begin
+      advance_early  <= 1'b0;
+      adv_phase_last <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tok_slot_start     <= 1'b0;
+      tok_rc_valid       <= 1'b0;
+      tok_rc_chunk_first <= 1'b0;
+      tok_rc_pass_first  <= 1'b0;
+      tok_rc_pass        <= 1'b0;
+      tok_gr_valid       <= 1'b0;
+      tok_gr_chunk_first <= 1'b0;
+      tok_gr_pass_first  <= 1'b0;
+      tok_gr_pass_last   <= 1'b0;
+      tok_gr_pass        <= 1'b0;
+    end else if (go) begin
+      tok_slot_start     <= slot_active && slot_first;
+      tok_rc_valid       <= rc_issue;
+      tok_rc_chunk_first <= rc_issue && (rc_count == 7'd0);
+      tok_rc_pass_first  <= rc_issue && (rc_count == 7'd0) && (rc_chunk == 5'd31);
+      tok_rc_pass        <= rc_pass;
+      tok_gr_valid       <= gr_real;
+      tok_gr_chunk_first <= gr_real && (gr_count == 7'd0);
+      tok_gr_pass_first  <= gr_real && (gr_count == 7'd0) && (gr_chunk == 5'd31);
+      tok_gr_pass_last   <= gr_real && (gr_count == 7'd63) && (gr_chunk == 5'd0);
+      tok_gr_pass        <= gr_pass;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hist_gr_valid <= '0;
+      hist_gr_last  <= '0;
+    end else if (go) begin
+      hist_gr_valid <= {hist_gr_valid[HISTORY-1:1], gr_real};
+      hist_gr_last  <= {hist_gr_last[HISTORY-1:1], gr_real && (gr_count == 7'd63) && (gr_chunk == 5'd0)};
+    end
+  end
+
+  // ==========================================================================
+  // Column stage
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      col_advance        <= 1'b0;
+      col_channel        <= 2'd0;
+      col_slot_start     <= 1'b0;
+      col_rc_valid       <= 1'b0;
+      col_rc_chunk_first <= 1'b0;
+      col_rc_pass_first  <= 1'b0;
+      col_rc_pass        <= 1'b0;
+      col_gr_valid       <= 1'b0;
+      col_gr_chunk_first <= 1'b0;
+      col_gr_pass_first  <= 1'b0;
+      col_gr_pass_last   <= 1'b0;
+      col_gr_pass        <= 1'b0;
+    end else begin
+      col_advance        <= advance_early;
+      col_channel        <= adv_phase;
+      col_slot_start     <= advance_early && tok_slot_start && (adv_phase == 2'd0);
+      col_rc_valid       <= advance_early && tok_rc_valid;
+      col_rc_chunk_first <= advance_early && tok_rc_chunk_first;
+      col_rc_pass_first  <= advance_early && tok_rc_pass_first;
+      col_rc_pass        <= tok_rc_pass;
+      col_gr_valid       <= advance_early && tok_gr_valid;
+      col_gr_chunk_first <= advance_early && tok_gr_chunk_first;
+      col_gr_pass_first  <= advance_early && tok_gr_pass_first;
+      col_gr_pass_last   <= advance_early && tok_gr_pass_last;
+      col_gr_pass        <= tok_gr_pass;
+    end
+  end
+
+  // Staging and parameter sets are free once the first token's last cycle
+  // has been taken into the columns
+  logic first_taken;
+
+  assign first_taken      = col_advance && col_rc_valid && col_rc_chunk_first && (col_channel == 2'd3);
+  assign staging_taken    = first_taken;
+  assign param_taken[0]   = first_taken && col_rc_pass_first && !col_rc_pass;
+  assign param_taken[1]   = first_taken && col_rc_pass_first && col_rc_pass;
+
+  // ==========================================================================
+  // Stream reservations
+  // ==========================================================================
+
+  logic fwd_pop;
+  logic rev_pop;
+
+  assign fwd_pop = col_advance && col_rc_valid && (col_channel == 2'd3);
+  assign rev_pop = col_advance && col_gr_valid && (col_channel == 2'd3);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fwd_pending <= 2'd0;
+      rev_pending <= 2'd0;
+    end else begin
+      fwd_pending <= fwd_pending + 2'((go && rc_issue) ? 1 : 0) - 2'(fwd_pop ? 1 : 0);
+      rev_pending <= rev_pending + 2'((go && gr_real) ? 1 : 0) - 2'(rev_pop ? 1 : 0);
+    end
+  end
+
+  // ==========================================================================
+  // Tile output shadow
+  // ==========================================================================
+
+  // One entry per advancing edge: gradient valid, channel, last token of pass
+  logic [PAR_TAP:0] shadow_valid;
+  logic [PAR_TAP:0] shadow_last;
+  logic [1:0]       shadow_channel [PAR_TAP+1];
+  logic             fresh;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      shadow_valid <= '0;
+      shadow_last  <= '0;
+    end else if (col_advance) begin
+      shadow_valid <= {shadow_valid[PAR_TAP-1:0], col_gr_valid};
+      shadow_last  <= {shadow_last[PAR_TAP-1:0], col_gr_pass_last};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (col_advance) begin
+      shadow_channel[0] <= col_channel;
+      for (int k = 1; k <= PAR_TAP; k++) begin
+        shadow_channel[k] <= shadow_channel[k-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fresh <= 1'b0;
+    end else begin
+      fresh <= col_advance;
+    end
+  end
+
+  assign cap_gr_valid   = fresh && shadow_valid[GR_TAP];
+  assign cap_gr_channel = shadow_channel[GR_TAP];
+  assign cap_par_valid  = fresh && shadow_valid[PAR_TAP] && shadow_last[PAR_TAP];
+  assign cap_par_beat   = shadow_channel[PAR_TAP];
+
+  assign expect_gr_valid  = shadow_valid[GR_TAP];
+  assign expect_par_valid = shadow_valid[PAR_TAP] && shadow_last[PAR_TAP];
+
+  // ==========================================================================
+  // Output room
+  // ==========================================================================
+
+  always_comb begin
+    write_beats = 2'd0;
+    if (cap_gr_valid && (cap_gr_channel == 2'd3)) begin
+      write_beats = 2'd2;
+    end else if (cap_par_valid) begin
+      write_beats = 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reserved <= 4'd0;
+    end else begin
+      reserved <= reserved + (go ? {1'b0, group_beats} : 4'd0) - {2'b00, write_beats};
+    end
+  end
+
+  // ==========================================================================
+  // Status
+  // ==========================================================================
+
+  logic out_pass;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_pass  <= 1'b0;
+      seq_done  <= 1'b0;
+      seq_count <= 32'd0;
+    end else begin
+      seq_done <= out_last_sent && out_pass;
+      if (out_last_sent) begin
+        out_pass <= !out_pass;
+      end
+      if (seq_done) begin
+        seq_count <= seq_count + 32'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      engine_busy <= 1'b0;
+    end else begin
+      engine_busy <= slot_active
+                  || pending_gr
+                  || drain_needed
+                  || (reserved != 4'd0)
+                  || advance_early
+                  || col_advance
+                  || out_busy
+                  || (fwd_present != 3'd0)
+                  || (rev_present != 3'd0);
+    end
+  end
+
+endmodule
