@@ -74,12 +74,12 @@ reason = "each reset asserts asynchronously and is released through a tmb_reset_
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_regs.u_cdc.a_toggle", "u_regs.u_cdc.b_toggle"]
+from   = ["u_regs.u_cdc.a_toggle*", "u_regs.u_cdc.b_toggle*"]
 reason = "toggle handshake: each toggle crosses through a two-flop tmb_sync without reset"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_regs.u_cdc.a_hold", "u_regs.u_cdc.b_hold"]
+from   = ["u_regs.u_cdc.a_hold*", "u_regs.u_cdc.b_hold*"]
 reason = "request and answer words are held from the request until the answer, and are taken on the synchronized toggle edge"
 
 # ----------------------------------------------------------------------------
