@@ -132,11 +132,24 @@ comma := ,
 
 SIM_DIR := build/sim
 
-# run_simulation: bench top, files, plusargs, name of the run
+# Cell models for the clock gates that the RTL instantiates, read as a library
+CELL_MODELS := -v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+bench_top   = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' designs/$(1).json)
+bench_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' designs/$(1).json)
+bench_runs  = python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' designs/$(1).json
+
+# run_simulation: level, extra models. Every run of the level's bench, in four states, must end on BENCH PASS.
 define run_simulation
-	mkdir -p $(SIM_DIR)/$(4)
-	$(SIM) sim --threads 4 --top $(1) $(2) $(3) > $(SIM_DIR)/$(4)/sim.log 2>&1; \
-	  status=$$?; tail -3 $(SIM_DIR)/$(4)/sim.log; test $$status -eq 0 && tail -1 $(SIM_DIR)/$(4)/sim.log | grep -q 'BENCH PASS'
+	@rm -rf $(SIM_DIR)/$(1) && mkdir -p $(SIM_DIR)/$(1)
+	@$(call bench_runs,$(1)) | { failed=0; while read -r args; do \
+	  name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
+	  $(SIM) sim --threads 4 --seed 1 --top $(call bench_top,$(1)) \
+	    $(call design_files,$(1)) $(2) $(CELL_MODELS) $(call bench_files,$(1)) $$args +period_ns=$(3) \
+	    > $(SIM_DIR)/$(1)/$$name.log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && [ "$$(tail -1 $(SIM_DIR)/$(1)/$$name.log)" = "BENCH PASS" ]; then \
+	    echo "PASS $(1) $$name"; else echo "FAIL $(1) $$name (exit $$status)"; failed=1; fi; \
+	done; exit $$failed; }
 endef
 
 .PHONY: FORCE
