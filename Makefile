@@ -14,11 +14,11 @@ TOP_SDC  := constraints/tmb_top_flow.sdc
 
 SIGNOFF_THREADS := 8
 
-.PHONY: help model vectors synth-tile synth-top synth equiv-tile-synth equiv-tile
+.PHONY: help model vectors synth-tile synth-top synth equiv-tile-synth equiv-tile sim-tile sim-top
 .PHONY: views ci ci-bench ci-layout ci-early signoff signoff-tile signoff-top
 
 help:
-	@echo "model vectors synth-tile synth-top equiv-tile-synth equiv-tile"
+	@echo "model vectors synth-tile synth-top equiv-tile-synth equiv-tile sim-tile sim-top"
 	@echo "tile-floorplan tile-gpl tile-place tile-cts tile-route tile-final (and top-*)"
 	@echo "views ci signoff"
 
@@ -51,6 +51,18 @@ equiv-tile-synth: $(TILE_NETLIST)
 
 equiv-tile: tile-gpl
 	$(call run_equivalence,tmb_tile,$(TILE_PLACED_V),tmb_tile_placed)
+
+# ----------------------------------------------------------------------------
+# Testbenches in the four-state simulator
+# ----------------------------------------------------------------------------
+
+SRAM_MODELS := tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv
+
+sim-tile:
+	$(call run_simulation,tmb_tile,,1.111)
+
+sim-top:
+	$(call run_simulation,tmb_top,$(SRAM_MODELS),1.111)
 
 # ----------------------------------------------------------------------------
 # Hand-off views
