@@ -87,8 +87,8 @@ ci: check-tools ci-bench ci-layout ci-early
 	@echo "ci: all steps passed"
 
 ci-bench:
-	signoff run signoff/tmb_tile.toml --only lock,design,bench --out $(CI_DIR)/tmb_tile_bench
-	signoff run signoff/tmb_top.toml --only lock,design,bench --out $(CI_DIR)/tmb_top_bench
+	signoff run signoff/tmb_tile.toml -j $(SIGNOFF_THREADS) --only lock,design,bench --out $(CI_DIR)/tmb_tile_bench
+	signoff run signoff/tmb_top.toml -j $(SIGNOFF_THREADS) --only lock,design,bench --out $(CI_DIR)/tmb_top_bench
 
 ci-layout: tile-gpl
 	$(call run_equivalence,tmb_tile,$(TILE_PLACED_V),tmb_tile_placed)
@@ -96,8 +96,8 @@ ci-layout: tile-gpl
 	$(FLOORPLAN_CHECK)
 
 ci-early: tile-gpl $(TOP_NETLIST)
-	signoff run signoff/tmb_tile.toml --early $(TILE_PLACED_DEF) --out $(CI_DIR)/tmb_tile_early
-	signoff run signoff/tmb_top.toml --early $(TOP_NETLIST) --out $(CI_DIR)/tmb_top_early
+	signoff run signoff/tmb_tile.toml -j $(SIGNOFF_THREADS) --early $(TILE_PLACED_DEF) --out $(CI_DIR)/tmb_tile_early
+	signoff run signoff/tmb_top.toml -j $(SIGNOFF_THREADS) --early $(TOP_NETLIST) --out $(CI_DIR)/tmb_top_early
 
 # ----------------------------------------------------------------------------
 # Sign-off
