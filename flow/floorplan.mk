@@ -2,9 +2,7 @@
 # floorplan.mk : outline and spacing shared by both levels
 # ============================================================================
 
-# Sizes are in microns. Macro and tile positions sit on a 0.432 um grid in x
-# and a 2.16 um grid in y, so that tile pins, SRAM pins and the top's M4
-# tracks line up.
+# Sizes are in microns.
 
 # ----------------------------------------------------------------------------
 # Tile outline
@@ -16,15 +14,32 @@ export TILE_CORE_MARGIN  ?= 1.08
 # ----------------------------------------------------------------------------
 # Bank column east of each tile
 # ----------------------------------------------------------------------------
+# The two banks stand 1.2 um apart, so their M4 supply rails never meet.
 export BANK_MACRO        = fakeram_256x64
 export BANK_GAP          = 6.048
 export BANK_OFFSET       ?= 38.88
+export BANK_PITCH        = 43.2
 
 # ----------------------------------------------------------------------------
 # Top outline
 # ----------------------------------------------------------------------------
-export TOP_CHANNEL       = 10.8
+# Channels are upper bounds: positions are rounded down to the grid.
+export TOP_WIDTH         ?= 573.156
+export TOP_HEIGHT        ?= 380.16
+export TOP_CORE_MARGIN   = 2.16
+export TOP_CHANNEL       = 12.0
 export TOP_STRIP_HEIGHT  = 40.0
-export TOP_EDGE_MARGIN   = 2.16
 export CKPT_MACRO        = fakeram_256x128
-export CKPT_CHANNEL      = 12.096
+export CKPT_CHANNEL      = 12.0
+
+# ----------------------------------------------------------------------------
+# Bumps over the top
+# ----------------------------------------------------------------------------
+# VDD and VSS bumps alternate on a 50 um grid, VDD where column plus row is
+# even. Each bump column has a VDD M9 strap 4 um west of its centre and a VSS
+# strap 4 um east, and each bump row the same on M8, so every bump lands on a
+# strap of its own net.
+export BUMP_PITCH        = 50.0
+export BUMP_X0           ?= 36.568
+export BUMP_Y0           ?= 15.08
+export BUMP_STRAP_OFFSET = 4.0

@@ -20,7 +20,7 @@ layout_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(LAYOUT_THREADS) \
   TILE_NETLIST=$(abspath $(TILE_NETLIST)) TILE_SDC=$(abspath $(TILE_SDC)) \
   TOP_NETLIST=$(abspath $(TOP_NETLIST)) TOP_SDC=$(abspath $(TOP_SDC)) \
-  TILE_VIEWS=$(LAYOUT_ROOT)/tmb_tile/views \
+  TILE_VIEWS=$(TILE_VIEWS) \
   $(LAYOUT_FLAGS) \
   -o $(call layout_results,$(1))/1_2_yosys.v \
   -o $(call layout_results,$(1))/1_2_yosys.sdc
@@ -47,7 +47,7 @@ $(TILE_RESULTS)/1_2_yosys.sdc: $(TILE_SDC)
 	mkdir -p $(dir $@)
 	cp $< $@
 
-.PHONY: tile-floorplan tile-gpl tile-place tile-place-report tile-cts tile-route tile-final
+.PHONY: tile-floorplan tile-gpl tile-place tile-place-report tile-cts tile-route tile-final tile-views
 tile-floorplan: $(TILE_RESULTS)/1_2_yosys.v $(TILE_RESULTS)/1_2_yosys.sdc
 	$(call layout_make,tmb_tile) floorplan
 	$(call layout_def,tmb_tile,2_floorplan,floorplan)
@@ -76,5 +76,67 @@ tile-route: tile-cts
 tile-final: tile-route
 	$(call layout_make,tmb_tile) finish
 
+# One session a corner, from the routed tile unless VIEW_STAGE names another
+VIEW_STAGE      ?= 6_final
+TILE_VIEWS      := $(LAYOUT_ROOT)/tmb_tile/views
+TILE_LEF        := $(TILE_VIEWS)/tmb_tile.lef
+TILE_VIEW_FILES := $(TILE_LEF) $(foreach corner,slow typical fast,$(TILE_VIEWS)/tmb_tile_$(corner).lib)
+
+$(TILE_RESULTS)/$(VIEW_STAGE).odb: $(TILE_RESULTS)/1_2_yosys.v $(TILE_RESULTS)/1_2_yosys.sdc
+	$(call layout_make,tmb_tile) $@
+
+$(TILE_VIEWS)/tmb_tile_%.lib: $(TILE_RESULTS)/$(VIEW_STAGE).odb
+	$(call layout_run,tmb_tile,tile_views.tcl,views_$*,CORNERS=$* VIEW_STAGE=$(VIEW_STAGE) VIEW_DIR=$(TILE_VIEWS))
+
+$(TILE_LEF): $(TILE_VIEWS)/tmb_tile_slow.lib
+
+tile-views: $(TILE_VIEW_FILES)
+
 tile-clean-%:
 	$(call layout_make,tmb_tile) clean_$*
+
+# ----------------------------------------------------------------------------
+# Top
+# ----------------------------------------------------------------------------
+TOP_RESULTS    := $(call layout_results,tmb_top)
+TOP_PLACED_DEF := $(LAYOUT_ROOT)/tmb_top/tmb_top_gpl.def
+TOP_PLACED_V   := $(LAYOUT_ROOT)/tmb_top/tmb_top_gpl.v
+
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST)
+	mkdir -p $(dir $@)
+	cp $< $@
+
+$(TOP_RESULTS)/1_2_yosys.sdc: $(TOP_SDC)
+	mkdir -p $(dir $@)
+	cp $< $@
+
+.PHONY: top-floorplan top-gpl top-place top-place-report top-cts top-route top-final
+top-floorplan: $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(TILE_VIEW_FILES)
+	$(call layout_make,tmb_top) floorplan
+	$(call layout_def,tmb_top,2_floorplan,floorplan)
+
+top-gpl: top-floorplan
+	$(call layout_make,tmb_top) $(TOP_RESULTS)/3_3_place_gp.odb
+	$(call layout_def,tmb_top,3_3_place_gp,gpl)
+	$(call layout_run,tmb_top,place_checks.tcl,place_checks,CHECK_ODB=3_3_place_gp.odb CHECK_SDC=2_floorplan.sdc)
+
+top-place: top-floorplan
+	$(call layout_make,tmb_top) place
+	$(call layout_def,tmb_top,3_place,place)
+
+top-place-report: top-place
+	$(call layout_run,tmb_top,place_report.tcl,place_report)
+
+top-cts: top-place
+	$(call layout_make,tmb_top) cts
+	$(call layout_def,tmb_top,4_cts,cts)
+
+top-route: top-cts
+	$(call layout_make,tmb_top) route
+	$(call layout_def,tmb_top,5_route,route)
+
+top-final: top-route
+	$(call layout_make,tmb_top) finish
+
+top-clean-%:
+	$(call layout_make,tmb_top) clean_$*

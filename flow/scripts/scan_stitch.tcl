@@ -94,10 +94,19 @@ foreach clock [all_clocks] {
   }
 }
 
+# A flop's scan input is its SI pin, or for a flop with an asynchronous reset
+# the B2 input of the scan mux ahead of its D
 set flops {}
 foreach inst [$block getInsts] {
-  set si [$inst findITerm SI]
-  if {$si == "NULL" || [$si getNet] != "NULL"} {
+  set entry [$inst findITerm SI]
+  if {$entry == "NULL" && [string match DFFASR* [[$inst getMaster] getName]]} {
+    foreach iterm [[[$inst findITerm D] getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [string match AO22* [[[$iterm getInst] getMaster] getName]]} {
+        set entry [[$iterm getInst] findITerm B2]
+      }
+    }
+  }
+  if {$entry == "NULL" || [$entry getNet] != "NULL"} {
     continue
   }
   set name [$inst getName]
@@ -105,7 +114,7 @@ foreach inst [$block getInsts] {
     error "scan flop $name has no clock"
   }
   lassign [inst_center $inst] x y
-  lappend flops [list $inst $x $y [dict get $domain $name]]
+  lappend flops [list $inst $x $y [dict get $domain $name] $entry]
 }
 
 set count [llength $flops]
@@ -183,7 +192,7 @@ foreach chain $ordered in_port $chain_in out_port $chain_out {
   set last_clock ""
   set last_inst  ""
   foreach flop $chain {
-    lassign $flop inst x y clock
+    lassign $flop inst x y clock entry
     if {$last_clock ne "" && $clock ne $last_clock} {
       set vt     [lindex [split [[$last_inst getMaster] getName] _] end]
       set master [[ord::get_db] findMaster DLLx1_ASAP7_75t_$vt]
@@ -195,7 +204,7 @@ foreach chain $ordered in_port $chain_in out_port $chain_out {
       $latch setPlacementStatus PLACED
       incr latches
     }
-    [$inst findITerm SI] connect $previous
+    $entry connect $previous
     set previous [output_net $block [$inst findITerm QN] "[$inst getName]_scan_qn"]
     set last_clock $clock
     set last_inst  $inst

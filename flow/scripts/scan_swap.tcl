@@ -84,12 +84,43 @@ foreach net [lsort -unique $ties] {
 }
 
 # ----------------------------------------------------------------------------
+# Asynchronous reset flops
+# ----------------------------------------------------------------------------
+# No scan flop has an asynchronous reset, so these keep their cell and get a
+# scan mux ahead of D. The stitch joins the mux's B2 input to the chain.
+set async {}
+foreach inst [$block getInsts] {
+  if {[string match DFFASR* [[$inst getMaster] getName]]} {
+    lappend async $inst
+  }
+}
+if {[llength $async] > 0} {
+  set inverter   [odb::dbInst_create $block [$database findMaster INVx2_ASAP7_75t_R] scan_en_inverter]
+  set enable_low [odb::dbNet_create $block scan_en_low]
+  [$inverter findITerm A] connect $enable_net
+  [$inverter findITerm Y] connect $enable_low
+}
+foreach flop $async {
+  set name   [$flop getName]
+  set mux    [odb::dbInst_create $block [$database findMaster AO22x1_ASAP7_75t_R] ${name}_scan_mux]
+  set d      [$flop findITerm D]
+  set data   [$d getNet]
+  set muxed  [odb::dbNet_create $block ${name}_scan_d]
+  [$mux findITerm A1] connect $enable_low
+  [$mux findITerm A2] connect $data
+  [$mux findITerm B1] connect $enable_net
+  $d disconnect
+  $d connect $muxed
+  [$mux findITerm Y] connect $muxed
+}
+
+# ----------------------------------------------------------------------------
 # No plain flop left
 # ----------------------------------------------------------------------------
 set plain 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match DFF* $master] || [string match DHL* $master]} {
+  if {([string match DFF* $master] && ![string match DFFASR* $master]) || [string match DHL* $master]} {
     puts "Flop without scan: [$inst getName] ($master)"
     incr plain
   }
@@ -98,4 +129,4 @@ if {$plain > 0} {
   error "$plain flops have no scan twin"
 }
 
-puts "Scan swap: $swapped flops now SDFH, enable on [$enable_net getName], $opened clock gates on test_mode"
+puts "Scan swap: $swapped flops now SDFH, [llength $async] with a scan mux, enable on [$enable_net getName], $opened clock gates on test_mode"

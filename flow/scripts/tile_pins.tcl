@@ -8,29 +8,7 @@ set die   [$block getDieArea]
 set die_w [expr {double([$die dx]) / $dbu}]
 set die_h [expr {double([$die dy]) / $dbu}]
 
-proc port_bits {pattern} {
-  set names {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[string match $pattern [$bterm getName]]} {
-      lappend names [$bterm getName]
-    }
-  }
-  return [lsort -dictionary $names]
-}
-
-# Spread pins evenly over [from, to] along the south edge, on the layer's tracks
-proc spread_south {names layer from to} {
-  set count [llength $names]
-  if {$count == 0} {
-    return
-  }
-  set step [expr {($to - $from) / $count}]
-  set x [expr {$from + $step / 2.0}]
-  foreach name $names {
-    place_pin -pin_name $name -layer $layer -location [list $x 0] -force_to_die_boundary
-    set x [expr {$x + $step}]
-  }
-}
+source [file join [file dirname [info script]] pin_procs.tcl]
 
 # ----------------------------------------------------------------------------
 # South edge: test and control west of the clock, operands and results east
@@ -57,18 +35,17 @@ set east_pins [concat \
   [port_bits out_gr_*] \
   [port_bits out_par_*]]
 
-spread_south $west_pins $south_layer $margin [expr {$clock_x - 0.5}]
+spread_pins $west_pins south $south_layer $margin [expr {$clock_x - 0.5}]
 place_pin -pin_name core_clk -layer $south_layer -location [list $clock_x 0] -force_to_die_boundary
-spread_south $east_pins $south_layer [expr {$clock_x + 0.5}] [expr {$die_w - $margin}]
+spread_pins $east_pins south $south_layer [expr {$clock_x + 0.5}] [expr {$die_w - $margin}]
 
 # ----------------------------------------------------------------------------
 # East edge: each bank's pins level with the SRAM pin they drive
 # ----------------------------------------------------------------------------
 # The banks stand east of the tile in R0, bank 0 at BANK_OFFSET and bank 1
-# directly above it, so each pin sits at the height of its macro pin.
+# BANK_PITCH above it, so each pin sits at the height of its macro pin.
 set east_layer M4
 set sram       [[ord::get_db] findMaster $::env(BANK_MACRO)]
-set sram_h     [expr {double([$sram getHeight]) / $dbu}]
 
 set sram_pin {
   rdata rd_out
@@ -79,7 +56,7 @@ set sram_pin {
 }
 
 foreach bank {0 1} {
-  set bank_y [expr {$::env(BANK_OFFSET) + $bank * $sram_h}]
+  set bank_y [expr {$::env(BANK_OFFSET) + $bank * $::env(BANK_PITCH)}]
   foreach {tile_name macro_name} $sram_pin {
     foreach port [port_bits bank${bank}_${tile_name}*] {
       set bit ""
@@ -95,17 +72,4 @@ foreach bank {0 1} {
 # ----------------------------------------------------------------------------
 # Every port placed
 # ----------------------------------------------------------------------------
-foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set placed 0
-  foreach bpin [$bterm getBPins] {
-    if {[$bpin getPlacementStatus] ni {NONE UNPLACED}} {
-      set placed 1
-    }
-  }
-  if {!$placed} {
-    error "port [$bterm getName] has no place on an edge"
-  }
-}
+check_pins_placed

@@ -20,6 +20,7 @@ export CORNER               = WC
 export CORNERS              = slow fast
 export SLOW_LIB_FILES       = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES       = $(BC_NLDM_LIB_FILES)
+export TYPICAL_LIB_FILES    = $(TC_NLDM_LIB_FILES)
 
 # The bank macro is read only for its pin positions, which set the east pins
 export ADDITIONAL_LEFS      = $(PLATFORM_DIR)/lef/$(BANK_MACRO).lef
