@@ -140,3 +140,21 @@ top-final: top-route
 
 top-clean-%:
 	$(call layout_make,tmb_top) clean_$*
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan check of the placed levels
+# ----------------------------------------------------------------------------
+check_floorplan = CHECK_DEF=$(2) CHECK_CONFIG="flow/floorplan.mk flow/$(1)/config.mk" CHECK_LEFS="$(3)" \
+  CHECK_CHAINS=$(LAYOUT_ROOT)/$(1)/scan_chains.txt CHECK_TILE_CHAINS=$(LAYOUT_ROOT)/tmb_tile/scan_chains.txt \
+  openroad -exit -no_init scripts/check_floorplan.tcl
+
+SRAM_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
+
+.PHONY: check-floorplan-tile check-floorplan-top
+check-floorplan-tile:
+	$(call check_floorplan,tmb_tile,$(TILE_PLACED_DEF),$(SRAM_LEFS))
+
+check-floorplan-top: check-floorplan-tile
+	$(call check_floorplan,tmb_top,$(LAYOUT_ROOT)/tmb_top/tmb_top_place.def,$(SRAM_LEFS) $(TILE_LEF))
+
+FLOORPLAN_CHECK = $(MAKE) check-floorplan-tile
