@@ -87,7 +87,7 @@ ci: check-tools ci-bench ci-layout ci-early
 	@echo "ci: all steps passed"
 
 ci-bench:
-	signoff run signoff/tmb_tile.toml -j $(SIGNOFF_THREADS) --only lock,design,bench --out $(CI_DIR)/tmb_tile_bench
+	signoff run signoff/tmb_tile.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants --out $(CI_DIR)/tmb_tile_bench
 	signoff run signoff/tmb_top.toml -j $(SIGNOFF_THREADS) --only lock,design,bench --out $(CI_DIR)/tmb_top_bench
 
 ci-layout: tile-gpl
