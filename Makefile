@@ -11,11 +11,12 @@ TILE_SDC := constraints/tmb_tile_flow.sdc
 TOP_SDC  := constraints/tmb_top_flow.sdc
 
 -include flow/flow.mk
+-include flow/floorplan.mk
 
 SIGNOFF_THREADS := 8
 
 .PHONY: help model vectors synth-tile synth-top synth equiv-tile-synth equiv-tile sim-tile sim-top
-.PHONY: views ci ci-bench ci-layout ci-early signoff signoff-tile signoff-top
+.PHONY: views bumps ci ci-bench ci-layout ci-early signoff signoff-tile signoff-top
 
 help:
 	@echo "model vectors synth-tile synth-top equiv-tile-synth equiv-tile sim-tile sim-top"
@@ -102,6 +103,12 @@ ci-early: tile-gpl $(TOP_NETLIST)
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
+
+# The top's supply sources, one point every 4 um along the M9 strap under each bump's pad
+bumps:
+	python3 signoff/bump_sources.py --die $(TOP_WIDTH) $(TOP_HEIGHT) --core-margin $(TOP_CORE_MARGIN) \
+	  --origin $(BUMP_X0) $(BUMP_Y0) --pitch $(BUMP_PITCH) --strap-offset $(BUMP_STRAP_OFFSET) \
+	  --output signoff/tmb_top_bumps.toml
 
 signoff: signoff-tile signoff-top
 

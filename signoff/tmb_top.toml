@@ -2,7 +2,7 @@
 # tmb_top.toml : sign-off of the engine top level
 # ============================================================================
 
-include = "signoff/tmb_top.limits.toml"
+include = ["signoff/tmb_top.limits.toml", "signoff/tmb_top_bumps.toml"]
 design  = "designs/tmb_top.json"
 
 # ----------------------------------------------------------------------------
