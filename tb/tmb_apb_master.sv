@@ -17,19 +17,33 @@ module tmb_apb_master (
   input  logic        pslverr
 );
 
-  int wait_limit;
+  // Inputs change a little after the clock edge. A process woken by the edge
+  // may otherwise change an input before the design has sampled it.
+  localparam realtime DRIVE_DELAY = 0.2;
+
+  int      wait_limit = 2000;
+  int      timeouts   = 0;
+  realtime aligned_at = -1.0;
 
   initial begin
-    psel       = 1'b0;
-    penable    = 1'b0;
-    pwrite     = 1'b0;
-    paddr      = '0;
-    pwdata     = '0;
-    wait_limit = 2000;
+    psel    = 1'b0;
+    penable = 1'b0;
+    pwrite  = 1'b0;
+    paddr   = '0;
+    pwdata  = '0;
   end
 
-  // One transfer. aborted is set when presetn falls before the transfer
-  // completes, so that a reset test can tell a caught access from a done one.
+  // Moves to just after the next edge, unless a transfer has just ended there
+  task automatic align();
+    if ($realtime != aligned_at) begin
+      @(posedge pclk);
+      #(DRIVE_DELAY);
+    end
+  endtask
+
+  // One transfer from the current edge. aborted is set when presetn falls
+  // before the transfer completes, so that a reset test can tell a caught
+  // access from a finished one.
   task automatic transfer(input  bit          write,
                           input  logic [11:0] address,
                           input  logic [31:0] wdata,
@@ -41,18 +55,20 @@ module tmb_apb_master (
     rdata   = '0;
     error   = 1'b0;
     aborted = 1'b0;
+    align();
 
     // Setup phase
-    psel    <= 1'b1;
-    penable <= 1'b0;
-    pwrite  <= write;
-    paddr   <= address;
-    pwdata  <= wdata;
+    psel    = 1'b1;
+    penable = 1'b0;
+    pwrite  = write;
+    paddr   = address;
+    pwdata  = wdata;
     @(posedge pclk);
+    #(DRIVE_DELAY);
 
     // Access phase
-    penable <= 1'b1;
-    waited = 0;
+    penable = 1'b1;
+    waited  = 0;
     forever begin
       @(posedge pclk);
       if (!presetn) begin
@@ -66,14 +82,17 @@ module tmb_apb_master (
       end
       waited = waited + 1;
       if (waited > wait_limit) begin
-        $error("%m: no pready after %0d cycles at address %h", waited, address);
-        aborted = 1'b1;
+        $display("%m: no pready after %0d cycles at address %h", waited, address);
+        timeouts = timeouts + 1;
+        aborted  = 1'b1;
         break;
       end
     end
 
-    psel    <= 1'b0;
-    penable <= 1'b0;
+    #(DRIVE_DELAY);
+    psel       = 1'b0;
+    penable    = 1'b0;
+    aligned_at = $realtime;
   endtask
 
   task automatic write(input logic [11:0] address, input logic [31:0] wdata, output bit error);

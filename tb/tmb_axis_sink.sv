@@ -44,7 +44,8 @@ module tmb_axis_sink #(
 
   task automatic push(input logic [WIDTH-1:0] data, input bit last, input bit user);
     if (length >= DEPTH) begin
-      $error("%m: expected beats exceed %0d", DEPTH);
+      $display("%m: expected beats exceed %0d", DEPTH);
+      errors = errors + 1;
       return;
     end
     expected[length]  = data;
@@ -106,10 +107,18 @@ module tmb_axis_sink #(
       !$isunknown({tvalid, tlast, tuser});
   endproperty
 
+  // Failures are counted rather than stopping the run, so that the run still
+  // ends with its verdict line
   assert property (held_until_taken)
-    else $error("%m: beat changed or withdrawn before it was taken");
+    else begin
+      $display("%m: beat changed or withdrawn before it was taken at %0.3f ns", $realtime);
+      errors = errors + 1;
+    end
 
   assert property (known_control)
-    else $error("%m: unknown tvalid, tlast or tuser");
+    else begin
+      $display("%m: unknown tvalid, tlast or tuser at %0.3f ns", $realtime);
+      errors = errors + 1;
+    end
 
 endmodule

@@ -33,6 +33,8 @@ module tmb_axis_source #(
   int restart_to  = 0;
   bit restart     = 1'b0;
   int accepted    = 0;
+  int current     = 0;
+  bit overflow    = 1'b0;
 
   initial begin
     tvalid = 1'b0;
@@ -43,7 +45,8 @@ module tmb_axis_source #(
 
   task automatic push(input logic [WIDTH-1:0] data, input bit last, input bit user);
     if (length >= DEPTH) begin
-      $error("%m: program exceeds %0d beats", DEPTH);
+      $display("%m: program exceeds %0d beats", DEPTH);
+      overflow = 1'b1;
       return;
     end
     beats[length]     = data;
@@ -80,13 +83,14 @@ module tmb_axis_source #(
 
     tvalid <= offer;
     if (offer) begin
-      tdata <= beats[position];
-      tlast <= last_flag[position];
-      tuser <= user_flag[position];
+      current <= position;
+      tdata   <= beats[position];
+      tlast   <= last_flag[position];
+      tuser   <= user_flag[position];
     end else begin
-      tdata <= 'x;
-      tlast <= 1'b0;
-      tuser <= 1'b0;
+      tdata   <= 'x;
+      tlast   <= 1'b0;
+      tuser   <= 1'b0;
     end
   end
 

@@ -195,17 +195,26 @@ module tmb_tile_tb;
     .y   (exp_out)
   );
 
+  // Inputs change a little after the clock edge. A process woken by the edge
+  // may otherwise change an input before the design has sampled it.
+  localparam realtime DRIVE_DELAY = 0.2;
+
+  task automatic after_edge();
+    @(posedge core_clk);
+    #(DRIVE_DELAY);
+  endtask
+
   task automatic compute_parameters();
     for (int pass = 0; pass < PASSES; pass++) begin
       for (int n = 0; n < 4; n++) begin
         logic [63:0] word;
         word = ckpt[CKPT_BEATS * source + PASS_CKPT * pass + pass_channel(n) / 2][64 * (pass_channel(n) % 2) +: 64];
-        @(posedge core_clk);
-        exp_in <= word[31:0];
-        repeat (FP_EXP_LATENCY + 2) @(posedge core_clk);
+        after_edge();
+        exp_in = word[31:0];
+        repeat (FP_EXP_LATENCY + 2) after_edge();
         param_d[pass][n] = exp_out;
-        exp_in <= word[63:32];
-        repeat (FP_EXP_LATENCY + 2) @(posedge core_clk);
+        exp_in = word[63:32];
+        repeat (FP_EXP_LATENCY + 2) after_edge();
         param_e[pass][n] = exp_out;
       end
     end
@@ -265,8 +274,8 @@ module tmb_tile_tb;
   int      gr_received  = 0;
   int      par_received = 0;
 
-  // The tile's input register is the first of the latency's stages, so an
-  // output is sampled the latency plus one edge after its input was driven
+  // An output is sampled at the second edge after the one that drives its
+  // input, plus the latency, because the input register takes the first
   always @(posedge core_clk) begin
     if (out_gr_valid === 1'b1) begin
       if (gr_expected.size() == 0) begin
@@ -322,21 +331,21 @@ module tmb_tile_tb;
   } job_token_t;
 
   task automatic drive_idle();
-    ctl_channel        <= '0;
-    ctl_slot_start     <= 1'b0;
-    ctl_rc_valid       <= 1'b0;
-    ctl_rc_chunk_first <= 1'b0;
-    ctl_rc_pass_first  <= 1'b0;
-    ctl_rc_pass        <= 1'b0;
-    ctl_gr_valid       <= 1'b0;
-    ctl_gr_chunk_first <= 1'b0;
-    ctl_gr_pass_first  <= 1'b0;
-    ctl_gr_pass_last   <= 1'b0;
-    ctl_gr_pass        <= 1'b0;
-    in_rc_data         <= 'x;
-    in_rc_ckpt         <= 'x;
-    in_param           <= 'x;
-    in_gr_data         <= 'x;
+    ctl_channel        = '0;
+    ctl_slot_start     = 1'b0;
+    ctl_rc_valid       = 1'b0;
+    ctl_rc_chunk_first = 1'b0;
+    ctl_rc_pass_first  = 1'b0;
+    ctl_rc_pass        = 1'b0;
+    ctl_gr_valid       = 1'b0;
+    ctl_gr_chunk_first = 1'b0;
+    ctl_gr_pass_first  = 1'b0;
+    ctl_gr_pass_last   = 1'b0;
+    ctl_gr_pass        = 1'b0;
+    in_rc_data         = 'x;
+    in_rc_ckpt         = 'x;
+    in_param           = 'x;
+    in_gr_data         = 'x;
   endtask
 
   // Four cycles of one token. The recompute token runs ascending through its
@@ -351,39 +360,39 @@ module tmb_tile_tb;
     gr_token = 64 * gr.chunk + 63 - gr.step;
 
     for (int n = 0; n < 4; n++) begin
-      @(posedge core_clk);
-      ctl_channel    <= 2'(n);
-      ctl_slot_start <= slot_start && (n == 0);
+      after_edge();
+      ctl_channel    = 2'(n);
+      ctl_slot_start = slot_start && (n == 0);
 
-      ctl_rc_valid       <= rc.valid;
-      ctl_rc_pass        <= 1'(rc.pass);
-      ctl_rc_chunk_first <= rc.valid && (rc.step == 0);
-      ctl_rc_pass_first  <= rc.valid && (rc.step == 0) && (rc.chunk == CHUNKS - 1);
+      ctl_rc_valid       = rc.valid;
+      ctl_rc_pass        = 1'(rc.pass);
+      ctl_rc_chunk_first = rc.valid && (rc.step == 0);
+      ctl_rc_pass_first  = rc.valid && (rc.step == 0) && (rc.chunk == CHUNKS - 1);
       if (rc.valid) begin
         beat = FWD_BEATS * source + PASS_FWD * rc.pass + 128 * (CHUNKS - 1 - rc.chunk) + 2 * rc.step + half_of(n);
-        in_rc_data <= fwd[beat][32 * lane_of(n) +: 32];
+        in_rc_data = fwd[beat][32 * lane_of(n) +: 32];
         beat = CKPT_BEATS * source + PASS_CKPT * rc.pass + 16 + 16 * rc.chunk + pass_channel(n) / 2;
-        in_rc_ckpt <= (rc.step == 0) ? ckpt[beat][64 * (pass_channel(n) % 2) +: 64] : 'x;
-        in_param   <= (rc.step == 0 && rc.chunk == CHUNKS - 1) ? {param_e[rc.pass][n], param_d[rc.pass][n]} : 'x;
+        in_rc_ckpt = (rc.step == 0) ? ckpt[beat][64 * (pass_channel(n) % 2) +: 64] : 'x;
+        in_param   = (rc.step == 0 && rc.chunk == CHUNKS - 1) ? {param_e[rc.pass][n], param_d[rc.pass][n]} : 'x;
       end else begin
-        in_rc_data <= 'x;
-        in_rc_ckpt <= 'x;
-        in_param   <= 'x;
+        in_rc_data = 'x;
+        in_rc_ckpt = 'x;
+        in_param   = 'x;
       end
 
-      ctl_gr_valid       <= gr.valid;
-      ctl_gr_pass        <= 1'(gr.pass);
-      ctl_gr_chunk_first <= gr.valid && (gr.step == 0);
-      ctl_gr_pass_first  <= gr.valid && (gr_token == 2047);
-      ctl_gr_pass_last   <= gr.valid && (gr_token == 0);
+      ctl_gr_valid       = gr.valid;
+      ctl_gr_pass        = 1'(gr.pass);
+      ctl_gr_chunk_first = gr.valid && (gr.step == 0);
+      ctl_gr_pass_first  = gr.valid && (gr_token == 2047);
+      ctl_gr_pass_last   = gr.valid && (gr_token == 0);
       if (gr.valid) begin
         result_t item;
         beat = REV_BEATS * source + PASS_FWD * gr.pass + 128 * (CHUNKS - 1 - gr.chunk) + 2 * gr.step + half_of(n);
-        in_gr_data <= rev[beat][48 * lane_of(n) +: 48];
+        in_gr_data = rev[beat][48 * lane_of(n) +: 48];
 
         beat = GRAD_BEATS * source + PASS_GRAD * gr.pass + 128 * (CHUNKS - 1 - gr.chunk) + 2 * gr.step + half_of(n);
         item.data        = {32'h0, grad[beat][32 * lane_of(n) +: 32]};
-        item.edge_number = tile_edge + 1 + TILE_GRAD_LATENCY;
+        item.edge_number = tile_edge + 2 + TILE_GRAD_LATENCY;
         item.pass        = gr.pass;
         item.token       = gr_token;
         item.channel     = n;
@@ -391,11 +400,11 @@ module tmb_tile_tb;
 
         if (gr_token == 0) begin
           item.data        = grad[GRAD_BEATS * source + PASS_GRAD * gr.pass + PASS_FWD + n][64 * tile +: 64];
-          item.edge_number = tile_edge + 1 + TILE_PAR_LATENCY;
+          item.edge_number = tile_edge + 2 + TILE_PAR_LATENCY;
           par_expected.push_back(item);
         end
       end else begin
-        in_gr_data <= 'x;
+        in_gr_data = 'x;
       end
     end
   endtask
@@ -460,7 +469,7 @@ module tmb_tile_tb;
 
     // Drain
     drive_bubbles((TILE_PAR_LATENCY + 3) / 4 + 4);
-    @(posedge core_clk);
+    after_edge();
     drive_idle();
   endtask
 
@@ -504,12 +513,12 @@ module tmb_tile_tb;
   // ==========================================================================
 
   task automatic reset_tile(input int cycles);
-    @(posedge core_clk);
-    core_rst_n <= 1'b0;
+    after_edge();
+    core_rst_n = 1'b0;
     drive_idle();
-    repeat (cycles) @(posedge core_clk);
-    core_rst_n <= 1'b1;
-    @(posedge core_clk);
+    repeat (cycles) after_edge();
+    core_rst_n = 1'b1;
+    after_edge();
   endtask
 
   task automatic check_complete(input int passes);

@@ -234,14 +234,21 @@ module tmb_top_tb;
   int    failures = 0;
   bit    finished = 1'b0;
 
+  task automatic note(input string message);
+    $display("%0.3f ns: %s", $realtime, message);
+  endtask
+
   task automatic fail(input string message);
     failures = failures + 1;
-    $display("FAIL %0t ns: %s", $realtime, message);
+    $display("FAIL %0.3f ns: %s", $realtime, message);
   endtask
 
   task automatic finish_run();
     finished = 1'b1;
-    failures = failures + u_grad.errors;
+    failures = failures + u_grad.errors + u_apb.timeouts;
+    if (u_fwd.overflow || u_rev.overflow || u_ckpt.overflow) begin
+      fail("a stream program overflowed");
+    end
     if (u_grad.errors != 0) begin
       $display("grad: %0d beats differ from the expected ones", u_grad.errors);
     end
@@ -315,18 +322,25 @@ module tmb_top_tb;
   // Resets
   // ==========================================================================
 
-  // Both resets are held for at least four APB cycles and released at an edge of their own clock
+  // Inputs change a little after the clock edge. A process woken by the edge
+  // may otherwise change an input before the design has sampled it.
+  localparam realtime DRIVE_DELAY = 0.2;
+
+  // Both resets are held for at least four APB cycles and released just after an edge of their own clock
   task automatic power_up();
     core_rst_n  = 1'b0;
     apb_presetn = 1'b0;
     apb_cycles(5);
-    @(posedge apb_pclk);
-    apb_presetn <= 1'b1;
-    @(posedge core_clk);
-    core_rst_n <= 1'b1;
+    apb_reset_release();
+    core_reset_release();
     core_cycles(2);
     core_started = 1'b1;
     apb_started  = 1'b1;
+  endtask
+
+  task automatic start_run();
+    power_up();
+    apb_wait(REG_STATUS, STATUS_IN_RESET, 0, 20, "core domain ready");
   endtask
 
   // A core reset asserts at once, away from any edge, and releases at a core edge
@@ -337,7 +351,16 @@ module tmb_top_tb;
 
   task automatic core_reset_release();
     @(posedge core_clk);
-    core_rst_n <= 1'b1;
+    #(DRIVE_DELAY);
+    core_rst_n = 1'b1;
+  endtask
+
+  // The APB master may start a transfer in the same cycle
+  task automatic apb_reset_release();
+    @(posedge apb_pclk);
+    #(DRIVE_DELAY);
+    apb_presetn      = 1'b1;
+    u_apb.aligned_at = $realtime;
   endtask
 
   // ==========================================================================
@@ -469,7 +492,9 @@ module tmb_top_tb;
     u_ckpt.limit = u_ckpt.position;
   endtask
 
-  // Restarts every stream at the first beat of a sequence, as a sender does after a core reset
+  // Restarts every stream at the first beat of a sequence, as a sender does
+  // after a core reset. A grad beat can still be transferred at the first
+  // edge of the reset, so the partial output is dropped only after it.
   task automatic restart_streams(input int index);
     u_fwd.restart_to  = sequence_fwd_base[index];
     u_rev.restart_to  = sequence_rev_base[index];
@@ -477,7 +502,9 @@ module tmb_top_tb;
     u_fwd.restart     = 1'b1;
     u_rev.restart     = 1'b1;
     u_ckpt.restart    = 1'b1;
-    u_grad.position   = sequence_grad_base[index];
+    @(posedge core_clk);
+    #(DRIVE_DELAY);
+    u_grad.position = sequence_grad_base[index];
   endtask
 
   task automatic set_rates(input int gap_percent, input int stall_percent);
@@ -548,6 +575,19 @@ module tmb_top_tb;
     end
   endtask
 
+  // Bank and checkpoint reads started in a core reset are never used, so
+  // none may be selected then. A write already on its way may still land.
+  task automatic selects_check_reset(input string what);
+    for (int index = 0; index < SRAMS; index++) begin
+      longint unsigned reads;
+      reads = tmb_sram_stats_pkg::reads[index] - read_base[index];
+      if (reads != 0) begin
+        fail($sformatf("%s: SRAM %0d read %0d times in the core reset", what, index, reads));
+      end
+    end
+    selects_start();
+  endtask
+
   // ==========================================================================
   // Windows for power
   // ==========================================================================
@@ -571,8 +611,7 @@ module tmb_top_tb;
     watchdog_cycles = 40000;
     add_sequence(0, 8'hFF);
     add_sequence(1, 8'hFF);
-    power_up();
-    apb_wait(REG_STATUS, STATUS_IN_RESET, 0, 20, "core domain ready");
+    start_run();
     selects_start();
 
     release_streams();
@@ -635,8 +674,7 @@ module tmb_top_tb;
 
     watchdog_cycles = 30000;
     add_sequence(0, TWO_TILES);
-    power_up();
-    apb_wait(REG_STATUS, STATUS_IN_RESET, 0, 20, "core domain ready");
+    start_run();
     check_registers();
     apb_write(REG_CTRL, 32'(TWO_TILES) | IRQ_EN_SEQ);
     selects_start();
@@ -670,57 +708,35 @@ module tmb_top_tb;
   endtask
 
   // ==========================================================================
-  // Run: tile enables changed between sequences, APB reset alone
+  // Run: tile enables changed between sequences
   // ==========================================================================
 
-  // Sequences of 8, 2 and 8 tiles follow each other. The APB reset falls
-  // during the second sequence while a CTRL write is in its handshake, so
-  // the third sequence shows whether that write or a repeated one reached
-  // the core.
+  // Sequences on every tile, on two tiles and on every tile again follow each
+  // other, and the select counts show that the two-tile sequence left the
+  // other banks alone
   task automatic run_enables();
-    bit          error;
-    bit          aborted;
-    logic [31:0] data;
-
     watchdog_cycles = 62000;
     add_sequence(0, 8'hFF);
     add_sequence(1, TWO_TILES);
     add_sequence(0, 8'hFF);
-    power_up();
-    apb_wait(REG_STATUS, STATUS_IN_RESET, 0, 20, "core domain ready");
+    start_run();
     selects_start();
 
-    // Only the first sequence is offered until its successor's enables are written
+    // The next sequence is offered only once its enables are written
     @(negedge core_clk);
     u_fwd.limit  = sequence_fwd_base[1];
     u_rev.limit  = sequence_rev_base[1];
     u_ckpt.limit = sequence_ckpt_base[1];
     wait_grad(1);
     apb_write(REG_CTRL, 32'(TWO_TILES));
+    @(negedge core_clk);
+    u_fwd.limit  = sequence_fwd_base[2];
+    u_rev.limit  = sequence_rev_base[2];
+    u_ckpt.limit = sequence_ckpt_base[2];
+
+    wait_grad(sequence_grad_base[1] + 1);
+    apb_write(REG_CTRL, 32'hFF);
     release_streams();
-
-    // APB reset during the two-tile sequence, with a CTRL write caught in its handshake
-    wait_grad(sequence_grad_base[1] + 1000);
-    fork
-      begin
-        logic [31:0] unused;
-        u_apb.transfer(1'b1, REG_CTRL, 32'h0000_0003, unused, error, aborted);
-      end
-      begin
-        @(posedge apb_pclk);
-        @(posedge apb_pclk);
-        #1.3;
-        apb_presetn = 1'b0;
-      end
-    join
-    if (!aborted) fail($sformatf("CTRL write finished (pslverr %b) although the APB reset caught it", error));
-    apb_cycles(5);
-    @(posedge apb_pclk);
-    apb_presetn <= 1'b1;
-
-    // Accesses from the first APB cycle after the release
-    apb_expect(REG_CTRL, CTRL_RESET);
-    apb_expect(REG_SEQ_COUNT, 1);
 
     wait_grad(sequence_end(2));
     core_cycles(100);
@@ -732,43 +748,141 @@ module tmb_top_tb;
   endtask
 
   // ==========================================================================
-  // Run: random gaps and back-pressure, sender ordering
+  // Run: APB reset alone
   // ==========================================================================
 
-  // The first sequence's checkpoints are all loaded before any forward or
-  // reverse beat is offered, and the second sequence's reverse beats are held
-  // until the first sequence's last grad beat.
-  task automatic run_stress();
-    int seed;
+  // The APB reset falls in the middle of a two-tile sequence while a CTRL
+  // write is in its handshake. The running sequence keeps its two tiles, and
+  // the next one runs on every tile with CTRL at its reset value, neither the
+  // caught value nor a repeat of it.
+  task automatic run_apb_reset();
+    bit          error;
+    bit          aborted;
+    logic [31:0] unused;
 
-    watchdog_cycles = 80000;
-    if ($value$plusargs("seed=%d", seed)) begin
-      void'($urandom(seed));
-    end
+    watchdog_cycles = 45000;
+    add_sequence(0, TWO_TILES);
+    add_sequence(1, 8'hFF);
+    start_run();
+    apb_write(REG_CTRL, 32'(TWO_TILES) | IRQ_EN_SEQ);
+    selects_start();
+    release_streams();
+
+    wait_grad(1000);
+    fork
+      u_apb.transfer(1'b1, REG_CTRL, 32'h0F | IRQ_EN_SEQ, unused, error, aborted);
+      begin
+        apb_cycles(3);
+        #1.3;
+        apb_presetn = 1'b0;
+        note("APB reset in mid-traffic");
+      end
+    join
+    if (!aborted) fail($sformatf("CTRL write completed (pslverr %b) although the APB reset caught it", error));
+    apb_cycles(5);
+    apb_reset_release();
+
+    // An APB-domain read in the first cycle after the release, then a core-domain one
+    apb_expect(REG_CTRL, CTRL_RESET);
+    apb_expect(REG_SEQ_COUNT, 0);
+
+    wait_grad(sequence_end(1));
+    core_cycles(100);
+    expect_sequence_accesses(TWO_TILES);
+    expect_sequence_accesses(8'hFF);
+    selects_check("APB reset");
+    apb_expect(REG_SEQ_COUNT, 2);
+    apb_expect(REG_IRQ_STATUS, IRQ_SEQ_DONE);
+    if (irq !== 1'b0) fail("irq high although the APB reset cleared its enable");
+  endtask
+
+  // ==========================================================================
+  // Run: reverse data held back by the sender
+  // ==========================================================================
+
+  // The next sequence's checkpoints and forward beats are offered, but its
+  // reverse beats only after the running sequence's last grad beat, so the
+  // running sequence must drain without them
+  task automatic run_late_reverse();
+    watchdog_cycles = 45000;
     add_sequence(0, 8'hFF);
     add_sequence(1, 8'hFF);
-    power_up();
-    apb_wait(REG_STATUS, STATUS_IN_RESET, 0, 20, "core domain ready");
-    set_rates(30, 55);
+    start_run();
     selects_start();
 
     @(negedge core_clk);
+    u_fwd.limit  = u_fwd.length;
     u_ckpt.limit = u_ckpt.length;
-    u_fwd.limit  = 0;
-    u_rev.limit  = 0;
-    for (int cycle = 0; cycle < 6000 && u_ckpt.accepted < CKPT_BEATS; cycle++) begin
-      @(posedge core_clk);
-    end
-    if (u_ckpt.accepted < CKPT_BEATS) begin
-      fail($sformatf("only %0d of a sequence's %0d checkpoint beats taken without forward data", u_ckpt.accepted, CKPT_BEATS));
-    end
-
-    @(negedge core_clk);
-    u_fwd.limit = u_fwd.length;
-    u_rev.limit = sequence_rev_base[1];
+    u_rev.limit  = sequence_rev_base[1];
     wait_grad(sequence_end(0));
     @(negedge core_clk);
     u_rev.limit = u_rev.length;
+
+    wait_grad(sequence_end(1));
+    core_cycles(100);
+    expect_sequence_accesses(8'hFF);
+    expect_sequence_accesses(8'hFF);
+    selects_check("late reverse");
+  endtask
+
+  // ==========================================================================
+  // Run: checkpoints loaded ahead of the forward data
+  // ==========================================================================
+
+  // The sender loads all 1,056 checkpoint beats of a sequence before it
+  // offers any of that sequence's forward or reverse beats
+  task automatic run_ckpt_first();
+    watchdog_cycles = 60000;
+    add_sequence(1, 8'hFF);
+    add_sequence(0, 8'hFF);
+    start_run();
+    selects_start();
+
+    for (int index = 0; index < 2; index++) begin
+      int cycles;
+
+      @(negedge core_clk);
+      u_ckpt.limit = u_ckpt.length;
+      cycles = 0;
+      while (u_ckpt.accepted < sequence_ckpt_base[index] + CKPT_BEATS && cycles < 25000) begin
+        @(posedge core_clk);
+        cycles = cycles + 1;
+      end
+      if (u_ckpt.accepted < sequence_ckpt_base[index] + CKPT_BEATS) begin
+        fail($sformatf("sequence %0d: %0d of %0d checkpoint beats taken without its forward data",
+                       index, u_ckpt.accepted - sequence_ckpt_base[index], CKPT_BEATS));
+      end
+      @(negedge core_clk);
+      u_fwd.limit = sequence_fwd_base[index] + FWD_BEATS;
+      u_rev.limit = sequence_rev_base[index] + REV_BEATS;
+    end
+
+    wait_grad(sequence_end(1));
+    core_cycles(100);
+    expect_sequence_accesses(8'hFF);
+    expect_sequence_accesses(8'hFF);
+    selects_check("checkpoints first");
+  endtask
+
+  // ==========================================================================
+  // Run: random gaps and back-pressure
+  // ==========================================================================
+
+  task automatic run_stress();
+    int gap_percent;
+    int stall_percent;
+
+    gap_percent   = 30;
+    stall_percent = 55;
+    void'($value$plusargs("gap_percent=%d", gap_percent));
+    void'($value$plusargs("stall_percent=%d", stall_percent));
+    watchdog_cycles = 80000;
+    add_sequence(0, 8'hFF);
+    add_sequence(1, 8'hFF);
+    start_run();
+    set_rates(gap_percent, stall_percent);
+    selects_start();
+    release_streams();
 
     wait_grad(sequence_end(1));
     core_cycles(100);
@@ -779,7 +893,84 @@ module tmb_top_tb;
   endtask
 
   // ==========================================================================
-  // Run: TLAST errors and core reset alone
+  // Run: core reset alone
+  // ==========================================================================
+
+  // The core reset falls in mid-traffic while a CTRL write is in its
+  // handshake. The sender keeps offering through the reset, restarted at the
+  // first beat of pass 0, so each stream offers a beat in the first cycle
+  // after the release.
+  task automatic run_core_reset();
+    bit          error;
+    bit          aborted;
+    int          ready_edges [3];
+    logic [31:0] ctrl;
+    logic [31:0] data;
+
+    watchdog_cycles = 30000;
+    add_sequence(0, 8'hFF);
+    start_run();
+    ctrl = 32'hFF | IRQ_EN_SEQ;
+    apb_write(REG_CTRL, ctrl);
+    release_streams();
+
+    while (u_fwd.position < 1000) @(posedge core_clk);
+    fork
+      begin
+        logic [31:0] unused;
+        u_apb.transfer(1'b1, REG_CTRL, 32'h0F, unused, error, aborted);
+      end
+      begin
+        apb_cycles(3);
+        #2.7;
+        core_reset_assert();
+        note("core reset in mid-traffic");
+        restart_streams(0);
+        selects_start();
+      end
+    join
+    if (aborted || !error) fail($sformatf("CTRL write caught by the core reset gave pslverr %b", error));
+
+    // Accesses while the core is in reset
+    apb_expect(REG_CTRL, ctrl);
+    apb_expect(REG_STATUS, STATUS_IN_RESET);
+    apb_expect(REG_ID, ID_VALUE);
+    apb_write(REG_CTRL, 32'h0F, 1'b1);
+    apb_write(REG_BIST, 32'h1, 1'b1);
+    apb_read(REG_SEQ_COUNT, data, 1'b1);
+    apb_write(REG_IRQ_STATUS, 32'h7, 1'b1);
+    apb_expect(REG_CTRL, ctrl);
+
+    selects_check_reset("mid-traffic reset");
+    core_reset_release();
+    ready_edges = '{0, 0, 0};
+    for (int edge_count = 1; edge_count <= 9; edge_count++) begin
+      @(posedge core_clk);
+      if (fwd_tready && ready_edges[0] == 0) ready_edges[0] = edge_count;
+      if (rev_tready && ready_edges[1] == 0) ready_edges[1] = edge_count;
+      if (ckpt_tready && ready_edges[2] == 0) ready_edges[2] = edge_count;
+    end
+    if (ready_edges[0] == 0 || ready_edges[1] == 0 || ready_edges[2] == 0) begin
+      fail($sformatf("tready not high by the 8th edge after the core reset: fwd %0d, rev %0d, ckpt %0d",
+                     ready_edges[0], ready_edges[1], ready_edges[2]));
+    end
+
+    // A core-domain access as soon as the core is out of reset
+    apb_wait(REG_STATUS, STATUS_IN_RESET, 0, 20, "core domain after the reset");
+    apb_expect(REG_SEQ_COUNT, 0);
+    apb_expect(REG_IRQ_STATUS, 0);
+
+    wait_grad(sequence_end(0));
+    core_cycles(100);
+    expect_sequence_accesses(8'hFF);
+    selects_check("after the core reset");
+    apb_expect(REG_SEQ_COUNT, 1);
+    apb_expect(REG_IRQ_STATUS, IRQ_SEQ_DONE);
+    if (irq !== 1'b1) fail("no irq after the sequence");
+  endtask
+
+  // ==========================================================================
+  // Run: TLAST errors
   // ==========================================================================
 
   int watched_source = -1;
@@ -795,20 +986,27 @@ module tmb_top_tb;
       if (edges_after > 4 && core_rst_n && (fwd_tready || rev_tready || ckpt_tready)) begin
         ready_fault = 1'b1;
       end
-    end else if ((watched_source == 0 && fwd_tvalid && fwd_tready && u_fwd.position == watched_beat) ||
-                 (watched_source == 2 && ckpt_tvalid && ckpt_tready && u_ckpt.position == watched_beat)) begin
+    end else if ((watched_source == 0 && fwd_tvalid && fwd_tready && u_fwd.current == watched_beat) ||
+                 (watched_source == 2 && ckpt_tvalid && ckpt_tready && u_ckpt.current == watched_beat)) begin
       watched_seen = 1'b1;
       edges_after  = 0;
     end
   end
 
+  // The flag of one beat is changed for the error and restored before the
+  // restart, so that the restarted streams are correct
   task automatic tlast_error(input string what, input int source, input int beat);
+    note(what);
+    if (source == 0) begin
+      u_fwd.last_flag[beat] = !u_fwd.last_flag[beat];
+    end else begin
+      u_ckpt.last_flag[beat] = !u_ckpt.last_flag[beat];
+    end
     watched_source = source;
     watched_beat   = beat;
     watched_seen   = 1'b0;
     ready_fault    = 1'b0;
     u_grad.ignore  = 1'b1;
-    release_streams();
 
     for (int cycle = 0; cycle < 6000 && !watched_seen; cycle++) begin
       @(posedge core_clk);
@@ -822,108 +1020,56 @@ module tmb_top_tb;
     if (ready_fault) fail($sformatf("%s: tready high after the fourth edge past the bad beat", what));
     watched_source = -1;
     watched_seen   = 1'b0;
-  endtask
+    if (source == 0) begin
+      u_fwd.last_flag[beat] = !u_fwd.last_flag[beat];
+    end else begin
+      u_ckpt.last_flag[beat] = !u_ckpt.last_flag[beat];
+    end
 
-  task automatic core_reset_and_restart();
     hold_streams();
     core_reset_assert();
+    note("core reset");
     restart_streams(0);
-    apb_cycles(6);
+    selects_start();
     u_grad.ignore = 1'b0;
+    apb_cycles(6);
+    selects_check_reset(what);
     core_reset_release();
+    apb_wait(REG_STATUS, STATUS_IN_RESET, 0, 20, "core domain after the reset");
+    apb_expect(REG_STATUS, 0, STATUS_TLAST);
+    apb_expect(REG_IRQ_STATUS, 0);
+    if (irq !== 1'b0) fail($sformatf("%s: irq high after the core reset", what));
   endtask
 
-  task automatic run_core_reset();
-    bit          error;
-    bit          aborted;
-    int          ready_edges [3];
-    logic [31:0] ctrl;
-
-    watchdog_cycles = 40000;
+  // Each error is followed by a core reset and a restart at pass 0, and a
+  // whole sequence follows the last one
+  task automatic run_tlast_error();
+    watchdog_cycles = 35000;
     add_sequence(0, 8'hFF);
-    power_up();
-    apb_wait(REG_STATUS, STATUS_IN_RESET, 0, 20, "core domain ready");
-    ctrl = 32'hFF | IRQ_EN_TLAST | IRQ_EN_SEQ;
-    apb_write(REG_CTRL, ctrl);
+    start_run();
+    apb_write(REG_CTRL, 32'hFF | IRQ_EN_TLAST);
 
-    // Unexpected TLAST on a checkpoint parameter beat
-    u_ckpt.last_flag[20] = 1'b1;
+    // Unexpected TLAST on a parameter beat
+    release_streams();
     tlast_error("unexpected ckpt tlast", 2, 20);
-    u_ckpt.last_flag[20] = 1'b0;
-    core_reset_and_restart();
-    apb_wait(REG_STATUS, STATUS_IN_RESET, 0, 20, "core domain after the first reset");
-    apb_expect(REG_IRQ_STATUS, 0);
-    apb_expect(REG_STATUS, 0, STATUS_TLAST);
-    if (irq !== 1'b0) fail("irq high after a core reset");
 
     // Missing TLAST at the end of pass 0's checkpoints, with no forward data
-    hold_streams();
-    u_ckpt.last_flag[PASS_CKPT - 1] = 1'b0;
     @(negedge core_clk);
+    u_fwd.limit  = 0;
+    u_rev.limit  = 0;
     u_ckpt.limit = u_ckpt.length;
     tlast_error("missing ckpt tlast", 2, PASS_CKPT - 1);
-    u_ckpt.last_flag[PASS_CKPT - 1] = 1'b1;
-    core_reset_and_restart();
-    apb_wait(REG_STATUS, STATUS_IN_RESET, 0, 20, "core domain after the second reset");
 
     // Unexpected TLAST on a forward beat
-    u_fwd.last_flag[300] = 1'b1;
-    tlast_error("unexpected fwd tlast", 0, 300);
-    u_fwd.last_flag[300] = 1'b0;
-    core_reset_and_restart();
-    apb_wait(REG_STATUS, STATUS_IN_RESET, 0, 20, "core domain after the third reset");
-    apb_expect(REG_CTRL, ctrl);
-
-    // Core reset in mid-traffic with a CTRL write in its handshake
     release_streams();
-    while (u_fwd.position < 1000) @(posedge core_clk);
-    fork
-      begin
-        logic [31:0] unused;
-        u_apb.transfer(1'b1, REG_CTRL, 32'h0F, unused, error, aborted);
-      end
-      begin
-        @(posedge apb_pclk);
-        @(posedge apb_pclk);
-        #2.7;
-        core_reset_assert();
-        restart_streams(0);
-      end
-    join
-    if (aborted || !error) fail($sformatf("CTRL write caught by the core reset gave pslverr %b", error));
-    apb_expect(REG_CTRL, ctrl);
-    apb_expect(REG_STATUS, STATUS_IN_RESET);
-    apb_write(REG_CTRL, 32'h0F, 1'b1);
-    apb_write(REG_BIST, 32'h1, 1'b1);
-    apb_read(REG_SEQ_COUNT, ctrl, 1'b1);
-    ctrl = 32'hFF | IRQ_EN_TLAST | IRQ_EN_SEQ;
+    tlast_error("unexpected fwd tlast", 0, 300);
 
-    // Every stream offers its first beat in the first cycle after the release
-    core_reset_release();
-    ready_edges = '{0, 0, 0};
-    for (int edge_count = 1; edge_count <= 9; edge_count++) begin
-      @(posedge core_clk);
-      if (fwd_tready && ready_edges[0] == 0) ready_edges[0] = edge_count;
-      if (rev_tready && ready_edges[1] == 0) ready_edges[1] = edge_count;
-      if (ckpt_tready && ready_edges[2] == 0) ready_edges[2] = edge_count;
-    end
-    if (ready_edges[0] == 0 || ready_edges[1] == 0 || ready_edges[2] == 0) begin
-      fail($sformatf("tready not high by the 8th edge after the core reset: fwd %0d, rev %0d, ckpt %0d",
-                     ready_edges[0], ready_edges[1], ready_edges[2]));
-    end
-
-    // First core-domain access once the core is out of reset
-    apb_wait(REG_STATUS, STATUS_IN_RESET, 0, 20, "core domain after the mid-traffic reset");
-    apb_expect(REG_SEQ_COUNT, 0);
-    apb_expect(REG_CTRL, ctrl);
-
-    selects_start();
+    release_streams();
     wait_grad(sequence_end(0));
     core_cycles(100);
     expect_sequence_accesses(8'hFF);
-    selects_check("after the core reset");
+    selects_check("after the TLAST errors");
     apb_expect(REG_SEQ_COUNT, 1);
-    apb_expect(REG_IRQ_STATUS, IRQ_SEQ_DONE);
   endtask
 
   // ==========================================================================
@@ -949,8 +1095,7 @@ module tmb_top_tb;
 
     watchdog_cycles = 35000;
     add_sequence(1, 8'hFF);
-    power_up();
-    apb_wait(REG_STATUS, STATUS_IN_RESET, 0, 20, "core domain ready");
+    start_run();
     selects_start();
 
     // Every SRAM, then only the checkpoint store and tiles 0 to 3
@@ -972,7 +1117,7 @@ module tmb_top_tb;
     release_streams();
     wait_grad(3000);
     apb_write(REG_BIST, 32'h1, 1'b1);
-    apb_expect(REG_STATUS, STATUS_BUSY, STATUS_BUSY | STATUS_BIST_BUSY | STATUS_BIST_DONE);
+    apb_expect(REG_STATUS, STATUS_BUSY | STATUS_BIST_DONE, STATUS_BUSY | STATUS_BIST_BUSY | STATUS_BIST_DONE);
 
     wait_grad(sequence_end(0));
     core_cycles(100);
@@ -991,8 +1136,7 @@ module tmb_top_tb;
       fail("the fault run needs +sram_fault");
       return;
     end
-    power_up();
-    apb_wait(REG_STATUS, STATUS_IN_RESET, 0, 20, "core domain ready");
+    start_run();
     bist_run(8'hFF, 32'h1 << fault_index);
   endtask
 
@@ -1013,8 +1157,12 @@ module tmb_top_tb;
       "workload":       run_workload();
       "idle_two_tiles": run_idle_two_tiles();
       "enables":        run_enables();
+      "apb_reset":      run_apb_reset();
+      "late_reverse":   run_late_reverse();
+      "ckpt_first":     run_ckpt_first();
       "stress":         run_stress();
       "core_reset":     run_core_reset();
+      "tlast_error":    run_tlast_error();
       "bist":           run_bist();
       "bist_fault":     run_bist_fault();
       default:          fail($sformatf("unknown test %s", test_name));
