@@ -134,3 +134,18 @@ set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks core_clk]
 set_max_delay $apb_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_pclk]
 # The clocks are asynchronous, so the crossing has no hold relation
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_pclk]
+
+# ----------------------------------------------------------------------------
+# Scan ports
+# ----------------------------------------------------------------------------
+
+# Sign-off holds the scan ports constant in functional mode and moves them only in shift, at 10 ns, so layout
+# times their setup over nine core periods and repairs their hold at the launching edge
+set_multicycle_path -setup 9 -from [get_ports {scan_en test_mode scan_in[*]}]
+# Hold stays at the launching edge of the nine-period setup above
+set_multicycle_path -hold  8 -from [get_ports {scan_en test_mode scan_in[*]}]
+
+# Scan outputs are observed only in shift, at 10 ns
+set_multicycle_path -setup 9 -to [get_ports scan_out[*]]
+# Hold stays at the launching edge of the nine-period setup above
+set_multicycle_path -hold  8 -to [get_ports scan_out[*]]
