@@ -104,7 +104,7 @@ module tmb_axis_sink #(
 
   property known_control;
     @(posedge clk) disable iff (!rst_n)
-      !$isunknown({tvalid, tlast, tuser});
+      !$isunknown(tvalid) && (!tvalid || !$isunknown({tlast, tuser}));
   endproperty
 
   // Failures are counted rather than stopping the run, so that the run still
@@ -117,7 +117,7 @@ module tmb_axis_sink #(
 
   assert property (known_control)
     else begin
-      $display("%m: unknown tvalid, tlast or tuser at %0.3f ns", $realtime);
+      $display("%m: unknown tvalid, or tlast or tuser of a valid beat, at %0.3f ns", $realtime);
       errors = errors + 1;
     end
 

@@ -306,8 +306,9 @@ module tmb_top_tb;
     end
   end
 
+  // grad_tlast and grad_tuser are payload, so they are checked with grad_tvalid by the sink
   always @(posedge core_clk) begin
-    if (core_started && $isunknown({fwd_tready, rev_tready, ckpt_tready, grad_tvalid, grad_tlast, grad_tuser, irq})) begin
+    if (core_started && $isunknown({fwd_tready, rev_tready, ckpt_tready, grad_tvalid, irq})) begin
       fail("unknown control output in the core domain");
     end
   end
