@@ -8,7 +8,7 @@
 # Tile outline
 # ----------------------------------------------------------------------------
 export TILE_WIDTH        ?= 96.336
-export TILE_HEIGHT       ?= 162.0
+export TILE_HEIGHT       ?= 157.68
 export TILE_CORE_MARGIN  ?= 1.08
 
 # ----------------------------------------------------------------------------
@@ -17,7 +17,7 @@ export TILE_CORE_MARGIN  ?= 1.08
 # The two banks stand 1.2 um apart, so their M4 supply rails never meet.
 export BANK_MACRO        = fakeram_256x64
 export BANK_GAP          = 6.048
-export BANK_OFFSET       ?= 38.88
+export BANK_OFFSET       ?= 36.72
 export BANK_PITCH        = 43.2
 
 # ----------------------------------------------------------------------------
@@ -25,7 +25,7 @@ export BANK_PITCH        = 43.2
 # ----------------------------------------------------------------------------
 # Channels are upper bounds: positions are rounded down to the grid.
 export TOP_WIDTH         ?= 573.156
-export TOP_HEIGHT        ?= 380.16
+export TOP_HEIGHT        ?= 371.52
 export TOP_CORE_MARGIN   = 2.16
 export TOP_CHANNEL       = 12.0
 export TOP_STRIP_HEIGHT  = 40.0
@@ -41,5 +41,5 @@ export CKPT_CHANNEL      = 12.0
 # strap of its own net.
 export BUMP_PITCH        = 50.0
 export BUMP_X0           ?= 36.568
-export BUMP_Y0           ?= 15.08
+export BUMP_Y0           ?= 10.76
 export BUMP_STRAP_OFFSET = 4.0

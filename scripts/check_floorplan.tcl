@@ -350,7 +350,7 @@ proc next_stop {net} {
   set queue [list $net]
   set seen  0
   set block ""
-  while {[llength $queue] > 0 && $seen < 500} {
+  while {[llength $queue] > 0 && $seen < 20000} {
     set net   [lindex $queue 0]
     set queue [lrange $queue 1 end]
     incr seen
@@ -370,11 +370,7 @@ proc next_stop {net} {
       } elseif {$pin eq "SI"} {
         return [list flop $inst]
       } elseif {$pin eq "B2" && [string match *_scan_mux [$inst getName]]} {
-        foreach load [[output_of $inst] getITerms] {
-          if {[[$load getMTerm] getName] eq "D"} {
-            return [list flop [$load getInst]]
-          }
-        }
+        return [list flop [[ord::get_db_block] findInst [string range [$inst getName] 0 end-9]]]
       }
     }
     foreach iterm [$net getITerms] {
