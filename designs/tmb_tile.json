@@ -42,9 +42,8 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=workload +tile=5 +sequence=1",
-      "+test=bubbles +seed=1",
-      "+test=reset"
+      "+test=bubbles +tile=5 +sequence=1",
+      "+test=reset +tile=2"
     ]
   },
   "spec": "doc/specification.rst",

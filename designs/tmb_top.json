@@ -53,10 +53,15 @@
       "+test=workload",
       "+test=idle_two_tiles",
       "+test=enables",
-      "+test=stress +seed=1",
+      "+test=apb_reset",
+      "+test=late_reverse",
+      "+test=ckpt_first",
+      "+test=stress",
       "+test=core_reset",
+      "+test=tlast_error",
       "+test=bist",
-      "+test=bist_fault +sram_fault=5"
+      "+test=bist_fault +sram_fault=5",
+      "+test=bist_fault +sram_fault=18 +sram_fault_bit=77 +sram_fault_value=1"
     ]
   },
   "spec": "doc/specification.rst",
