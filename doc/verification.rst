@@ -133,8 +133,9 @@ last column names the findings of the design review that each run covers.
        then a whole sequence
      - S4
    * - ``test=bist``
-     - BIST on all twenty SRAMs and on the checkpoint store with tiles 0 to
-       3, the start refused with a checkpoint held and during traffic, and a
+     - BIST on the checkpoint store with tiles 0 to 3 and on all twenty
+       SRAMs, checkpoint beats offered during the BIST taken only after it,
+       the start refused with a checkpoint held and during traffic, and a
        sequence after the BIST
      - R2, R7
    * - ``test=bist_fault +sram_fault=5``

@@ -1077,9 +1077,27 @@ module tmb_top_tb;
   // Run: memory BIST
   // ==========================================================================
 
-  task automatic bist_run(input logic [7:0] enables, input logic [31:0] fail_bits);
+  longint first_ckpt_cycle = -1;
+
+  always @(posedge core_clk) begin
+    if (first_ckpt_cycle < 0 && ckpt_tvalid && ckpt_tready) begin
+      first_ckpt_cycle = core_cycle;
+    end
+  end
+
+  // A BIST on the given tiles' banks and the checkpoint store. Checkpoint
+  // beats offered during the run must wait until it ends, which is at least
+  // the 2,560 cycles of March C- after the start write, less the handshake.
+  task automatic bist_run(input logic [7:0] enables, input logic [31:0] fail_bits, input int offered);
+    longint started;
+
     apb_write(REG_CTRL, 32'(enables) | IRQ_EN_BIST);
     apb_write(REG_BIST, 32'h1);
+    started = core_cycle;
+    if (offered > 0) begin
+      @(negedge core_clk);
+      u_ckpt.limit = offered;
+    end
     apb_expect(REG_STATUS, STATUS_BIST_BUSY, STATUS_BIST_BUSY | STATUS_BIST_DONE);
     apb_wait(REG_STATUS, STATUS_BIST_BUSY | STATUS_BIST_DONE, STATUS_BIST_DONE, 200, "BIST end");
     apb_expect(REG_BIST_FAIL, fail_bits);
@@ -1089,29 +1107,27 @@ module tmb_top_tb;
     apb_write(REG_IRQ_STATUS, IRQ_BIST_DONE);
     core_cycles(4);
     if (irq !== 1'b0) fail("irq still high after the BIST status was cleared");
+
+    if (offered > 0) begin
+      while (u_ckpt.accepted < offered) @(posedge core_clk);
+      if (first_ckpt_cycle < started + 2560 - 150) begin
+        fail($sformatf("checkpoint beat taken %0d cycles after the BIST start", first_ckpt_cycle - started));
+      end
+    end
   endtask
 
   task automatic run_bist();
-    logic [31:0] data;
-
     watchdog_cycles = 35000;
     add_sequence(1, 8'hFF);
     start_run();
     selects_start();
 
-    // Every SRAM, then only the checkpoint store and tiles 0 to 3
-    bist_run(8'hFF, 0);
-    expect_bist_accesses(8'hFF);
-    bist_run(8'h0F, 0);
-    expect_bist_accesses(8'h0F);
-    selects_check("BIST");
+    // The checkpoint store and tiles 0 to 3, then every SRAM while the
+    // sender offers 20 checkpoint beats
+    bist_run(8'h0F, 0, 0);
+    bist_run(8'hFF, 0, 20);
 
     // BIST start with a checkpoint held, then during traffic
-    apb_write(REG_CTRL, 32'hFF);
-    selects_start();
-    @(negedge core_clk);
-    u_ckpt.limit = 20;
-    while (u_ckpt.accepted < 20) @(posedge core_clk);
     core_cycles(10);
     apb_expect(REG_STATUS, STATUS_BUSY, STATUS_BUSY);
     apb_write(REG_BIST, 32'h1, 1'b1);
@@ -1122,8 +1138,10 @@ module tmb_top_tb;
 
     wait_grad(sequence_end(0));
     core_cycles(100);
+    expect_bist_accesses(8'h0F);
+    expect_bist_accesses(8'hFF);
     expect_sequence_accesses(8'hFF);
-    selects_check("sequence after the BIST");
+    selects_check("BIST and sequence");
     apb_expect(REG_BIST_FAIL, 0);
     apb_expect(REG_STATUS, STATUS_BIST_DONE);
   endtask
@@ -1138,7 +1156,7 @@ module tmb_top_tb;
       return;
     end
     start_run();
-    bist_run(8'hFF, 32'h1 << fault_index);
+    bist_run(8'hFF, 32'h1 << fault_index, 0);
   endtask
 
   // ==========================================================================
