@@ -25,3 +25,17 @@ report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_co
 # ----------------------------------------------------------------------------
 global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/place_congestion.rpt
 report_design_area >> $report
+
+# ----------------------------------------------------------------------------
+# Functional mode
+# ----------------------------------------------------------------------------
+# The flow leaves scan_en and test_mode free for hold repair. Held at 0, as
+# the functional mode holds them, the paths that remain are the real ones.
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+set report $::env(REPORTS_DIR)/place_timing_func.rpt
+report_worst_slack -max -digits 1 > $report
+report_tns -max -digits 1 >> $report
+report_checks -path_delay max -corner slow -group_path_count 40 -endpoint_path_count 1 \
+  -format end >> $report
+report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_count 1 \
+  -fields {fanout capacitance slew} -digits 1 >> $report

@@ -37,6 +37,9 @@ export CORE_AREA            = $(TOP_CORE_MARGIN) $(TOP_CORE_MARGIN) \
 export FOOTPRINT_TCL        = $(LAYOUT_DIR)/scripts/top_pins.tcl
 export POST_FLOORPLAN_TCL   = $(LAYOUT_DIR)/scripts/scan_swap.tcl
 export MACRO_PLACEMENT_TCL  = $(LAYOUT_DIR)/scripts/top_macros.tcl
+# The same 1.08 um halo cuts the rows and keeps cells off each macro, so the
+# channels and the gaps beside the banks stay open to logic.
+export MACRO_PLACE_HALO     = 1.08 1.08
 export MACRO_ROWS_HALO_X    = 1.08
 export MACRO_ROWS_HALO_Y    = 1.08
 export POST_TAPCELL_TCL     = $(LAYOUT_DIR)/scripts/top_gates.tcl
