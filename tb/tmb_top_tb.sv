@@ -31,29 +31,29 @@ module tmb_top_tb;
   localparam logic [11:0] REG_IRQ_STATUS = 12'h014;
   localparam logic [11:0] REG_SEQ_COUNT  = 12'h018;
 
-  localparam logic [31:0] ID_VALUE        = 32'h544D_4201;
-  localparam logic [31:0] CTRL_RESET      = 32'h0000_00FF;
-  localparam logic [31:0] CTRL_MASK       = 32'h0000_07FF;
-  localparam logic [31:0] IRQ_EN_SEQ      = 32'h0000_0100;
-  localparam logic [31:0] IRQ_EN_BIST     = 32'h0000_0200;
-  localparam logic [31:0] IRQ_EN_TLAST    = 32'h0000_0400;
-  localparam logic [31:0] STATUS_BUSY     = 32'h0000_0001;
+  localparam logic [31:0] ID_VALUE         = 32'h544D_4201;
+  localparam logic [31:0] CTRL_RESET       = 32'h0000_00FF;
+  localparam logic [31:0] CTRL_MASK        = 32'h0000_07FF;
+  localparam logic [31:0] IRQ_EN_SEQ       = 32'h0000_0100;
+  localparam logic [31:0] IRQ_EN_BIST      = 32'h0000_0200;
+  localparam logic [31:0] IRQ_EN_TLAST     = 32'h0000_0400;
+  localparam logic [31:0] STATUS_BUSY      = 32'h0000_0001;
   localparam logic [31:0] STATUS_BIST_BUSY = 32'h0000_0002;
   localparam logic [31:0] STATUS_BIST_DONE = 32'h0000_0004;
   localparam logic [31:0] STATUS_BIST_FAIL = 32'h0000_0008;
-  localparam logic [31:0] STATUS_TLAST    = 32'h0000_0010;
-  localparam logic [31:0] STATUS_IN_RESET = 32'h0000_0020;
-  localparam logic [31:0] IRQ_SEQ_DONE    = 32'h0000_0001;
-  localparam logic [31:0] IRQ_BIST_DONE   = 32'h0000_0002;
-  localparam logic [31:0] IRQ_TLAST       = 32'h0000_0004;
+  localparam logic [31:0] STATUS_TLAST     = 32'h0000_0010;
+  localparam logic [31:0] STATUS_IN_RESET  = 32'h0000_0020;
+  localparam logic [31:0] IRQ_SEQ_DONE     = 32'h0000_0001;
+  localparam logic [31:0] IRQ_BIST_DONE    = 32'h0000_0002;
+  localparam logic [31:0] IRQ_TLAST        = 32'h0000_0004;
 
   // Accesses per SRAM
   localparam longint BANK_WRITES_PER_SEQUENCE = 8192;
   localparam longint BANK_READS_PER_SEQUENCE  = 8192;
   localparam longint CKPT_WRITES_PER_SEQUENCE = 256;
   localparam longint CKPT_READS_PER_SEQUENCE  = 256;
-  localparam longint BIST_WRITES             = 5 * 256;
-  localparam longint BIST_READS              = 5 * 256;
+  localparam longint BIST_WRITES              = 5 * 256;
+  localparam longint BIST_READS               = 5 * 256;
 
   // ==========================================================================
   // Clocks and resets
@@ -240,7 +240,9 @@ module tmb_top_tb;
 
   task automatic fail(input string message);
     failures = failures + 1;
-    $display("FAIL %0.3f ns: %s", $realtime, message);
+    if (failures <= 40) begin
+      $display("FAIL %0.3f ns: %s", $realtime, message);
+    end
   endtask
 
   task automatic finish_run();
@@ -427,13 +429,11 @@ module tmb_top_tb;
     $readmemh("tests/cases/two_tile_grad.hex", two_tile_file);
   endtask
 
-  int          sequence_count = 0;
-  int          sequence_source    [SEQUENCES];
-  logic [7:0]  sequence_enables   [SEQUENCES];
-  int          sequence_fwd_base  [SEQUENCES];
-  int          sequence_rev_base  [SEQUENCES];
-  int          sequence_ckpt_base [SEQUENCES];
-  int          sequence_grad_base [SEQUENCES];
+  int sequence_count = 0;
+  int sequence_fwd_base  [SEQUENCES];
+  int sequence_rev_base  [SEQUENCES];
+  int sequence_ckpt_base [SEQUENCES];
+  int sequence_grad_base [SEQUENCES];
 
   // Appends sequence 0 or 1 of the vectors to every stream's program and its
   // grad beats to the expected ones, for every tile or for tiles 0 and 5
@@ -444,8 +444,6 @@ module tmb_top_tb;
     if (enables != 8'hFF && enables != TWO_TILES) begin
       fail($sformatf("no expected beats for tile_enable %h", enables));
     end
-    sequence_source[index]    = source;
-    sequence_enables[index]   = enables;
     sequence_fwd_base[index]  = u_fwd.length;
     sequence_rev_base[index]  = u_rev.length;
     sequence_ckpt_base[index] = u_ckpt.length;
