@@ -47,7 +47,7 @@ $(TILE_RESULTS)/1_2_yosys.sdc: $(TILE_SDC)
 	mkdir -p $(dir $@)
 	cp $< $@
 
-.PHONY: tile-floorplan tile-gpl tile-place tile-place-report tile-cts tile-route tile-final tile-views
+.PHONY: tile-floorplan tile-gpl tile-place tile-place-report tile-cts tile-cts-report tile-route tile-final tile-views
 tile-floorplan: $(TILE_RESULTS)/1_2_yosys.v $(TILE_RESULTS)/1_2_yosys.sdc
 	$(call layout_make,tmb_tile) floorplan
 	$(call layout_def,tmb_tile,2_floorplan,floorplan)
@@ -68,6 +68,9 @@ tile-place-report: tile-place
 tile-cts: tile-place
 	$(call layout_make,tmb_tile) cts
 	$(call layout_def,tmb_tile,4_cts,cts)
+
+tile-cts-report: tile-cts
+	$(call layout_run,tmb_tile,cts_report.tcl,cts_report)
 
 tile-route: tile-cts
 	$(call layout_make,tmb_tile) route
@@ -110,7 +113,7 @@ $(TOP_RESULTS)/1_2_yosys.sdc: $(TOP_SDC)
 	mkdir -p $(dir $@)
 	cp $< $@
 
-.PHONY: top-floorplan top-gpl top-place top-place-report top-cts top-route top-final
+.PHONY: top-floorplan top-gpl top-place top-place-report top-cts top-cts-report top-route top-final
 top-floorplan: $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(TILE_VIEW_FILES)
 	$(call layout_make,tmb_top) floorplan
 	$(call layout_def,tmb_top,2_floorplan,floorplan)
@@ -130,6 +133,9 @@ top-place-report: top-place
 top-cts: top-place
 	$(call layout_make,tmb_top) cts
 	$(call layout_def,tmb_top,4_cts,cts)
+
+top-cts-report: top-cts
+	$(call layout_run,tmb_top,cts_report.tcl,cts_report)
 
 top-route: top-cts
 	$(call layout_make,tmb_top) route

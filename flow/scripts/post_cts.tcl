@@ -9,6 +9,10 @@ read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+if {[info exists ::env(BANK_CLOCK_TCL)]} {
+  source $::env(BANK_CLOCK_TCL)
+}
+
 repair_timing_helper
 detailed_placement
 check_placement

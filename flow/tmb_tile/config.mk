@@ -52,6 +52,8 @@ export TNS_END_PERCENT      = 100
 # ----------------------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------------------
+export PRE_CTS_TCL          = $(LAYOUT_DIR)/scripts/cts_setup.tcl
+export CTS_BUF_LIST         = BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL         = $(LAYOUT_DIR)/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN    = 10

@@ -20,6 +20,7 @@ export CORNER               = WC
 export CORNERS              = slow fast
 
 # The tile enters as a hardened block, with one timing view per corner
+export TILE_VIEWS
 SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/$(BANK_MACRO).lib $(PLATFORM_DIR)/lib/NLDM/$(CKPT_MACRO).lib
 export ADDITIONAL_LEFS      = $(PLATFORM_DIR)/lef/$(BANK_MACRO).lef $(PLATFORM_DIR)/lef/$(CKPT_MACRO).lef \
                               $(TILE_VIEWS)/tmb_tile.lef
@@ -62,8 +63,11 @@ export TNS_END_PERCENT      = 100
 # ----------------------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------------------
+export PRE_CTS_TCL          = $(LAYOUT_DIR)/scripts/cts_setup.tcl
+export CTS_BUF_LIST         = BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL         = $(LAYOUT_DIR)/scripts/post_cts.tcl
+export BANK_CLOCK_TCL       = $(LAYOUT_DIR)/scripts/bank_clock.tcl
 export HOLD_SLACK_MARGIN    = 10
 export SETUP_SLACK_MARGIN   = 0
 
