@@ -70,12 +70,13 @@ sim-top:
 # ----------------------------------------------------------------------------
 
 VIEWS_DIR := build/views
+MODE_SDCS := $(foreach level,tmb_tile tmb_top,$(foreach mode,func shift,constraints/$(level)_$(mode).sdc))
 
-views: tile-views top-final
+views: $(TILE_HANDOFF_FILES) $(TOP_HANDOFF_FILES)
+	@test -n "$(TILE_HANDOFF_FILES)" -a -n "$(TOP_HANDOFF_FILES)" || { echo "views: the layout names no hand-off files"; exit 1; }
 	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)/sdc
-	cp $(TILE_VIEW_FILES) $(TOP_VIEW_FILES) $(VIEWS_DIR)/
-	cp constraints/tmb_tile_func.sdc constraints/tmb_tile_shift.sdc \
-	   constraints/tmb_top_func.sdc constraints/tmb_top_shift.sdc $(VIEWS_DIR)/sdc/
+	cp $(TILE_HANDOFF_FILES) $(TOP_HANDOFF_FILES) $(VIEWS_DIR)/
+	cp $(MODE_SDCS) $(VIEWS_DIR)/sdc/
 	ls -l $(VIEWS_DIR) $(VIEWS_DIR)/sdc
 
 # ----------------------------------------------------------------------------
