@@ -116,5 +116,5 @@ signoff: signoff-tile signoff-top
 signoff-tile: tile-final tile-views
 	signoff run signoff/tmb_tile.toml -j $(SIGNOFF_THREADS)
 
-signoff-top: signoff-tile top-final
+signoff-top: signoff-tile top-final bumps
 	signoff run signoff/tmb_top.toml -j $(SIGNOFF_THREADS)
