@@ -83,12 +83,15 @@ set_output_delay {*}$core_outside -min 0              $bank_outputs
 # ----------------------------------------------------------------------------
 
 # Sign-off holds the scan ports constant in functional mode and moves them only in shift, at 10 ns, so layout
-# times their setup over nine core periods and repairs their hold at the launching edge
-set_multicycle_path -setup 9 -from [get_ports {scan_en test_mode scan_in[*]}]
-# Hold stays at the launching edge of the nine-period setup above
-set_multicycle_path -hold  8 -from [get_ports {scan_en test_mode scan_in[*]}]
+# times their setup over nine core periods and repairs their hold at the launching edge. The timing views leave
+# these out, so that the top times the tile's scan pins by their real arcs.
+if {![info exists ::tile_views]} {
+  set_multicycle_path -setup 9 -from [get_ports {scan_en test_mode scan_in[*]}]
+  # Hold stays at the launching edge of the nine-period setup above
+  set_multicycle_path -hold  8 -from [get_ports {scan_en test_mode scan_in[*]}]
 
-# Scan outputs are observed only in shift, at 10 ns
-set_multicycle_path -setup 9 -to [get_ports scan_out[*]]
-# Hold stays at the launching edge of the nine-period setup above
-set_multicycle_path -hold  8 -to [get_ports scan_out[*]]
+  # Scan outputs are observed only in shift, at 10 ns
+  set_multicycle_path -setup 9 -to [get_ports scan_out[*]]
+  # Hold stays at the launching edge of the nine-period setup above
+  set_multicycle_path -hold  8 -to [get_ports scan_out[*]]
+}
