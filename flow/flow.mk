@@ -164,3 +164,15 @@ check-floorplan-top: check-floorplan-tile
 	$(call check_floorplan,tmb_top,$(LAYOUT_ROOT)/tmb_top/tmb_top_place.def,$(SRAM_LEFS) $(TILE_LEF))
 
 FLOORPLAN_CHECK = $(MAKE) check-floorplan-tile
+
+# ----------------------------------------------------------------------------
+# Pictures of the placed levels
+# ----------------------------------------------------------------------------
+layout_picture = PICTURE_DEF=$(2) PICTURE_PNG=$(LAYOUT_ROOT)/pictures/$(1).png PICTURE_LEFS="$(3)" \
+  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/scripts/save_picture.tcl
+
+.PHONY: pictures
+pictures:
+	mkdir -p $(LAYOUT_ROOT)/pictures
+	$(call layout_picture,tmb_tile_place,$(LAYOUT_ROOT)/tmb_tile/tmb_tile_place.def,$(SRAM_LEFS))
+	$(call layout_picture,tmb_top_place,$(LAYOUT_ROOT)/tmb_top/tmb_top_place.def,$(SRAM_LEFS) $(TILE_LEF))
