@@ -269,6 +269,9 @@ module tmb_tile_tb;
     int          channel;
   } result_t;
 
+  // Outputs are judged only once the first reset has acted, because a
+  // netlist may start from any state
+  bit      checking     = 1'b0;
   result_t gr_expected  [$];
   result_t par_expected [$];
   int      gr_received  = 0;
@@ -277,7 +280,7 @@ module tmb_tile_tb;
   // An output is sampled at the second edge after the one that drives its
   // input, plus the latency, because the input register takes the first
   always @(posedge core_clk) begin
-    if (out_gr_valid === 1'b1) begin
+    if (checking && out_gr_valid === 1'b1) begin
       if (gr_expected.size() == 0) begin
         fail("gradient output with none expected");
       end else begin
@@ -294,11 +297,11 @@ module tmb_tile_tb;
                          tile_edge - item.edge_number + TILE_GRAD_LATENCY, TILE_GRAD_LATENCY));
         end
       end
-    end else if (out_gr_valid !== 1'b0 && core_rst_n === 1'b1) begin
+    end else if (checking && out_gr_valid !== 1'b0 && core_rst_n === 1'b1) begin
       fail("out_gr_valid unknown");
     end
 
-    if (out_par_valid === 1'b1) begin
+    if (checking && out_par_valid === 1'b1) begin
       if (par_expected.size() == 0) begin
         fail("parameter gradient with none expected");
       end else begin
@@ -314,7 +317,7 @@ module tmb_tile_tb;
                          item.pass, item.channel, tile_edge - item.edge_number + TILE_PAR_LATENCY, TILE_PAR_LATENCY));
         end
       end
-    end else if (out_par_valid !== 1'b0 && core_rst_n === 1'b1) begin
+    end else if (checking && out_par_valid !== 1'b0 && core_rst_n === 1'b1) begin
       fail("out_par_valid unknown");
     end
   end
@@ -519,6 +522,7 @@ module tmb_tile_tb;
     repeat (cycles) after_edge();
     core_rst_n = 1'b1;
     after_edge();
+    checking = 1'b1;
   endtask
 
   task automatic check_complete(input int passes);
