@@ -5,7 +5,8 @@
 module tmb_ckpt_store
   import tmb_pkg::*;
 #(
-  parameter int READ_DELAY = 1
+  parameter int READ_DELAY = 1,
+  parameter int CKPT_DEPTH = 3
 ) (
   input  logic              clk,
   input  logic              rst_n,
@@ -48,7 +49,7 @@ module tmb_ckpt_store
   // Stream buffer
   // ==========================================================================
 
-  logic [2:0]   count;
+  logic [$clog2(CKPT_DEPTH+1)-1:0] count;
   logic [127:0] head_data;
   logic         head_last;
   logic         head_user;
@@ -59,7 +60,7 @@ module tmb_ckpt_store
 
   tmb_stream_in #(
     .WIDTH (128),
-    .DEPTH (4)
+    .DEPTH (CKPT_DEPTH)
   ) u_stream (
     .clk        (clk),
     .rst_n      (rst_n),
@@ -123,13 +124,13 @@ module tmb_ckpt_store
 
   // A pass's parameter beats wait for that pass's own set to be taken
   assign exp_start  = (exp_phase == 2'd0)
-                   && (count != 3'd0)
+                   && (count != '0)
                    && in_param
                    && region_free
                    && !param_full[in_pass]
                    && !bist_busy;
   assign exp_feed   = exp_start || (exp_phase != 2'd0);
-  assign write_beat = (count != 3'd0) && !in_param && region_free && !bist_busy;
+  assign write_beat = (count != '0) && !in_param && region_free && !bist_busy;
   assign beat_done  = write_beat || (exp_phase == 2'd3);
   assign pop        = beat_done ? 2'd1 : 2'd0;
 
@@ -157,9 +158,17 @@ module tmb_ckpt_store
   // Decay and bonus factors
   // ==========================================================================
 
-  // The four words of a beat are w and u of channel 2m, then of 2m + 1
+  // The four words of a beat are w and u of channel 2m, then of 2m + 1. The
+  // operand is registered first, which takes the buffer's read selection off
+  // the exponential's first stage.
   localparam int EXP_TAGS = FP_EXP_LATENCY;
 
+  logic        operand_valid;
+  logic [31:0] operand;
+  logic        operand_bonus;
+  logic        operand_pass;
+  logic        operand_final;
+  logic [4:0]  operand_channel;
   logic [31:0] exp_y;
   logic        exp_enable;
   logic [31:0] d_hold;
@@ -170,6 +179,24 @@ module tmb_ckpt_store
   logic [4:0]  tag_channel [EXP_TAGS];
   logic        exp_busy;
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      operand_valid <= 1'b0;
+    end else begin
+      operand_valid <= exp_feed;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (exp_feed) begin
+      operand         <= head_data[32 * exp_phase +: 32];
+      operand_bonus   <= exp_phase[0];
+      operand_pass    <= in_pass;
+      operand_final   <= (in_beat == 10'd15) && (exp_phase == 2'd3);
+      operand_channel <= {in_beat[3:0], exp_phase[1]};
+    end
+  end
+
   always_comb begin
     exp_busy = 1'b0;
     for (int k = 0; k < EXP_TAGS; k++) begin
@@ -177,14 +204,14 @@ module tmb_ckpt_store
     end
   end
 
-  assign exp_enable = exp_feed || exp_busy;
+  assign exp_enable = operand_valid || exp_busy;
 
   tmb_fp_exp #(
     .A_BF16 (0)
   ) u_exp (
     .clk (clk),
     .en  (exp_enable),
-    .a   (head_data[32 * exp_phase +: 32]),
+    .a   (operand),
     .y   (exp_y)
   );
 
@@ -194,7 +221,7 @@ module tmb_ckpt_store
         tag_valid[k] <= 1'b0;
       end
     end else if (exp_enable) begin
-      tag_valid[0] <= exp_feed;
+      tag_valid[0] <= operand_valid;
       for (int k = 1; k < EXP_TAGS; k++) begin
         tag_valid[k] <= tag_valid[k-1];
       end
@@ -203,10 +230,10 @@ module tmb_ckpt_store
 
   always_ff @(posedge clk) begin
     if (exp_enable) begin
-      tag_bonus[0]   <= exp_phase[0];
-      tag_pass[0]    <= in_pass;
-      tag_final[0]   <= (in_beat == 10'd15) && (exp_phase == 2'd3);
-      tag_channel[0] <= {in_beat[3:0], exp_phase[1]};
+      tag_bonus[0]   <= operand_bonus;
+      tag_pass[0]    <= operand_pass;
+      tag_final[0]   <= operand_final;
+      tag_channel[0] <= operand_channel;
       for (int k = 1; k < EXP_TAGS; k++) begin
         tag_bonus[k]   <= tag_bonus[k-1];
         tag_pass[k]    <= tag_pass[k-1];
@@ -412,12 +439,13 @@ module tmb_ckpt_store
     end
   end
 
-  assign ckpt_held = (count != 3'd0)
+  assign ckpt_held = (count != '0)
                   || (in_beat != 10'd0)
                   || (region_loaded != 2'b00)
                   || (param_full != 2'b00)
                   || staging_full
                   || reading
+                  || operand_valid
                   || exp_busy;
 
 endmodule

@@ -5,67 +5,57 @@
 module tmb_grad_out #(
   parameter int DEPTH = 8
 ) (
-  input  logic                clk,
-  input  logic                rst_n,
+  input  logic             clk,
+  input  logic             rst_n,
 
   // Tile results, valid as the capture controls say
-  input  logic [7:0]          tile_enable,
-  input  logic [7:0][31:0]    tile_gr_data,
-  input  logic [7:0][63:0]    tile_par_data,
-  input  logic                cap_gr_valid,
-  input  logic [1:0]          cap_gr_channel,
-  input  logic                cap_par_valid,
-  input  logic [1:0]          cap_par_beat,
+  input  logic [7:0]       tile_enable,
+  input  logic [7:0][31:0] tile_gr_data,
+  input  logic [7:0][63:0] tile_par_data,
+  input  logic             cap_gr_valid,
+  input  logic [1:0]       cap_gr_channel,
+  input  logic             cap_par_valid,
+  input  logic [1:0]       cap_par_beat,
 
   // Occupancy for the sequencer
-  output logic [3:0]          count,
-  output logic                busy,
-  output logic                last_sent,
+  output logic [3:0]       count,
+  output logic             busy,
+  output logic             last_sent,
 
   // Gradient stream
-  output logic                grad_tvalid,
-  input  logic                grad_tready,
-  output logic [511:0]        grad_tdata,
-  output logic                grad_tlast,
-  output logic                grad_tuser
+  output logic             grad_tvalid,
+  input  logic             grad_tready,
+  output logic [511:0]     grad_tdata,
+  output logic             grad_tlast,
+  output logic             grad_tuser
 );
 
   localparam int PTR = $clog2(DEPTH);
 
   // ==========================================================================
-  // Gather
+  // Entry inputs
   // ==========================================================================
 
-  // Channels 0 to 2 of a token are held here; channel 3 is taken straight
-  // from the tiles as both beats are written.
-  logic [7:0][31:0] lane_data;
-  logic [7:0][63:0] par_data;
-  logic [31:0]      gather [8][3];
+  // A token fills an even entry (half 0) and the odd one after it (half 1),
+  // channel by channel in place. Parameter beats come in fours, so a token
+  // always starts on an even entry. Lane l of a token half comes from tile
+  // 4h + l / 4, lane l of a parameter beat from tile l, and a disabled
+  // tile's lanes are written as zero.
+  logic [7:0]   take_gr;
+  logic [7:0]   take_par;
+  logic [511:0] entry_in [2];
 
-  for (genvar j = 0; j < 8; j++) begin : g_mask
-    assign lane_data[j] = tile_enable[j] ? tile_gr_data[j] : 32'd0;
-    assign par_data[j]  = tile_enable[j] ? tile_par_data[j] : 64'd0;
+  for (genvar j = 0; j < 8; j++) begin : g_select
+    assign take_gr[j]  = tile_enable[j] && !cap_par_valid;
+    assign take_par[j] = tile_enable[j] && cap_par_valid;
   end
-
-  for (genvar j = 0; j < 8; j++) begin : g_gather
-    for (genvar n = 0; n < 3; n++) begin : g_channel
-      always_ff @(posedge clk) begin
-        if (cap_gr_valid && (cap_gr_channel == 2'(n))) begin
-          gather[j][n] <= lane_data[j];
-        end
-      end
-    end
-  end
-
-  // Lane 4j + n of half h comes from tile 4h + j
-  logic [511:0] token_beat [2];
 
   for (genvar h = 0; h < 2; h++) begin : g_half
-    for (genvar j = 0; j < 4; j++) begin : g_tile
-      assign token_beat[h][128 * j +: 32]      = gather[4 * h + j][0];
-      assign token_beat[h][128 * j + 32 +: 32] = gather[4 * h + j][1];
-      assign token_beat[h][128 * j + 64 +: 32] = gather[4 * h + j][2];
-      assign token_beat[h][128 * j + 96 +: 32] = lane_data[4 * h + j];
+    for (genvar l = 0; l < 16; l++) begin : g_lane
+      localparam int TILE = 4 * h + l / 4;
+
+      assign entry_in[h][32 * l +: 32] = ({32{take_gr[TILE]}} & tile_gr_data[TILE])
+                                       | ({32{take_par[l / 2]}} & tile_par_data[l / 2][32 * (l % 2) +: 32]);
     end
   end
 
@@ -73,49 +63,59 @@ module tmb_grad_out #(
   // Output buffer
   // ==========================================================================
 
-  logic [511:0]   buffer_data [DEPTH];
+  logic [511:0]     buffer_data [DEPTH];
   logic [DEPTH-1:0] buffer_last;
   logic [DEPTH-1:0] buffer_user;
-  logic [PTR-1:0] write_ptr;
-  logic [PTR-1:0] read_ptr;
-  logic           write_token;
-  logic           write_par;
-  logic           read;
-  logic [3:0]     count_next;
+  logic [PTR-1:0]   write_ptr;
+  logic [PTR-1:0]   read_ptr;
+  logic             token_done;
+  logic             read;
+  logic [3:0]       count_next;
 
-  assign write_token = cap_gr_valid && (cap_gr_channel == 2'd3);
-  assign write_par   = cap_par_valid;
-  assign read        = (count != 4'd0) && (!grad_tvalid || grad_tready);
+  function automatic logic [PTR-1:0] step(input logic [PTR-1:0] pointer, input int amount);
+    logic [PTR:0] sum;
+    sum = {1'b0, pointer} + (PTR+1)'(amount);
+    if (sum >= (PTR+1)'(DEPTH)) begin
+      sum = sum - (PTR+1)'(DEPTH);
+    end
+    return sum[PTR-1:0];
+  endfunction
+
+  assign token_done = cap_gr_valid && (cap_gr_channel == 2'd3);
+  assign read       = (count != 4'd0) && (!grad_tvalid || grad_tready);
 
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
-    logic token_first;
-    logic token_second;
+    logic here;
     logic par_here;
 
-    assign token_first  = write_token && (write_ptr == PTR'(e));
-    assign token_second = write_token && (write_ptr == PTR'(e - 1 + DEPTH));
-    assign par_here     = write_par && (write_ptr == PTR'(e));
+    assign here     = (write_ptr == PTR'(e - (e % 2)));
+    assign par_here = cap_par_valid && (write_ptr == PTR'(e));
+
+    for (genvar n = 0; n < 4; n++) begin : g_channel
+      logic load;
+
+      assign load = par_here || (cap_gr_valid && here && (cap_gr_channel == 2'(n)));
+
+      for (genvar k = 0; k < 4; k++) begin : g_lane
+        always_ff @(posedge clk) begin
+          if (load) begin
+            buffer_data[e][128 * k + 32 * n +: 32] <= entry_in[e % 2][128 * k + 32 * n +: 32];
+          end
+        end
+      end
+    end
 
     always_ff @(posedge clk) begin
-      if (token_first) begin
-        buffer_data[e] <= token_beat[0];
-        buffer_last[e] <= 1'b0;
-        buffer_user[e] <= 1'b0;
-      end else if (token_second) begin
-        buffer_data[e] <= token_beat[1];
-        buffer_last[e] <= 1'b0;
-        buffer_user[e] <= 1'b0;
-      end else if (par_here) begin
-        buffer_data[e] <= par_data;
-        buffer_last[e] <= (cap_par_beat == 2'd3);
-        buffer_user[e] <= 1'b1;
+      if (par_here || (token_done && here)) begin
+        buffer_last[e] <= par_here && (cap_par_beat == 2'd3);
+        buffer_user[e] <= par_here;
       end
     end
   end
 
   assign count_next = count
-                    + (write_token ? 4'd2 : 4'd0)
-                    + (write_par ? 4'd1 : 4'd0)
+                    + (token_done ? 4'd2 : 4'd0)
+                    + (cap_par_valid ? 4'd1 : 4'd0)
                     - (read ? 4'd1 : 4'd0);
 
   always_ff @(posedge clk) begin
@@ -124,13 +124,13 @@ module tmb_grad_out #(
       read_ptr  <= '0;
       count     <= 4'd0;
     end else begin
-      if (write_token) begin
-        write_ptr <= write_ptr + PTR'(2);
-      end else if (write_par) begin
-        write_ptr <= write_ptr + PTR'(1);
+      if (token_done) begin
+        write_ptr <= step(write_ptr, 2);
+      end else if (cap_par_valid) begin
+        write_ptr <= step(write_ptr, 1);
       end
       if (read) begin
-        read_ptr <= read_ptr + PTR'(1);
+        read_ptr <= step(read_ptr, 1);
       end
       count <= count_next;
     end
@@ -169,8 +169,12 @@ module tmb_grad_out #(
     count_next <= 4'(DEPTH))
     else $error("output buffer overflow");
 
-  a_one_write : assert property (@(posedge clk) disable iff (!rst_n)
-    !(write_token && write_par))
-    else $error("token and parameter beats written together");
+  a_one_source : assert property (@(posedge clk) disable iff (!rst_n)
+    !(cap_gr_valid && cap_par_valid))
+    else $error("token and parameter results captured together");
+
+  a_token_even : assert property (@(posedge clk) disable iff (!rst_n)
+    cap_gr_valid |-> !write_ptr[0])
+    else $error("token does not start on an even entry");
 
 endmodule

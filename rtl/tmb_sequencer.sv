@@ -12,7 +12,7 @@ module tmb_sequencer
 
   // Configuration and status
   input  logic [7:0]  cfg_tile_enable,
-  input  logic        bist_start,
+  input  logic        bist_request,
   input  logic        bist_busy,
   output logic        hold,
   output logic        accept,
@@ -46,6 +46,7 @@ module tmb_sequencer
   output logic [1:0]  cap_par_beat,
   output logic        expect_gr_valid,
   output logic        expect_par_valid,
+  output logic        results_fresh,
 
   // Advance, two cycles ahead of the tile edge
   output logic        advance_early,
@@ -134,18 +135,18 @@ module tmb_sequencer
   end
 
   // A BIST start is granted only with nothing held, so no beat may be taken
-  // in its own cycle
+  // while it is being decided
   logic accept_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       accept_q <= 1'b0;
     end else begin
-      accept_q <= !hold && !bist_busy && !bist_start && !tlast_error;
+      accept_q <= !hold && !bist_busy && !bist_request && !tlast_error;
     end
   end
 
-  assign accept = accept_q && !bist_start;
+  assign accept = accept_q && !bist_request;
 
   // A beat in a slice's edge register reaches the head before the group that
   // is decided now reads it, so it counts as present
@@ -527,6 +528,7 @@ module tmb_sequencer
   assign cap_par_valid  = fresh && shadow_valid[PAR_TAP] && shadow_last[PAR_TAP];
   assign cap_par_beat   = shadow_channel[PAR_TAP];
 
+  assign results_fresh    = fresh;
   assign expect_gr_valid  = shadow_valid[GR_TAP];
   assign expect_par_valid = shadow_valid[PAR_TAP] && shadow_last[PAR_TAP];
 

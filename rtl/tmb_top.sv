@@ -74,6 +74,7 @@ module tmb_top
   logic [7:0]  cfg_tile_enable;
   logic [2:0]  cfg_irq_enable;
   logic        bist_start;
+  logic        bist_pending;
   logic        engine_busy;
   logic        ckpt_held;
   logic        bist_busy;
@@ -99,6 +100,7 @@ module tmb_top
     .cfg_tile_enable (cfg_tile_enable),
     .cfg_irq_enable  (cfg_irq_enable),
     .bist_start      (bist_start),
+    .bist_pending    (bist_pending),
     .engine_busy     (engine_busy),
     .ckpt_held       (ckpt_held),
     .bist_busy       (bist_busy),
@@ -113,6 +115,8 @@ module tmb_top
   // ==========================================================================
   // Sequencer
   // ==========================================================================
+
+  localparam int OUT_DEPTH = 6;
 
   logic       hold;
   logic       accept;
@@ -132,6 +136,7 @@ module tmb_top
   logic [1:0] cap_par_beat;
   logic       expect_gr_valid;
   logic       expect_par_valid;
+  logic       results_fresh;
   logic       advance_early;
   logic [7:0] seq_tile_enable;
   logic       col_advance;
@@ -147,11 +152,13 @@ module tmb_top
   logic       col_gr_pass_last;
   logic       col_gr_pass;
 
-  tmb_sequencer u_sequencer (
+  tmb_sequencer #(
+    .OUT_DEPTH (OUT_DEPTH)
+  ) u_sequencer (
     .clk                (core_clk),
     .rst_n              (rst_n),
     .cfg_tile_enable    (cfg_tile_enable),
-    .bist_start         (bist_start),
+    .bist_request       (bist_pending || bist_start),
     .bist_busy          (bist_busy),
     .hold               (hold),
     .accept             (accept),
@@ -179,6 +186,7 @@ module tmb_top
     .cap_par_beat       (cap_par_beat),
     .expect_gr_valid    (expect_gr_valid),
     .expect_par_valid   (expect_par_valid),
+    .results_fresh      (results_fresh),
     .advance_early      (advance_early),
     .seq_tile_enable    (seq_tile_enable),
     .col_advance        (col_advance),
@@ -372,7 +380,7 @@ module tmb_top
   logic [7:0][63:0] tile_out_par_data;
 
   tmb_grad_out #(
-    .DEPTH (8)
+    .DEPTH (OUT_DEPTH)
   ) u_grad_out (
     .clk            (core_clk),
     .rst_n          (rst_n),
@@ -1600,19 +1608,13 @@ module tmb_top
   // ==========================================================================
 
   // Enabled tiles must deliver results exactly where the sequencer expects them
-  logic fresh_output;
-
-  always_ff @(posedge core_clk) begin
-    fresh_output <= col_advance;
-  end
-
   for (genvar j = 0; j < 8; j++) begin : g_check
     a_gr_timing : assert property (@(posedge core_clk) disable iff (!rst_n || hold)
-      (fresh_output && seq_tile_enable[j]) |-> (tile_out_gr_valid[j] == expect_gr_valid))
+      (results_fresh && seq_tile_enable[j]) |-> (tile_out_gr_valid[j] == expect_gr_valid))
       else $error("tile %0d gradient result off the expected edge", j);
 
     a_par_timing : assert property (@(posedge core_clk) disable iff (!rst_n || hold)
-      (fresh_output && seq_tile_enable[j]) |-> (tile_out_par_valid[j] == expect_par_valid))
+      (results_fresh && seq_tile_enable[j]) |-> (tile_out_par_valid[j] == expect_par_valid))
       else $error("tile %0d parameter result off the expected edge", j);
   end
 
