@@ -86,7 +86,7 @@ views: $(TILE_HANDOFF_FILES) $(TOP_HANDOFF_FILES)
 CI_DIR := build/ci
 
 ci: check-tools ci-bench ci-layout ci-early
-	@echo "ci: all steps passed"
+	@echo "ci: 4 passed, 0 failed"
 
 ci-bench:
 	signoff run signoff/tmb_tile.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants --out $(CI_DIR)/tmb_tile_bench
