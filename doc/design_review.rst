@@ -1,0 +1,161 @@
+.. ============================================================================
+.. design_review.rst : review findings against the plan and their cover
+.. ============================================================================
+
+=============
+Design Review
+=============
+
+1 Scope
+=======
+
+The implementation plan was reviewed before design work by reviewers who had
+only the statement of work and the plan. Each finding below is a concrete case
+that breaks the plan as it stood, with the fix that the specification now holds
+and the test or run that covers it. Findings R1 to R11 come from the first
+review. Findings S1 to S4 come from a second reading of the plan, and were
+taken into the specification before the RTL was written.
+
+Run names are those of the top-level testbench (``test=NAME``), of the tile
+testbench (``tile:NAME``), or of a flow or sign-off step.
+
+2 Findings
+==========
+
+The table lists every finding with its severity and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Back-to-back sequences. The parameters of the next sequence's first pass
+       arrive while both passes of the running sequence are live, so a tile that
+       holds two sets overwrites one or drops the new one.
+     - high
+     - The checkpoint store computes and holds d and e of each pass in a set of
+       its own and hands them to the tiles with the pass's first recompute
+       token. A pass's parameter beats wait until its set is free. The tile
+       keeps one set for each pass and each token carries its pass.
+     - ``test=workload`` (two sequences, different w and u in each sequence
+       and pass, bit-exact)
+   * - R2
+     - BIST started with the streams empty finds the banks without a clock,
+       because they are clocked through the tile's closed root gate. BIST
+       during traffic corrupts results and checkpoints.
+     - high
+     - Each bank pair has its own gate, enabled by the root gate's enable or by
+       the BIST. BIST starts only when the engine is idle and holds every tready
+       low. A start during traffic completes with PSLVERR.
+     - ``test=bist`` (all twenty SRAMs; start during traffic answers PSLVERR)
+   * - R3
+     - Tile enables changed between back-to-back sequences. The last gradient
+       slot of one sequence shares a slot with the next one's first recompute
+       slot under one set of enables.
+     - high
+     - The enables are copied at the start of each sequence. A sequence with
+       other enables starts only after the running sequence has drained.
+     - ``test=enables`` (eight tiles to two and back, select counts)
+   * - R4
+     - The last sequence of a workload. The gates close after the last input
+       with tokens and parameter results still inside the tiles, so the final
+       TLAST never comes.
+     - high
+     - After the last gradient token the sequencer keeps the tiles advancing
+       with bubbles until every result is out. Every state update is qualified
+       by the token's valid bit.
+     - every run ends on its final TLAST under a watchdog
+   * - R5
+     - Core reset released while the streams are idle. The tile registers its
+       reset, so it misses the release edge when the root gate is closed.
+     - high
+     - Gates are held open, and advance and every tready held low, until the
+       tiles' registered reset has been released for one edge.
+     - ``test=core_reset`` (beat offered in the first cycle after release)
+   * - R6
+     - A reset of one side of the APB-to-core handshake sees a toggle edge that
+       no master made, so a command repeats or an unrequested write lands.
+     - high
+     - Synchronizer stages have no reset. See S2 for the reset rule that
+       replaced the first fix.
+     - ``test=core_reset``, ``test=apb_reset`` (register write caught by the
+       reset, no repeated or invented command)
+   * - R7
+     - The kit's SRAM simulation model ORs each write into the old word, so
+       BIST, the banks and the checkpoint store read wrong data in simulation.
+     - high
+     - The project's own model of both macros (overwrite, registered read,
+       unknown output after a cycle without select, array corrupted by an
+       unknown address or write enable) is used in every simulation.
+     - ``test=bist``, ``test=bist_fault`` and ``test=workload``, in the RTL and on the final netlist with that model
+   * - R8
+     - The operator count gives about 43,000 cells a lane, so a floorplan drawn
+       for 26,000 cells does not fit the tile.
+     - high
+     - The outline is rederived from the first synthesis count.
+     - first synthesis record in runs/, and the floorplan derived from it
+   * - R9
+     - Bank read data launched by an early bank clock reaches the tile's
+       registers about 300 ps later in clock arrival and misses hold on 1,024
+       endpoints.
+     - medium
+     - The bank gate's branch is balanced to the tile's mean register arrival,
+       the SRAM's own hold is met by buffers in the 6 um gap, and the tile's
+       constraints give bank read data a minimum input delay from the planned
+       bank clock arrival.
+     - flat timing of both routed levels at the slow and fast corners
+   * - R10
+     - Bank macros mirrored (MY) would turn their west-edge pins away from the
+       tile.
+     - medium
+     - The banks stand in R0, pins facing the tile.
+     - floorplan check in CI (macro orientation and pin side)
+   * - R11
+     - 50,000 flops in 100 chains are exactly 500 a chain, so any later flop
+       breaks the limit and forces a re-cut of fixed tile ports.
+     - medium
+     - Chains are the flop count divided by 455, rounded up, at both levels.
+     - scan chain check (length and balance) on the final netlists
+   * - S1
+     - The next sequence's checkpoints and forward beats are present, so its
+       first recompute slot runs beside the last gradient slot of the running
+       sequence, while the sender holds the next sequence's reverse beats until
+       it sees the running sequence's final TLAST. Every tile stops with the
+       running sequence's last results inside.
+     - high
+     - Each side of a slot issues a token when its own inputs are present and a
+       bubble otherwise. The tiles keep advancing while results are still in
+       flight, and a bubble leaves every loop unchanged, so the running
+       sequence finishes without input from the next one.
+     - ``test=late_reverse``
+   * - S2
+     - Loading the handshake toggles from the other end during a reset creates
+       false requests, and at power-up random toggles circulate between the two
+       ends.
+     - high
+     - On either domain's reset both ends clear their toggles to zero and stay
+       idle until the zeros have passed both synchronizers. A request dropped so
+       completes with PSLVERR.
+     - ``test=apb_reset``, ``test=core_reset``, the crossing unit test
+   * - S3
+     - Loading a whole sequence's checkpoints before its forward data hangs the
+       engine, because the next pass's parameter beats wait for a set that is
+       freed only by the first forward token.
+     - high
+     - The checkpoint store holds one parameter set for each pass and accepts a
+       pass's parameter beats when its own set is free.
+     - ``test=ckpt_first``
+   * - S4
+     - After a core reset alone, the rest of the old sequence is taken as the
+       start of a new one and paired with the next sequence's checkpoints.
+     - medium
+     - The specification requires the sender to restart all four streams at
+       pass 0's first beat after a core reset. An input TLAST that is missing or
+       unexpected sets an error status, raises the interrupt when enabled, and
+       stops input until the next core reset.
+     - ``test=core_reset``, ``test=tlast_error``
