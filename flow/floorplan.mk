@@ -25,7 +25,7 @@ export BANK_PITCH        = 43.2
 # ----------------------------------------------------------------------------
 # Channels are upper bounds: positions are rounded down to the grid.
 export TOP_WIDTH         ?= 573.156
-export TOP_HEIGHT        ?= 371.52
+export TOP_HEIGHT        ?= 372.87
 export TOP_CORE_MARGIN   = 2.16
 export TOP_CHANNEL       = 12.0
 export TOP_STRIP_HEIGHT  = 40.0
@@ -41,5 +41,5 @@ export CKPT_CHANNEL      = 12.0
 # strap of its own net.
 export BUMP_PITCH        = 50.0
 export BUMP_X0           ?= 36.568
-export BUMP_Y0           ?= 10.76
+export BUMP_Y0           ?= 11.435
 export BUMP_STRAP_OFFSET = 4.0

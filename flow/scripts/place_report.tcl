@@ -23,8 +23,24 @@ report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_co
 # ----------------------------------------------------------------------------
 # Congestion
 # ----------------------------------------------------------------------------
-global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/place_congestion.rpt
+set congestion $::env(REPORTS_DIR)/place_congestion.rpt
+global_route -allow_congestion -congestion_report_file $congestion
 report_design_area >> $report
+
+# Overflow: tracks wanted beyond capacity, summed over the congested edges
+set overflow 0
+set edges    0
+set file [open $congestion]
+foreach line [split [read $file] "\n"] {
+  if {[regexp {capacity:([0-9]+) usage:([0-9]+)} $line -> capacity usage] && $usage > $capacity} {
+    incr overflow [expr {$usage - $capacity}]
+    incr edges
+  }
+}
+close $file
+set file [open $report a]
+puts $file "global route overflow $overflow tracks on $edges gcell edges"
+close $file
 
 # ----------------------------------------------------------------------------
 # Functional mode

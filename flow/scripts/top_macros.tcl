@@ -31,3 +31,42 @@ place_fixed [insts_named u_ckpt0 $::env(CKPT_MACRO)] $ckpt_west_x $ckpt_low_y  M
 place_fixed [insts_named u_ckpt1 $::env(CKPT_MACRO)] $ckpt_west_x $ckpt_high_y MY
 place_fixed [insts_named u_ckpt2 $::env(CKPT_MACRO)] $ckpt_east_x $ckpt_low_y  R0
 place_fixed [insts_named u_ckpt3 $::env(CKPT_MACRO)] $ckpt_east_x $ckpt_high_y R0
+
+# ----------------------------------------------------------------------------
+# Row channel
+# ----------------------------------------------------------------------------
+# Every north tile's pins face the channel between the rows, so the channel
+# is kept for wires. The blockage is soft: global placement leaves the
+# channel empty, and repair buffers may still stand in it.
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+set channel_y0 [expr {[lindex $tile_y 0] + $tile_h}]
+set channel_y1 [lindex $tile_y 1]
+set blockage [odb::dbBlockage_create $block \
+  [expr {round(($column_x0 - $channel) * $dbu)}] [expr {round($channel_y0 * $dbu)}] \
+  [expr {round($core_x1 * $dbu)}] [expr {round($channel_y1 * $dbu)}]]
+$blockage setSoft
+
+# ----------------------------------------------------------------------------
+# West block logic
+# ----------------------------------------------------------------------------
+# The APB registers keep to the west block beneath the checkpoint SRAMs,
+# beside the APB pins. The sequencer and the BIST controller are left to the
+# placer, which puts them between the columns they drive: held in the west
+# block they sent every tile's control along the row channel and overflowed
+# it. Only registers keep their module's name in the flat netlist, so they
+# are held there and their logic follows them.
+set region [odb::dbRegion_create $block west_block]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {round($core_x0 * $dbu)}] [expr {round($core_y0 * $dbu)}] \
+  [expr {round($west_block_x1 * $dbu)}] [expr {round(($ckpt_low_y - 1.08) * $dbu)}]
+set group [odb::dbGroup_create $region west_block]
+set members 0
+foreach inst [$block getInsts] {
+  set name [string map {\\ ""} [$inst getName]]
+  if {[regexp {^u_regs\.} $name]} {
+    $group addInst $inst
+    incr members
+  }
+}
+puts "West block: $members APB registers"

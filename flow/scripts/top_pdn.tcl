@@ -14,8 +14,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 # Core grid
 # ----------------------------------------------------------------------------
-# M1 to M6 follow the tile's own grid. M7 runs over the whole die and lands
-# on the tiles' M6 straps. M8 and M9 pairs sit 25 um apart, every other pair
+# M5 and M6 are sparser than the tile's, because the top's own logic draws
+# less current and the row channel needs the M6 tracks to reach the north
+# tiles' pins. M7 runs over the whole die and lands on the tiles' M6 straps. M8 and M9 pairs sit 25 um apart, every other pair
 # under a row or column of bumps (offsets count from the core's corner).
 set core    [[ord::get_db_block] getCoreArea]
 set dbu     [[ord::get_db_block] getDefUnits]
@@ -32,8 +33,8 @@ define_pdn_grid -name top -voltage_domains CORE -starts_with POWER -pins M9
 
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.216 -spacing 0.072 -pitch 5.4  -offset 0.3
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 2.7
+add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.416 -pitch 10.8 -offset 4.32
 add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $m8_offset
 add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $m9_offset

@@ -3,8 +3,8 @@
 # ============================================================================
 
 # Tiles and banks sit on a 0.432 um grid in x (sites and M5 tracks) and a
-# 2.16 um grid in y (rows and M4 tracks), so the tiles' bank pins and the
-# SRAMs' pins meet on the same M4 tracks. Channels are rounded down.
+# 0.048 um grid in y (M4 tracks), so the tiles' bank pins and the SRAMs'
+# pins meet on the same M4 tracks. Channels are rounded down.
 
 proc floor_to {value step} {
   return [expr {floor($value / $step + 1e-6) * $step}]
@@ -71,7 +71,7 @@ set west_block_x1 [expr {$ckpt_east_x + $ckpt_w}]
 set column_pitch [floor_to [expr {$tile_w + $gap + $bank_w + $channel}] 0.432]
 set column_x0    [floor_to [expr {$west_block_x1 + $channel}] 0.432]
 set row_y0       [ceil_to  [expr {$core_y0 + $::env(TOP_STRIP_HEIGHT)}] 2.16]
-set row_pitch    [floor_to [expr {$tile_h + $channel}] 2.16]
+set row_pitch    [floor_to [expr {$tile_h + $channel}] 0.048]
 
 set tile_x {}
 set bank_x {}
