@@ -85,6 +85,23 @@ module tmb_sequencer
   localparam int HISTORY        = (PAR_GROUPS[3] > TOKEN_GROUPS) ? PAR_GROUPS[3] : TOKEN_GROUPS;
   localparam int GAP_END        = 64 + GR_PASS_GAP_TOKENS;
 
+  // A group writes its token's two beats and the parameter beats that fall
+  // into the same group. Parameter beats of the group before come beside a
+  // gap token, which writes none.
+  localparam int SAME_GROUP_BEATS = 2 + int'(PAR_GROUPS[0] == TOKEN_GROUPS)
+                                      + int'(PAR_GROUPS[1] == TOKEN_GROUPS)
+                                      + int'(PAR_GROUPS[2] == TOKEN_GROUPS)
+                                      + int'(PAR_GROUPS[3] == TOKEN_GROUPS);
+  localparam int MAX_GROUP_BEATS  = (SAME_GROUP_BEATS > 4) ? SAME_GROUP_BEATS : 4;
+
+  if (MAX_GROUP_BEATS > OUT_DEPTH) begin : g_depth_check
+    $error("tmb_sequencer: one group can write %0d beats, more than the output buffer holds", MAX_GROUP_BEATS);
+  end
+
+  if (GR_PASS_GAP_TOKENS < 1) begin : g_gap_check
+    $error("tmb_sequencer: parameter beats need at least one gap token between passes");
+  end
+
   // ==========================================================================
   // Reset hold
   // ==========================================================================

@@ -116,7 +116,7 @@ module tmb_top
   // Sequencer
   // ==========================================================================
 
-  localparam int OUT_DEPTH = 6;
+  localparam int OUT_DEPTH = 4;
 
   logic       hold;
   logic       accept;
