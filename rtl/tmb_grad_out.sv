@@ -153,6 +153,14 @@ module tmb_grad_out #(
   always_ff @(posedge clk) begin
     if (read) begin
       grad_tdata <= buffer_data[read_ptr];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grad_tlast <= 1'b0;
+      grad_tuser <= 1'b0;
+    end else if (read) begin
       grad_tlast <= buffer_last[read_ptr];
       grad_tuser <= buffer_user[read_ptr];
     end
