@@ -6,7 +6,7 @@ module tmb_ckpt_store
   import tmb_pkg::*;
 #(
   parameter int READ_DELAY = 1,
-  parameter int CKPT_DEPTH = 3
+  parameter int CKPT_DEPTH = 4
 ) (
   input  logic              clk,
   input  logic              rst_n,

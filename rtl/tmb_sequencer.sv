@@ -507,28 +507,23 @@ module tmb_sequencer
   // Tile output shadow
   // ==========================================================================
 
-  // One entry per advancing edge: gradient valid, channel, last token of pass
+  // One entry per advancing edge: gradient valid and last token of pass. The
+  // channel steps by one on every advancing edge, so stage k holds channel
+  // last_channel - k.
   logic [PAR_TAP:0] shadow_valid;
   logic [PAR_TAP:0] shadow_last;
-  logic [1:0]       shadow_channel [PAR_TAP+1];
+  logic [1:0]       last_channel;
   logic             fresh;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       shadow_valid <= '0;
       shadow_last  <= '0;
+      last_channel <= 2'd0;
     end else if (col_advance) begin
       shadow_valid <= {shadow_valid[PAR_TAP-1:0], col_gr_valid};
       shadow_last  <= {shadow_last[PAR_TAP-1:0], col_gr_pass_last};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (col_advance) begin
-      shadow_channel[0] <= col_channel;
-      for (int k = 1; k <= PAR_TAP; k++) begin
-        shadow_channel[k] <= shadow_channel[k-1];
-      end
+      last_channel <= col_channel;
     end
   end
 
@@ -541,9 +536,9 @@ module tmb_sequencer
   end
 
   assign cap_gr_valid   = fresh && shadow_valid[GR_TAP];
-  assign cap_gr_channel = shadow_channel[GR_TAP];
+  assign cap_gr_channel = last_channel - 2'(GR_TAP % 4);
   assign cap_par_valid  = fresh && shadow_valid[PAR_TAP] && shadow_last[PAR_TAP];
-  assign cap_par_beat   = shadow_channel[PAR_TAP];
+  assign cap_par_beat   = last_channel - 2'(PAR_TAP % 4);
 
   assign results_fresh    = fresh;
   assign expect_gr_valid  = shadow_valid[GR_TAP];
