@@ -439,7 +439,19 @@ module tmb_ckpt_store
     end
   end
 
+  // A beat in the slice's edge register is not counted yet
+  logic edge_held;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      edge_held <= 1'b0;
+    end else begin
+      edge_held <= port_take;
+    end
+  end
+
   assign ckpt_held = (count != '0)
+                  || edge_held
                   || (in_beat != 10'd0)
                   || (region_loaded != 2'b00)
                   || (param_full != 2'b00)

@@ -33,28 +33,54 @@ module tmb_grad_out #(
   localparam int PTR = $clog2(DEPTH);
 
   // ==========================================================================
-  // Entry inputs
+  // Gather
   // ==========================================================================
 
-  // A token fills an even entry (half 0) and the odd one after it (half 1),
-  // channel by channel in place. Parameter beats come in fours, so a token
-  // always starts on an even entry. Lane l of a token half comes from tile
-  // 4h + l / 4, lane l of a parameter beat from tile l, and a disabled
-  // tile's lanes are written as zero.
-  logic [7:0]   take_gr;
-  logic [7:0]   take_par;
-  logic [511:0] entry_in [2];
+  // Channels 0 to 2 of a token wait here. Channel 3 goes straight from the
+  // tiles into the buffer with them, so a token is written at one edge.
+  logic [7:0]  take_gr;
+  logic [7:0]  take_par;
+  logic [31:0] gather [8][3];
 
   for (genvar j = 0; j < 8; j++) begin : g_select
     assign take_gr[j]  = tile_enable[j] && !cap_par_valid;
     assign take_par[j] = tile_enable[j] && cap_par_valid;
   end
 
+  for (genvar j = 0; j < 8; j++) begin : g_gather
+    for (genvar n = 0; n < 3; n++) begin : g_channel
+      always_ff @(posedge clk) begin
+        if (cap_gr_valid && (cap_gr_channel == 2'(n))) begin
+          gather[j][n] <= tile_gr_data[j];
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Entry inputs
+  // ==========================================================================
+
+  // A token takes an even entry (half 0) and the odd one after it (half 1).
+  // Parameter beats come in fours, so a token always starts on an even entry.
+  // Lane l of a token half comes from tile 4h + l / 4, lane l of a parameter
+  // beat from tile l, and a disabled tile's lanes are written as zero.
+  logic [511:0] entry_in [2];
+
   for (genvar h = 0; h < 2; h++) begin : g_half
     for (genvar l = 0; l < 16; l++) begin : g_lane
-      localparam int TILE = 4 * h + l / 4;
+      localparam int TILE    = 4 * h + l / 4;
+      localparam int CHANNEL = l % 4;
 
-      assign entry_in[h][32 * l +: 32] = ({32{take_gr[TILE]}} & tile_gr_data[TILE])
+      logic [31:0] token_lane;
+
+      if (CHANNEL == 3) begin : g_direct
+        assign token_lane = {32{take_gr[TILE]}} & tile_gr_data[TILE];
+      end else begin : g_gathered
+        assign token_lane = {32{take_gr[TILE]}} & gather[TILE][CHANNEL];
+      end
+
+      assign entry_in[h][32 * l +: 32] = token_lane
                                        | ({32{take_par[l / 2]}} & tile_par_data[l / 2][32 * (l % 2) +: 32]);
     end
   end
@@ -85,28 +111,15 @@ module tmb_grad_out #(
   assign read       = (count != 4'd0) && (!grad_tvalid || grad_tready);
 
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
-    logic here;
+    logic token_here;
     logic par_here;
 
-    assign here     = (write_ptr == PTR'(e - (e % 2)));
-    assign par_here = cap_par_valid && (write_ptr == PTR'(e));
-
-    for (genvar n = 0; n < 4; n++) begin : g_channel
-      logic load;
-
-      assign load = par_here || (cap_gr_valid && here && (cap_gr_channel == 2'(n)));
-
-      for (genvar k = 0; k < 4; k++) begin : g_lane
-        always_ff @(posedge clk) begin
-          if (load) begin
-            buffer_data[e][128 * k + 32 * n +: 32] <= entry_in[e % 2][128 * k + 32 * n +: 32];
-          end
-        end
-      end
-    end
+    assign token_here = token_done && (write_ptr == PTR'(e - (e % 2)));
+    assign par_here   = cap_par_valid && (write_ptr == PTR'(e));
 
     always_ff @(posedge clk) begin
-      if (par_here || (token_done && here)) begin
+      if (token_here || par_here) begin
+        buffer_data[e] <= entry_in[e % 2];
         buffer_last[e] <= par_here && (cap_par_beat == 2'd3);
         buffer_user[e] <= par_here;
       end
@@ -182,7 +195,7 @@ module tmb_grad_out #(
     else $error("token and parameter results captured together");
 
   a_token_even : assert property (@(posedge clk) disable iff (!rst_n)
-    cap_gr_valid |-> !write_ptr[0])
+    token_done |-> !write_ptr[0])
     else $error("token does not start on an even entry");
 
 endmodule

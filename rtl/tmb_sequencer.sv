@@ -76,26 +76,45 @@ module tmb_sequencer
   localparam int GR_TAP  = 1 + TILE_GRAD_LATENCY;
   localparam int PAR_TAP = 1 + TILE_PAR_LATENCY;
 
-  // Groups between a token's group and the group whose edges write its beats
-  localparam int TOKEN_GROUPS   = (3 + GR_TAP) / 4;
+  // Groups between a token's group and the groups whose edges write its
+  // beats (with its last channel) and its parameter beats
+  localparam int TOKEN_LAST     = (3 + GR_TAP) / 4;
   localparam int PAR_GROUPS [4] = '{(0 + PAR_TAP) / 4,
                                     (1 + PAR_TAP) / 4,
                                     (2 + PAR_TAP) / 4,
                                     (3 + PAR_TAP) / 4};
-  localparam int HISTORY        = (PAR_GROUPS[3] > TOKEN_GROUPS) ? PAR_GROUPS[3] : TOKEN_GROUPS;
+  localparam int HISTORY        = (PAR_GROUPS[3] > TOKEN_LAST) ? PAR_GROUPS[3] : TOKEN_LAST;
   localparam int GAP_END        = 64 + GR_PASS_GAP_TOKENS;
 
-  // A group writes its token's two beats and the parameter beats that fall
-  // into the same group. Parameter beats of the group before come beside a
-  // gap token, which writes none.
-  localparam int SAME_GROUP_BEATS = 2 + int'(PAR_GROUPS[0] == TOKEN_GROUPS)
-                                      + int'(PAR_GROUPS[1] == TOKEN_GROUPS)
-                                      + int'(PAR_GROUPS[2] == TOKEN_GROUPS)
-                                      + int'(PAR_GROUPS[3] == TOKEN_GROUPS);
-  localparam int MAX_GROUP_BEATS  = (SAME_GROUP_BEATS > 4) ? SAME_GROUP_BEATS : 4;
+  // Most beats that one group can reserve. Only one pass's last token lies in
+  // the history at a time, and a group that reserves parameter beats of the
+  // group k back can also reserve a token unless that token would fall into
+  // the gap after the last one.
+  function automatic int max_group_beats();
+    int most;
+    int beats;
+    most = 2;
+    for (int k = 1; k <= HISTORY; k++) begin
+      beats = 0;
+      for (int b = 0; b < 4; b++) begin
+        if (PAR_GROUPS[b] == k) begin
+          beats = beats + 1;
+        end
+      end
+      if ((k <= TOKEN_LAST) || (k > TOKEN_LAST + GR_PASS_GAP_TOKENS)) begin
+        beats = beats + 2;
+      end
+      if (beats > most) begin
+        most = beats;
+      end
+    end
+    return most;
+  endfunction
+
+  localparam int MAX_GROUP_BEATS = max_group_beats();
 
   if (MAX_GROUP_BEATS > OUT_DEPTH) begin : g_depth_check
-    $error("tmb_sequencer: one group can write %0d beats, more than the output buffer holds", MAX_GROUP_BEATS);
+    $error("tmb_sequencer: one group can reserve %0d beats, more than the output buffer holds", MAX_GROUP_BEATS);
   end
 
   if (GR_PASS_GAP_TOKENS < 1) begin : g_gap_check
@@ -254,7 +273,7 @@ module tmb_sequencer
   always_comb begin
     drain_needed = 1'b0;
     for (int k = 1; k <= HISTORY; k++) begin
-      if ((k <= TOKEN_GROUPS) && hist_gr_valid[k]) begin
+      if ((k <= TOKEN_LAST) && hist_gr_valid[k]) begin
         drain_needed = 1'b1;
       end
       if ((k <= PAR_GROUPS[3]) && hist_gr_last[k]) begin
@@ -266,7 +285,7 @@ module tmb_sequencer
   // Beats that the next group's four edges will write
   always_comb begin
     group_beats = 3'd0;
-    if (hist_gr_valid[TOKEN_GROUPS]) begin
+    if (hist_gr_valid[TOKEN_LAST]) begin
       group_beats = group_beats + 3'd2;
     end
     for (int b = 0; b < 4; b++) begin

@@ -101,7 +101,7 @@ module tmb_top
     .cfg_irq_enable  (cfg_irq_enable),
     .bist_start      (bist_start),
     .bist_pending    (bist_pending),
-    .engine_busy     (engine_busy),
+    .engine_busy     (engine_busy || ckpt_held),
     .ckpt_held       (ckpt_held),
     .bist_busy       (bist_busy),
     .bist_done       (bist_done),
@@ -437,7 +437,10 @@ module tmb_top
   // ==========================================================================
 
   // The enables are registered here, beside the gates, because the gate's
-  // clock arrives ahead of the tile's registers. Reset holds every gate open.
+  // clock arrives ahead of the tile's registers. Reset holds every root gate
+  // open so that each tile sees its reset and its release. A bank gate closes
+  // at once in reset instead, because the tile's select registers clear only
+  // a few edges later and the memories have no reset to take.
   logic [7:0] root_enable;
   logic [7:0] bank_enable;
   logic [7:0] tile_clk;
@@ -446,7 +449,7 @@ module tmb_top
   always_ff @(posedge core_clk) begin
     for (int j = 0; j < 8; j++) begin
       root_enable[j] <= !rst_n || hold || (advance_early && seq_tile_enable[j]);
-      bank_enable[j] <= !rst_n || hold || (advance_early && seq_tile_enable[j]) || (bist_active && cfg_tile_enable[j]);
+      bank_enable[j] <= rst_n && ((advance_early && seq_tile_enable[j]) || (bist_active && cfg_tile_enable[j]));
     end
   end
 
