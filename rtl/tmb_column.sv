@@ -169,8 +169,17 @@ module tmb_column #(
   end
 
   // ==========================================================================
-  // Tile input registers
+  // Tile inputs
   // ==========================================================================
+
+  // Checkpoint and parameter words need no register of their own. The staging
+  // and the sets are registers that hold until the tile has taken a chunk's
+  // first token, and the channel and pass come from the control registers
+  // below, so the tile pins see the word of the token cycle that they carry.
+  for (genvar t = 0; t < 2; t++) begin : g_words
+    assign in_rc_ckpt[t] = staging[t][ctl_channel[t]];
+    assign in_param[t]   = param_set[ctl_rc_pass[t]][t][ctl_channel[t]];
+  end
 
   // These registers move only on the edges at which the tiles advance, so the
   // tile's own input register always sees them one token cycle behind. A
@@ -217,18 +226,6 @@ module tmb_column #(
     always_ff @(posedge clk) begin
       if (step && rc_valid) begin
         in_rc_data[t] <= rc_lane;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (step && rc_valid && rc_chunk_first) begin
-        in_rc_ckpt[t] <= staging[t][channel];
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (step && rc_valid && rc_pass_first) begin
-        in_param[t] <= param_set[rc_pass][t][channel];
       end
     end
 

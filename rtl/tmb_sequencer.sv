@@ -493,14 +493,33 @@ module tmb_sequencer
     end
   end
 
-  // Staging and parameter sets are free once the first token's last cycle
-  // has been taken into the columns
-  logic first_taken;
+  // Staging and parameter sets drive the tile pins directly, so they are
+  // free only at the advancing edge after the column has shown the first
+  // token's last cycle, when the tile has taken it
+  logic first_shown;
+  logic first_pass_first;
+  logic first_pass;
 
-  assign first_taken      = col_advance && col_rc_valid && col_rc_chunk_first && (col_channel == 2'd3);
-  assign staging_taken    = first_taken;
-  assign param_taken[0]   = first_taken && col_rc_pass_first && !col_rc_pass;
-  assign param_taken[1]   = first_taken && col_rc_pass_first && col_rc_pass;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_shown <= 1'b0;
+    end else if (col_advance && col_rc_valid && col_rc_chunk_first && (col_channel == 2'd3)) begin
+      first_shown <= 1'b1;
+    end else if (col_advance) begin
+      first_shown <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (col_advance && col_rc_valid && col_rc_chunk_first && (col_channel == 2'd3)) begin
+      first_pass_first <= col_rc_pass_first;
+      first_pass       <= col_rc_pass;
+    end
+  end
+
+  assign staging_taken  = first_shown && col_advance;
+  assign param_taken[0] = first_shown && col_advance && first_pass_first && !first_pass;
+  assign param_taken[1] = first_shown && col_advance && first_pass_first && first_pass;
 
   // ==========================================================================
   // Stream reservations
@@ -527,22 +546,19 @@ module tmb_sequencer
   // ==========================================================================
 
   // One entry per advancing edge: gradient valid and last token of pass. The
-  // channel steps by one on every advancing edge, so stage k holds channel
-  // last_channel - k.
+  // channel steps by one on every advancing edge, so stage k holds the
+  // column's channel less k.
   logic [PAR_TAP:0] shadow_valid;
   logic [PAR_TAP:0] shadow_last;
-  logic [1:0]       last_channel;
   logic             fresh;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       shadow_valid <= '0;
       shadow_last  <= '0;
-      last_channel <= 2'd0;
     end else if (col_advance) begin
       shadow_valid <= {shadow_valid[PAR_TAP-1:0], col_gr_valid};
       shadow_last  <= {shadow_last[PAR_TAP-1:0], col_gr_pass_last};
-      last_channel <= col_channel;
     end
   end
 
@@ -554,10 +570,24 @@ module tmb_sequencer
     end
   end
 
-  assign cap_gr_valid   = fresh && shadow_valid[GR_TAP];
-  assign cap_gr_channel = last_channel - 2'(GR_TAP % 4);
-  assign cap_par_valid  = fresh && shadow_valid[PAR_TAP] && shadow_last[PAR_TAP];
-  assign cap_par_beat   = last_channel - 2'(PAR_TAP % 4);
+  // The capture controls are registered from the stage before each tap, which
+  // the same advancing edge moves into the tap
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cap_gr_valid  <= 1'b0;
+      cap_par_valid <= 1'b0;
+    end else begin
+      cap_gr_valid  <= col_advance && shadow_valid[GR_TAP-1];
+      cap_par_valid <= col_advance && shadow_valid[PAR_TAP-1] && shadow_last[PAR_TAP-1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (col_advance) begin
+      cap_gr_channel <= col_channel - 2'(GR_TAP % 4);
+      cap_par_beat   <= col_channel - 2'(PAR_TAP % 4);
+    end
+  end
 
   assign results_fresh    = fresh;
   assign expect_gr_valid  = shadow_valid[GR_TAP];
