@@ -40,7 +40,7 @@ SRAM_LIBS  := $(ASAP7_LIB)/fakeram_256x64.lib $(ASAP7_LIB)/fakeram_256x128.lib
 EQUIV_LIBS := $(call lib_set,RVT LVT SLVT)
 
 SYNTH_DONT_USE   := DFFHQx4_ASAP7_75t_* SDF* *x1p*_ASAP7* *xp*_ASAP7*
-SYNTH_CLOCK_GATE := ICGx1_ASAP7_75t_R
+SYNTH_CLOCK_GATE := ICGx4_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
 # Synthesis
