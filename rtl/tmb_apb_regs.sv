@@ -123,6 +123,7 @@ module tmb_apb_regs (
   logic       start;
   logic [2:0] select;
   logic       mapped;
+  logic       read_only;
   logic       core_access;
   logic       core_in_reset;
 
@@ -131,8 +132,18 @@ module tmb_apb_regs (
   // cycles of this block's reset, at the price of one wait state.
   assign start         = apb_psel && !in_transfer;
   assign select        = apb_paddr[4:2];
-  assign mapped        = (apb_paddr[11:5] == 7'd0) && (apb_paddr[1:0] == 2'd0) && (select != 3'd7);
+  assign mapped        = (apb_paddr[11:5] == 7'd0) && (select != 3'd7);
   assign core_in_reset = !apb_core_rst_n;
+
+  always_comb begin
+    case (select)
+      SEL_ID:         read_only = 1'b1;
+      SEL_STATUS:     read_only = 1'b1;
+      SEL_BIST_FAIL:  read_only = 1'b1;
+      SEL_SEQ_COUNT:  read_only = 1'b1;
+      default:        read_only = 1'b0;
+    endcase
+  end
 
   always_comb begin
     case (select)
@@ -195,18 +206,20 @@ module tmb_apb_regs (
       end
 
       if (start) begin
-        if (!mapped) begin
+        if (!mapped || (apb_pwrite && read_only)) begin
           apb_pready  <= 1'b1;
           apb_pslverr <= 1'b1;
+          apb_prdata  <= 32'd0;
         end else if (!core_access) begin
           apb_pready <= 1'b1;
-          apb_prdata <= local_data;
+          apb_prdata <= apb_pwrite ? 32'd0 : local_data;
         end else if (core_in_reset) begin
           apb_pready <= 1'b1;
           if (select == SEL_STATUS) begin
             apb_prdata <= 32'h0000_0020;
           end else begin
             apb_pslverr <= 1'b1;
+            apb_prdata  <= 32'd0;
           end
         end else begin
           waiting <= 1'b1;
@@ -226,7 +239,7 @@ module tmb_apb_regs (
         issued      <= 1'b0;
         apb_pready  <= 1'b1;
         apb_pslverr <= cdc_answer[32];
-        apb_prdata  <= cdc_answer[31:0];
+        apb_prdata  <= (apb_pwrite || cdc_answer[32]) ? 32'd0 : cdc_answer[31:0];
         if ((select == SEL_CTRL) && !cdc_answer[32]) begin
           tile_enable <= apb_pwdata[7:0];
           irq_enable  <= apb_pwdata[10:8];
@@ -236,6 +249,7 @@ module tmb_apb_regs (
         issued      <= 1'b0;
         apb_pready  <= 1'b1;
         apb_pslverr <= 1'b1;
+        apb_prdata  <= 32'd0;
       end
 
       // CTRL resend
