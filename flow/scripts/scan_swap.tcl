@@ -8,15 +8,22 @@
 set block    [ord::get_db_block]
 set database [ord::get_db]
 
-set enable_port [$block findBTerm scan_en]
-if {$enable_port == "NULL"} {
-  error "no scan_en port"
+# Net of a test port, made if the RTL leaves the port unread
+proc port_net {name} {
+  set block [ord::get_db_block]
+  set port  [$block findBTerm $name]
+  if {$port == "NULL"} {
+    error "no $name port"
+  }
+  set net [$port getNet]
+  if {$net == "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $port connect $net
+  }
+  return $net
 }
-set enable_net [$enable_port getNet]
-if {$enable_net == "NULL"} {
-  set enable_net [odb::dbNet_create $block scan_en]
-  $enable_port connect $enable_net
-}
+
+set enable_net [port_net scan_en]
 
 # ----------------------------------------------------------------------------
 # Swap
@@ -53,7 +60,7 @@ foreach flop $flops {
 # ----------------------------------------------------------------------------
 # Synthesis ties the test enable of the gates that it infers low. Those are
 # moved to test_mode, so that every gate passes the clock in shift.
-set test_net [[$block findBTerm test_mode] getNet]
+set test_net [port_net test_mode]
 set opened 0
 set ties   {}
 foreach inst [$block getInsts] {

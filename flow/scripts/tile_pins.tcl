@@ -6,7 +6,6 @@ set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 set die   [$block getDieArea]
 set die_w [expr {double([$die dx]) / $dbu}]
-set die_h [expr {double([$die dy]) / $dbu}]
 
 source [file join [file dirname [info script]] pin_procs.tcl]
 

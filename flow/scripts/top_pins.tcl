@@ -33,21 +33,32 @@ for {set column 0} {$column < 4} {incr column} {
   spread_pins $lanes south $south_layer $from $to
 }
 
-# West end: checkpoint lanes (channel 2m, then 2m + 1), then the handshakes
+# West end: checkpoint lanes (channel 2m, then 2m + 1), then the checkpoint
+# handshakes
+set ckpt_pins [concat [lane_bits ckpt_tdata 64 0] [lane_bits ckpt_tdata 64 1]]
+foreach name [port_bits ckpt_t*] {
+  if {![string match *tdata* $name]} {
+    lappend ckpt_pins $name
+  }
+}
+spread_pins $ckpt_pins south $south_layer $core_x0 [expr {[lindex $tile_x 0] - 1.0}]
+
+# Middle: the handshakes of fwd, rev and grad, in the channel between
+# columns 1 and 2. Each valid and ready reaches the slices of all four
+# columns in the same cycle, so they enter halfway along the edge.
 set handshakes {}
-foreach name [concat [port_bits ckpt_t*] [port_bits fwd_t*] [port_bits rev_t*] [port_bits grad_t*]] {
+foreach name [concat [port_bits fwd_t*] [port_bits rev_t*] [port_bits grad_t*]] {
   if {![string match *tdata* $name]} {
     lappend handshakes $name
   }
 }
-set west_end [concat [lane_bits ckpt_tdata 64 0] [lane_bits ckpt_tdata 64 1] $handshakes]
-spread_pins $west_end south $south_layer $core_x0 [expr {[lindex $tile_x 0] - 1.0}]
+spread_pins $handshakes south $south_layer [expr {[lindex $bank_x 1] + $bank_w}] [lindex $tile_x 2]
 
 # ----------------------------------------------------------------------------
 # West edge: clocks, resets, APB and test, below the checkpoint SRAMs
 # ----------------------------------------------------------------------------
-# Clocks and resets come first from the south, near the sequencer and the
-# APB registers, then the APB bus, then the scan ports in chain order.
+# Clocks and resets come first from the south, beside the APB registers,
+# then the APB bus, then the scan ports in chain order.
 set west_layer M4
 set west_pins [concat \
   core_rst_n core_clk apb_presetn apb_pclk \

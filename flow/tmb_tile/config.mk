@@ -30,8 +30,8 @@ export ADDITIONAL_LEFS      = $(PLATFORM_DIR)/lef/$(BANK_MACRO).lef
 # ----------------------------------------------------------------------------
 export DIE_AREA             = 0 0 $(TILE_WIDTH) $(TILE_HEIGHT)
 export CORE_AREA            = $(TILE_CORE_MARGIN) $(TILE_CORE_MARGIN) \
-                              $(shell echo "$(TILE_WIDTH) - $(TILE_CORE_MARGIN)" | bc) \
-                              $(shell echo "$(TILE_HEIGHT) - $(TILE_CORE_MARGIN)" | bc)
+                              $(shell awk "BEGIN {print $(TILE_WIDTH) - $(TILE_CORE_MARGIN)}") \
+                              $(shell awk "BEGIN {print $(TILE_HEIGHT) - $(TILE_CORE_MARGIN)}")
 export FOOTPRINT_TCL        = $(LAYOUT_DIR)/scripts/tile_pins.tcl
 export POST_FLOORPLAN_TCL   = $(LAYOUT_DIR)/scripts/scan_swap.tcl
 export PDN_TCL              = $(LAYOUT_DIR)/scripts/tile_pdn.tcl
@@ -56,8 +56,10 @@ export PRE_CTS_TCL          = $(LAYOUT_DIR)/scripts/cts_setup.tcl
 export CTS_BUF_LIST         = BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL         = $(LAYOUT_DIR)/scripts/post_cts.tcl
+# Margins are in ps. Hold inside a block reads a few ps worse in flat timing
+# than alone, so hold repair keeps 10 ps in hand.
 export HOLD_SLACK_MARGIN    = 10
-export SETUP_SLACK_MARGIN   = 0.0
+export SETUP_SLACK_MARGIN   = 0
 
 # ----------------------------------------------------------------------------
 # Routing and reports

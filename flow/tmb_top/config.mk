@@ -33,8 +33,8 @@ export TYPICAL_LIB_FILES    = $(TC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE_VIEWS)/tm
 # ----------------------------------------------------------------------------
 export DIE_AREA             = 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
 export CORE_AREA            = $(TOP_CORE_MARGIN) $(TOP_CORE_MARGIN) \
-                              $(shell echo "$(TOP_WIDTH) - $(TOP_CORE_MARGIN)" | bc) \
-                              $(shell echo "$(TOP_HEIGHT) - $(TOP_CORE_MARGIN)" | bc)
+                              $(shell awk "BEGIN {print $(TOP_WIDTH) - $(TOP_CORE_MARGIN)}") \
+                              $(shell awk "BEGIN {print $(TOP_HEIGHT) - $(TOP_CORE_MARGIN)}")
 export FOOTPRINT_TCL        = $(LAYOUT_DIR)/scripts/top_pins.tcl
 export POST_FLOORPLAN_TCL   = $(LAYOUT_DIR)/scripts/scan_swap.tcl
 export MACRO_PLACEMENT_TCL  = $(LAYOUT_DIR)/scripts/top_macros.tcl
@@ -68,6 +68,8 @@ export CTS_BUF_LIST         = BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL         = $(LAYOUT_DIR)/scripts/post_cts.tcl
 export BANK_CLOCK_TCL       = $(LAYOUT_DIR)/scripts/bank_clock.tcl
+# Margins are in ps. Hold inside a block reads a few ps worse in flat timing
+# than alone, so hold repair keeps 10 ps in hand.
 export HOLD_SLACK_MARGIN    = 10
 export SETUP_SLACK_MARGIN   = 0
 
