@@ -38,6 +38,9 @@ layout_def = $(call layout_run,$(1),write_def.tcl,write_$(3), \
 TILE_RESULTS    := $(call layout_results,tmb_tile)
 TILE_PLACED_DEF := $(LAYOUT_ROOT)/tmb_tile/tmb_tile_gpl.def
 TILE_PLACED_V   := $(LAYOUT_ROOT)/tmb_tile/tmb_tile_gpl.v
+TILE_FINAL_DEF  := $(TILE_RESULTS)/6_final.def
+TILE_FINAL_GDS  := $(TILE_RESULTS)/6_final.gds
+TILE_FINAL_V    := $(TILE_RESULTS)/6_final.v
 
 $(TILE_RESULTS)/1_2_yosys.v: $(TILE_NETLIST)
 	mkdir -p $(dir $@)
@@ -104,6 +107,10 @@ tile-clean-%:
 TOP_RESULTS    := $(call layout_results,tmb_top)
 TOP_PLACED_DEF := $(LAYOUT_ROOT)/tmb_top/tmb_top_gpl.def
 TOP_PLACED_V   := $(LAYOUT_ROOT)/tmb_top/tmb_top_gpl.v
+TOP_FINAL_DEF  := $(TOP_RESULTS)/6_final.def
+TOP_FINAL_GDS  := $(TOP_RESULTS)/6_final.gds
+TOP_FINAL_V    := $(TOP_RESULTS)/6_final.v
+TOP_VIEW_FILES  = $(TILE_FINAL_GDS) $(TOP_FINAL_GDS) $(TOP_FINAL_V) $(TOP_FINAL_DEF)
 
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST)
 	mkdir -p $(dir $@)
