@@ -11,7 +11,7 @@ design  = "designs/tmb_tile.json"
 
 [files]
 synth = "build/synth/tmb_tile/tmb_tile.v"
-def   = "build/flow/tmb_tile/tmb_tile_final.def"
+def   = "build/flow/tmb_tile/results/asap7/tmb_tile/base/6_final.def"
 gds   = "build/flow/tmb_tile/results/asap7/tmb_tile/base/6_final.gds"
 
 # ----------------------------------------------------------------------------

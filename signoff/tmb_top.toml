@@ -11,7 +11,7 @@ design  = "designs/tmb_top.json"
 
 [files]
 synth = "build/synth/tmb_top/tmb_top.v"
-def   = "build/flow/tmb_top/tmb_top_final.def"
+def   = "build/flow/tmb_top/results/asap7/tmb_top/base/6_final.def"
 gds   = "build/flow/tmb_top/results/asap7/tmb_top/base/6_final.gds"
 
 # ----------------------------------------------------------------------------
@@ -54,6 +54,13 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops, chains and the clock gates' test enables are joined in layout, and the RTL ties scan_out low"
+
+# The stitch joins the few apb_pclk flops to a core_clk chain through one lockup latch, so that the chain
+# shifts whatever the skew between the two clocks
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes from core_clk to apb_pclk flops"
 
 # ----------------------------------------------------------------------------
 # Crossings
