@@ -72,10 +72,18 @@ sim-top:
 VIEWS_DIR := build/views
 MODE_SDCS := $(foreach level,tmb_tile tmb_top,$(foreach mode,func shift,constraints/$(level)_$(mode).sdc))
 
-views: $(TILE_HANDOFF_FILES) $(TOP_HANDOFF_FILES)
-	@test -n "$(TILE_HANDOFF_FILES)" -a -n "$(TOP_HANDOFF_FILES)" || { echo "views: the layout names no hand-off files"; exit 1; }
+# Each level's GDS, netlist and SPEF, the tile's LEF and Liberty for the top, the top's for the chip
+views: tile-final tile-views top-final top-views
+	@test -n "$(TOP_ABSTRACT_FILES)" || { echo "views: the layout names no LEF or Liberty of the top"; exit 1; }
 	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)/sdc
-	cp $(TILE_HANDOFF_FILES) $(TOP_HANDOFF_FILES) $(VIEWS_DIR)/
+	cp $(TILE_FINAL_GDS) $(VIEWS_DIR)/tmb_tile.gds
+	cp $(TILE_FINAL_V) $(VIEWS_DIR)/tmb_tile.v
+	cp $(TILE_RESULTS)/6_final.spef $(VIEWS_DIR)/tmb_tile.spef
+	cp $(TILE_VIEW_FILES) $(VIEWS_DIR)/
+	cp $(TOP_FINAL_GDS) $(VIEWS_DIR)/tmb_top.gds
+	cp $(TOP_FINAL_V) $(VIEWS_DIR)/tmb_top.v
+	cp $(TOP_RESULTS)/6_final.spef $(VIEWS_DIR)/tmb_top.spef
+	cp $(TOP_ABSTRACT_FILES) $(VIEWS_DIR)/
 	cp $(MODE_SDCS) $(VIEWS_DIR)/sdc/
 	ls -l $(VIEWS_DIR) $(VIEWS_DIR)/sdc
 
