@@ -49,7 +49,7 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 # Synthesis
 # ----------------------------------------------------------------------------
 
-synthesize -stages $out/stages
+synthesize -effort high -stages $out/stages
 write_hints $out/hints
 write_netlist $out/$top.v
 
