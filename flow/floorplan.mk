@@ -14,7 +14,8 @@ export TILE_CORE_MARGIN  ?= 1.08
 # ----------------------------------------------------------------------------
 # Bank column east of each tile
 # ----------------------------------------------------------------------------
-# The two banks stand 1.2 um apart, so their M4 supply rails never meet.
+# The two banks stand 1.2 um apart, so their M4 rails and the pins at their
+# facing edges stay apart. The checkpoint SRAMs are stacked the same way.
 export BANK_MACRO        = fakeram_256x64
 export BANK_GAP          = 6.048
 export BANK_OFFSET       ?= 36.72
@@ -30,6 +31,7 @@ export TOP_CORE_MARGIN   = 2.16
 export TOP_CHANNEL       = 12.0
 export TOP_STRIP_HEIGHT  = 40.0
 export CKPT_MACRO        = fakeram_256x128
+export CKPT_PITCH        = 85.2
 export CKPT_CHANNEL      = 12.0
 
 # ----------------------------------------------------------------------------

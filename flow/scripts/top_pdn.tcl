@@ -53,7 +53,9 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # ----------------------------------------------------------------------------
 # The tiles' supply pins are M6 straps under the top's M7. The SRAMs' M4
 # rails meet the M5 straps that pass over them.
-define_pdn_grid -name tiles -macro -cells tmb_tile -voltage_domains CORE
+# The halo stops the top's own M5 and M6 straps short of each tile, whose
+# abstract blocks those layers up to its edge.
+define_pdn_grid -name tiles -macro -cells tmb_tile -voltage_domains CORE -halo 0.5
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 define_pdn_grid -name srams -macro -cells [list $::env(BANK_MACRO) $::env(CKPT_MACRO)] \

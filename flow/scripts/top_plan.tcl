@@ -61,8 +61,8 @@ set ckpt_h [expr {double([[$database findMaster $::env(CKPT_MACRO)] getHeight]) 
 # The western column is mirrored, so both columns face the logic channel.
 set ckpt_west_x $core_x0
 set ckpt_east_x [floor_to [expr {$ckpt_west_x + $ckpt_w + $::env(CKPT_CHANNEL)}] 0.054]
-set ckpt_low_y  [floor_to [expr {$core_y1 - 2 * $ckpt_h}] 2.16]
-set ckpt_high_y [expr {$ckpt_low_y + $ckpt_h}]
+set ckpt_low_y  [floor_to [expr {$core_y1 - $::env(CKPT_PITCH) - $ckpt_h}] 2.16]
+set ckpt_high_y [expr {$ckpt_low_y + $::env(CKPT_PITCH)}]
 set west_block_x1 [expr {$ckpt_east_x + $ckpt_w}]
 
 # ----------------------------------------------------------------------------
