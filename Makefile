@@ -16,7 +16,7 @@ TOP_SDC  := constraints/tmb_top_flow.sdc
 SIGNOFF_THREADS := 8
 
 .PHONY: help model vectors synth-tile synth-top synth equiv-tile-synth equiv-tile sim-tile sim-top
-.PHONY: views bumps ci ci-bench ci-layout ci-early signoff signoff-tile signoff-top
+.PHONY: views bumps ci ci-top ci-tile ci-tile-bench ci-layout ci-early signoff signoff-tile signoff-top
 
 help:
 	@echo "model vectors synth-tile synth-top equiv-tile-synth equiv-tile sim-tile sim-top"
@@ -93,12 +93,24 @@ views: tile-final tile-views top-final top-views
 
 CI_DIR := build/ci
 
-ci: check-tools ci-bench ci-layout ci-early
-	@echo "ci: 4 passed, 0 failed"
+# The top's bench and mutants take about 16 minutes on 8 cores, so they run beside the tile's checks, layout
+# and early sign-off, which get the other 7
+ci: check-tools
+	@mkdir -p $(CI_DIR)
+	@$(MAKE) --no-print-directory ci-top > $(CI_DIR)/ci-top.log 2>&1 & top=$$!; \
+	$(MAKE) --no-print-directory ci-tile SIGNOFF_THREADS=7 LAYOUT_THREADS=7; tile=$$?; \
+	wait $$top; top=$$?; cat $(CI_DIR)/ci-top.log; \
+	echo "ci: tile branch exit $$tile, top branch exit $$top"; \
+	test $$tile -eq 0 -a $$top -eq 0
+	@echo "ci: 2 passed, 0 failed"
 
-ci-bench:
+ci-top:
+	signoff run signoff/tmb_top.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants --out $(CI_DIR)/tmb_top_bench
+
+ci-tile: ci-tile-bench ci-layout ci-early
+
+ci-tile-bench:
 	signoff run signoff/tmb_tile.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants --out $(CI_DIR)/tmb_tile_bench
-	signoff run signoff/tmb_top.toml -j $(SIGNOFF_THREADS) --only lock,design,bench --out $(CI_DIR)/tmb_top_bench
 
 ci-layout: tile-gpl
 	$(call run_equivalence,tmb_tile,$(TILE_PLACED_V),tmb_tile_placed)
