@@ -28,16 +28,19 @@ global_route -allow_congestion -congestion_report_file $congestion
 report_design_area >> $report
 
 # Overflow: tracks wanted beyond capacity, summed over the congested edges
+# (the router writes no report where nothing is congested)
 set overflow 0
 set edges    0
-set file [open $congestion]
-foreach line [split [read $file] "\n"] {
-  if {[regexp {capacity:([0-9]+) usage:([0-9]+)} $line -> capacity usage] && $usage > $capacity} {
-    incr overflow [expr {$usage - $capacity}]
-    incr edges
+if {[file exists $congestion]} {
+  set file [open $congestion]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {capacity:([0-9]+) usage:([0-9]+)} $line -> capacity usage] && $usage > $capacity} {
+      incr overflow [expr {$usage - $capacity}]
+      incr edges
+    }
   }
+  close $file
 }
-close $file
 set file [open $report a]
 puts $file "global route overflow $overflow tracks on $edges gcell edges"
 close $file
