@@ -7,7 +7,7 @@
 # ----------------------------------------------------------------------------
 # Tile outline
 # ----------------------------------------------------------------------------
-export TILE_WIDTH        ?= 96.336
+export TILE_WIDTH        ?= 92.448
 export TILE_HEIGHT       ?= 157.68
 export TILE_CORE_MARGIN  ?= 1.08
 
@@ -25,7 +25,7 @@ export BANK_PITCH        = 43.2
 # Top outline
 # ----------------------------------------------------------------------------
 # Channels are upper bounds: positions are rounded down to the grid.
-export TOP_WIDTH         ?= 573.156
+export TOP_WIDTH         ?= 557.604
 export TOP_HEIGHT        ?= 372.87
 export TOP_CORE_MARGIN   = 2.16
 export TOP_CHANNEL       = 12.0
@@ -42,6 +42,6 @@ export CKPT_CHANNEL      = 12.0
 # strap 4 um east, and each bump row the same on M8, so every bump lands on a
 # strap of its own net.
 export BUMP_PITCH        = 50.0
-export BUMP_X0           ?= 36.568
+export BUMP_X0           ?= 28.802
 export BUMP_Y0           ?= 11.435
 export BUMP_STRAP_OFFSET = 4.0
