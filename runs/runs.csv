@@ -1,0 +1,12 @@
+run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
+synth-1,43bef94,tmb_tile,synthesis,met,0,,,,7962,"58,768 cells, 7,124 flops; layout estimate met by 14 ps"
+synth-1,d48178a,tmb_top,synthesis,met,0,,,,27577,"59,935 cells, 22,132 flops; over the 51,000 size ceiling"
+synth-2,d48178a,tmb_top,synthesis,met,0,,,,26117,"49,873 cells, 19,044 flops after the buffer and staging rework"
+synth-3,59812c1,tmb_tile,synthesis,met,0,,,,7578,"55,428 cells at high effort"
+synth-3,59812c1,tmb_top,synthesis,met,0,,,,,"47,059 cells at high effort"
+place-1,832f2ca,tmb_tile,placement,+19.9,0,-1.1,0,,,"58.1% at the floorplan, 92.448 x 157.68 um"
+cts-1,832f2ca,tmb_tile,clock tree,+20.2,0,+10.0,,,,"after repair"
+route-1,832f2ca,tmb_tile,routing,,,,,0,,"router violations 0"
+place-1,832f2ca,tmb_top,placement,-103.3,-571.5,-6.1,"8,659 tracks on 3,100 edges (derated)",,,"BIST broadcast to far bank multiplexers"
+cts-1,832f2ca,tmb_top,clock tree,+0.1,0,+10.0,,,,"clock arrival spread about 400 ps by the tree builder"
+route-1,832f2ca,tmb_top,routing,,,,,45,,"router violations in the row channel"
