@@ -378,7 +378,8 @@ At full load every tile takes one channel-token per cycle, so fwd, rev and
 grad carry one beat every two cycles and the checkpoint stream 528 beats in
 each 8,192 cycles. A sequence takes 64 slots of 256 cycles in steady state,
 plus ``GR_PASS_GAP_TOKENS`` groups of 4 cycles at each of its two pass
-changes, which is 16,392 cycles with one gap token. A lone sequence also
+changes, which is 16,392 cycles with one gap token, and 16,467 cycles as the
+workload run measures it with the four-beat output buffer. A lone sequence also
 needs the first pass's 528 checkpoint beats before it starts and the
 pipeline's fill and drain, about 17,200 cycles in all.
 

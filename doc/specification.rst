@@ -193,9 +193,12 @@ gradient side leaves ``GR_PASS_GAP_TOKENS`` bubble tokens after each pass's
 last token, so that the tiles' four parameter-gradient cycles never meet a
 token result. This lengthens the slot that follows by as many groups of 4
 cycles, and a sequence takes 16,384 + 2 x 4 x ``GR_PASS_GAP_TOKENS`` =
-16,392 cycles in steady state. A lone sequence adds the load of pass 0's 528
-checkpoint-stream beats, one slot without a gradient job and the pipeline's
-fill and drain, about 17,200 cycles in all.
+16,392 cycles in steady state. The four-beat output buffer (section 2.4) holds
+back a group now and then where a slot or a pass changes, and the workload
+run measures 16,467 cycles a sequence, under the limit of 17,000. A lone
+sequence adds the load of pass 0's 528 checkpoint-stream beats, one slot
+without a gradient job and the pipeline's fill and drain, about 17,200 cycles
+in all.
 
 2.4 Lockstep advance, bubbles and drain
 ---------------------------------------
@@ -212,7 +215,8 @@ gradient side needs one rev token (2 beats).
 A group runs when either side issues a token, or when results of earlier
 tokens are still in the tile pipelines, and in either case only when the
 output buffer has room for everything that the running groups can still
-write. Otherwise every tile and its banks stop at the tile's root clock gate
+write. The output buffer holds four beats, and a static bound on the writes
+of committed groups keeps it from overflowing. Otherwise every tile and its banks stop at the tile's root clock gate
 (section 8). A slot ends when both sides have issued their 64 tokens, and the
 banks swap at the start of the next slot.
 
@@ -593,6 +597,31 @@ come nearest the planned tile. If a one-lane tile is still off the plan, the
 plan is corrected to the count. ``LANES`` = 2 would need 128-bit bank words,
 which is a change of the memory plan.
 
+The first synthesis counted a one-lane tile at 58,768 cells and 7,124 flops,
+and synthesis at high effort gives 55,428 cells. The FP32 operators are 85%
+of it, so a one-lane tile is off the planned 26,000 cells, and two lanes would
+double it. ``LANES`` is therefore 1, and the planned tile is corrected to the
+count, which stays under its ceiling of 78,000. The top's own logic
+synthesizes to 47,059 cells and 19,044 flops, under its ceiling of 51,000.
+The counts are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Part
+     - Cells
+     - Flops
+     - Area
+   * - ``tmb_tile``
+     - 55,428
+     - 7,124
+     - 7,578 um2
+   * - ``tmb_top`` own logic
+     - 47,059
+     - 19,044
+     - about 9,600 um2
+
 9.2 Floorplan
 -------------
 
@@ -626,6 +655,13 @@ following table for both tile sizes.
    * - Height: two rows, 12 um channel, 40 um strip
      - about 275 um
      - about 327 um
+
+At the synthesized size the tile's area after the scan swap is about
+8,500 um2, so its core is 92.448 x 157.68 um (58.1% at the floorplan). A
+column is then 130.9 um wide (tile, 6 um gap, bank, 11.8 um channel), and the
+die is 557.604 x 372.87 um, a ratio of 1.50. The grid steps are 0.432 um in x
+and 2.16 um in y, so that each tile bank pin and its SRAM pin share an M4
+track.
 
 A tile's bank pair stands east of it as a column of two 16.72 x 42 um
 macros in R0 orientation, whose pins are on their west edge and face the
@@ -723,3 +759,9 @@ within 10%. The tile's count is fixed in its RTL ports (``TILE_CHAINS``) from
 the first synthesis, and the top's scan ports carry every chain of both
 levels, ``TOP_CHAINS`` + 8 ``TILE_CHAINS`` in all. Chains stop at no
 synchronizer's first stage.
+
+The tile has 7,124 flops in 16 chains of 445 or 446, and the top 19,044 flops
+in 42 chains of 445 to 454, so the scan ports carry 42 + 8 x 16 = 170 chains
+and every chain lies within 2% of the others. The few registers clocked by
+``apb_pclk`` share a top chain behind a lockup latch, because a chain of
+their own would break the balance.
