@@ -16,7 +16,7 @@ TOP_SDC  := constraints/tmb_top_flow.sdc
 SIGNOFF_THREADS := 8
 
 .PHONY: help model vectors synth-tile synth-top synth equiv-tile-synth equiv-tile sim-tile sim-top
-.PHONY: views bumps ci ci-top ci-tile ci-tile-bench ci-layout ci-early signoff signoff-tile signoff-top
+.PHONY: views bumps ci ci-top ci-tile ci-tile-bench ci-layout ci-early ci-bumps signoff signoff-tile signoff-top
 
 help:
 	@echo "model vectors synth-tile synth-top equiv-tile-synth equiv-tile sim-tile sim-top"
@@ -107,7 +107,7 @@ ci: check-tools
 ci-top:
 	signoff run signoff/tmb_top.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants --out $(CI_DIR)/tmb_top_bench
 
-ci-tile: ci-tile-bench ci-layout ci-early
+ci-tile: ci-tile-bench ci-layout ci-early ci-bumps
 
 ci-tile-bench:
 	signoff run signoff/tmb_tile.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants --out $(CI_DIR)/tmb_tile_bench
@@ -117,9 +117,178 @@ ci-layout: tile-gpl
 	@test -n "$(FLOORPLAN_CHECK)" || { echo "ci: no floorplan check is defined"; exit 1; }
 	$(FLOORPLAN_CHECK)
 
+# The committed bump points must follow the outline in the floorplan settings
+ci-bumps: bumps
+	git diff --exit-code signoff/tmb_top_bumps.toml
+
 ci-early: tile-gpl $(TOP_NETLIST)
 	signoff run signoff/tmb_tile.toml -j $(SIGNOFF_THREADS) --early $(TILE_PLACED_DEF) --out $(CI_DIR)/tmb_tile_early
 	signoff run signoff/tmb_top.toml -j $(SIGNOFF_THREADS) --early $(TOP_NETLIST) --out $(CI_DIR)/tmb_top_early
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+
+# Netlist checks read the flow's final netlists. Timing, power and the layout
+# reports read the sign-off's own copy of each layout and its extracted
+# parasitics, which are written by a full sign-off run.
+OWN_DIR      := build/own_checks
+SIGNOFF_OUT  := build/signoff
+OWN_TILE_V   ?= $(TILE_FINAL_V)
+OWN_TOP_V    ?= $(TOP_FINAL_V)
+OWN_CORNERS  := SS FF
+OWN_LEVELS   := tmb_tile tmb_top
+
+signoff_netlist = $(SIGNOFF_OUT)/$(1)/layout/final.v
+signoff_def     = $(SIGNOFF_OUT)/$(1)/layout/final.def
+signoff_spef    = $(SIGNOFF_OUT)/$(1)/parasitics/$(2).spef
+
+KIT_DIR := $(FLOW_HOME)/platforms/asap7
+kit_libs = $(foreach vt,RVT LVT SLVT, \
+             $(KIT_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+             $(KIT_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+             $(KIT_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+             $(KIT_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+             $(KIT_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz) $(SRAM_LIBS)
+KIT_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+            $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+view_corner = $(if $(filter SS,$(1)),slow,$(if $(filter FF,$(1)),fast,typical))
+
+# own_session: name of the verdict, log, command. The session's own verdict
+# line is shown, and a session that ends without one fails.
+define own_session
+	@mkdir -p $(dir $(2))
+	@$(3) > $(2) 2>&1; status=$$?; \
+	  verdict=$$(grep -E '^$(1): ' $(2) | tail -1); \
+	  if [ -z "$$verdict" ]; then echo "$(1): FAIL, the session ended without a verdict (exit $$status, see $(2))"; exit 1; fi; \
+	  echo "$$verdict"; test $$status -eq 0
+endef
+
+.PHONY: own-checks own-scan-shift own-xcheck own-xcheck-rtl own-xcheck-netlist own-flat-timing own-slvt own-power
+.PHONY: own-power-windows own-scan-chains own-layout-report
+
+own-checks: own-scan-shift own-xcheck own-flat-timing own-slvt own-power own-scan-chains own-layout-report
+
+# Cell models in four states: the kit's RVT models, a copy for each other Vt,
+# and empty physical cells, which a flow netlist may still hold
+CELL_MODEL_DIR    := $(KIT_DIR)/verilog/stdcell
+CELL_MODEL_KIT    := $(sort $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_TT_*.v))
+CELL_MODEL_FILES  := $(CELL_MODEL_KIT) $(OWN_DIR)/models/cells_L.v $(OWN_DIR)/models/cells_SL.v $(OWN_DIR)/models/physical.v
+
+$(OWN_DIR)/models/cells_%.v: $(CELL_MODEL_KIT)
+	@mkdir -p $(@D)
+	cat $(CELL_MODEL_KIT) | sed -E 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@
+
+$(OWN_DIR)/models/physical.v:
+	@mkdir -p $(@D)
+	for vt in R L SL; do for cell in TAPCELL FILLER FILLERxp5 DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10; do \
+	  echo "module $${cell}_ASAP7_75t_$$vt; endmodule"; done; done > $@
+
+SRAM_MODEL_FILES := tb/models/tmb_sram_stats_pkg.sv $(SRAM_MODELS)
+
+# Scan shift through every chain, of the tile alone and of the top with its tiles
+SCAN_BENCH = tests/scan/tmb_scan_flush.sv tests/scan/$(1)_scan_tb.sv
+
+own-scan-shift: $(CELL_MODEL_FILES)
+	@for level in $(OWN_LEVELS); do \
+	  python3 scripts/scan_shift.py prepare --level $$level --tile $(OWN_TILE_V) --top $(OWN_TOP_V) \
+	    --out $(OWN_DIR)/scan_$$level --models $(CELL_MODEL_FILES) $$([ $$level = tmb_top ] && echo $(SRAM_MODEL_FILES)) \
+	    --bench tests/scan/tmb_scan_flush.sv tests/scan/$${level}_scan_tb.sv || exit 1; \
+	  $(call own_sim,$${level}_scan_tb,$(OWN_DIR)/scan_$$level/files.f) > $(OWN_DIR)/scan_$$level/sim.log 2>&1; \
+	  python3 scripts/scan_shift.py judge --level $$level --tile $(OWN_TILE_V) --top $(OWN_TOP_V) \
+	    --log $(OWN_DIR)/scan_$$level/sim.log --status $$? || exit 1; \
+	done
+
+# Four-state run of the top from reset: on the RTL, then on the final netlists
+XCHECK_BENCH := tb/tmb_apb_master.sv tests/xcheck/tmb_top_xcheck_tb.sv
+
+own-xcheck: own-xcheck-rtl own-xcheck-netlist
+
+own-xcheck-rtl:
+	@mkdir -p $(OWN_DIR)/xcheck
+	@python3 scripts/xcheck.py prepare --name "four-state tmb_top RTL" --list $(OWN_DIR)/xcheck/rtl.f \
+	  --files $(call design_files,tmb_top) $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(SRAM_MODEL_FILES) $(XCHECK_BENCH)
+	@$(call own_sim,tmb_top_xcheck_tb,$(OWN_DIR)/xcheck/rtl.f) > $(OWN_DIR)/xcheck/rtl.log 2>&1; \
+	  python3 scripts/xcheck.py judge --name "four-state tmb_top RTL" --log $(OWN_DIR)/xcheck/rtl.log --status $$?
+
+own-xcheck-netlist: $(CELL_MODEL_FILES)
+	@mkdir -p $(OWN_DIR)/xcheck
+	@python3 scripts/xcheck.py prepare --name "four-state tmb_top netlist" --list $(OWN_DIR)/xcheck/netlist.f \
+	  --files $(CELL_MODEL_FILES) $(OWN_TILE_V) $(OWN_TOP_V) $(SRAM_MODEL_FILES) $(XCHECK_BENCH)
+	@$(call own_sim,tmb_top_xcheck_tb,$(OWN_DIR)/xcheck/netlist.f) > $(OWN_DIR)/xcheck/netlist.log 2>&1; \
+	  python3 scripts/xcheck.py judge --name "four-state tmb_top netlist" --log $(OWN_DIR)/xcheck/netlist.log --status $$?
+
+# Both routed levels timed flat, one session a corner
+own-flat-timing: $(foreach corner,$(OWN_CORNERS),own-flat-timing-$(corner))
+
+own-flat-timing-%:
+	$(call own_session,flat timing $*,$(OWN_DIR)/flat_timing/$*.log, \
+	  FLAT_CORNER=$* FLAT_LIBS="$(call kit_libs,$*)" FLAT_SDC=constraints/tmb_top_func.sdc \
+	  FLAT_TILE_V=$(call signoff_netlist,tmb_tile) FLAT_TOP_V=$(call signoff_netlist,tmb_top) \
+	  FLAT_TILE_SPEF=$(call signoff_spef,tmb_tile,$*) FLAT_TOP_SPEF=$(call signoff_spef,tmb_top,$*) \
+	  FLAT_REPORT=$(OWN_DIR)/flat_timing/$*.rpt $(TIMING_RUN) scripts/flat_timing.tcl)
+
+own-slvt:
+	@python3 scripts/slvt_share.py --tile $(OWN_TILE_V) --top $(OWN_TOP_V)
+
+own-scan-chains:
+	@mkdir -p $(OWN_DIR)
+	@python3 scripts/scan_chain_lengths.py --tile $(OWN_TILE_V) --top $(OWN_TOP_V) --report $(OWN_DIR)/scan_chains.txt
+
+# Utilization, clock skew and insertion delay of each level at each corner, reported only
+own-layout-report: $(foreach level,$(OWN_LEVELS),$(foreach corner,$(OWN_CORNERS),own-layout-report-$(level)-$(corner)))
+
+own-layout-report-tmb_tile-%:
+	$(call own_session,layout report tmb_tile $*,$(OWN_DIR)/layout/tmb_tile_$*.log, \
+	  REPORT_LEVEL=tmb_tile REPORT_CORNER=$* REPORT_LEFS="$(KIT_LEFS) $(SRAM_LEFS)" REPORT_LIBS="$(call kit_libs,$*)" \
+	  REPORT_DEF=$(call signoff_def,tmb_tile) REPORT_SPEF=$(call signoff_spef,tmb_tile,$*) \
+	  REPORT_SDC=constraints/tmb_tile_func.sdc REPORT_FILE=$(OWN_DIR)/layout/tmb_tile_$*.rpt \
+	  $(TIMING_RUN) scripts/layout_report.tcl)
+
+own-layout-report-tmb_top-%:
+	$(call own_session,layout report tmb_top $*,$(OWN_DIR)/layout/tmb_top_$*.log, \
+	  REPORT_LEVEL=tmb_top REPORT_CORNER=$* REPORT_LEFS="$(KIT_LEFS) $(SRAM_LEFS) $(TILE_LEF)" \
+	  REPORT_LIBS="$(call kit_libs,$*) $(TILE_VIEWS)/tmb_tile_$(call view_corner,$*).lib" \
+	  REPORT_DEF=$(call signoff_def,tmb_top) REPORT_SPEF=$(call signoff_spef,tmb_top,$*) \
+	  REPORT_SDC=constraints/tmb_top_func.sdc REPORT_FILE=$(OWN_DIR)/layout/tmb_top_$*.rpt \
+	  $(TIMING_RUN) scripts/layout_report.tcl)
+
+# Idle and two-tile power against full load. The windows' times come from RTL
+# runs of the top's bench, and a sample of each is dumped from the routed
+# netlists and measured at the typical corner.
+POWER_DIR        := $(OWN_DIR)/power
+OWN_POWER_CYCLES ?= 256
+POWER_WINDOWS    := idle partial load
+
+own-power: $(foreach window,$(POWER_WINDOWS),own-power-$(window))
+	@python3 scripts/power_windows.py judge --out $(POWER_DIR)
+
+own-power-windows:
+	@mkdir -p $(POWER_DIR)
+	@python3 scripts/xcheck.py prepare --name "idle and partial power" --list $(POWER_DIR)/rtl.f \
+	  --files $(call design_files,tmb_top) $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	    $(SRAM_MODEL_FILES) $(call bench_files,tmb_top)
+	@for run in workload idle_two_tiles; do \
+	  $(call own_sim,tmb_top_tb,$(POWER_DIR)/rtl.f,+test=$$run +period_ns=1.111) > $(POWER_DIR)/rtl_$$run.log 2>&1 || \
+	    { echo "idle and partial power: FAIL, the RTL run $$run exits $$? (see $(POWER_DIR)/rtl_$$run.log)"; exit 1; }; \
+	done
+	@python3 scripts/power_windows.py windows --out $(POWER_DIR) --cycles $(OWN_POWER_CYCLES) \
+	  --logs $(POWER_DIR)/rtl_workload.log $(POWER_DIR)/rtl_idle_two_tiles.log
+	@python3 scripts/xcheck.py prepare --name "idle and partial power" --list $(POWER_DIR)/netlist.f \
+	  --files rtl/tmb_pkg.sv $(CELL_MODEL_FILES) $(call signoff_netlist,tmb_tile) $(call signoff_netlist,tmb_top) \
+	    $(SRAM_MODEL_FILES) $(filter-out tb/models/%,$(call bench_files,tmb_top)) tests/power/tmb_power_dump.sv
+
+own-power-%: own-power-windows $(CELL_MODEL_FILES)
+	@$(call own_sim,tmb_top_tb tmb_power_dump,$(POWER_DIR)/netlist.f,$$(cat $(POWER_DIR)/$*.args)) > $(POWER_DIR)/$*.sim.log 2>&1; \
+	  status=$$?; grep -q '^DUMP window' $(POWER_DIR)/$*.sim.log && [ -s $(POWER_DIR)/$*.vcd ] || \
+	  { echo "power $*: FAIL, the netlist run wrote no dump (exit $$status, see $(POWER_DIR)/$*.sim.log)"; exit 1; }
+	$(call own_session,power $*,$(POWER_DIR)/$*.log, \
+	  POWER_WINDOW=$* POWER_LIBS="$(call kit_libs,TT)" POWER_SDC=constraints/tmb_top_func.sdc \
+	  POWER_TILE_V=$(call signoff_netlist,tmb_tile) POWER_TOP_V=$(call signoff_netlist,tmb_top) \
+	  POWER_TILE_SPEF=$(call signoff_spef,tmb_tile,TT) POWER_TOP_SPEF=$(call signoff_spef,tmb_top,TT) \
+	  POWER_VCD=$(POWER_DIR)/$*.vcd POWER_SCOPE=tmb_top_tb/dut POWER_REPORT=$(POWER_DIR)/$*.rpt \
+	  $(TIMING_RUN) scripts/power_window.tcl)
+	@grep -E '^power $*: ' $(POWER_DIR)/$*.log | tail -1 > $(POWER_DIR)/$*.power
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -132,6 +301,7 @@ bumps:
 	  --output signoff/tmb_top_bumps.toml
 
 signoff: signoff-tile signoff-top
+	$(MAKE) -k own-checks
 
 signoff-tile: tile-final tile-views
 	signoff run signoff/tmb_tile.toml -j $(SIGNOFF_THREADS)
