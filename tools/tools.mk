@@ -168,3 +168,14 @@ check-tools:
 	@$(LAYOUT_EXE) -version | head -1
 	@$(SIM) --version | head -1
 	@$(EQUIV) --version | head -1
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+
+# own_sim: bench tops, file list, plusargs. Netlists run in four states,
+# from unknown, without cell delays.
+own_sim = $(SIM) sim --threads 4 --seed 1 -nospecify $(foreach top,$(1),--top $(top)) -f $(2) $(3)
+
+# Flat timing, power and the layout reports are OpenROAD Tcl, which the layout tool runs
+TIMING_RUN := $(LAYOUT_EXE) -exit -no_init
