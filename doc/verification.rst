@@ -27,8 +27,17 @@ runs at the period given by ``+period_ns`` (1.111 ns by default) and
 ``tb/tmb_tile_tb.sv`` drives one ``tmb_tile`` token by token as the sequencer
 does, with its two banks on the SRAM model, and checks every gradient and
 parameter result and its latency against that tile's lanes in the same
-vectors. The tile receives d and e from the engine's exp operator, as it does
-from the checkpoint store.
+vectors. The tile receives the model's d and e of each channel from the
+parameter files, in place of the checkpoint store.
+
+The vectors hold two sets. The workload set is two sequences of random
+operands with finite results. The special set is one sequence whose operands
+reach what the workload never does: keys whose exponential overflows,
+underflows or is exactly 1.0, infinities and NaN, zero and subnormal
+operands, d = 0, d = 1.0 and d above 1, negative and zero checkpoints,
+rounding ties in products and in the narrowing to BF16, and sums that
+overflow in gk, gu, sw and the carries. Both sets and the recipes of the
+special set are described in ``tests/cases/README.rst``.
 
 2 Checks
 ========
@@ -98,7 +107,8 @@ last column names the findings of the design review that each run covers.
    * - ``test=idle_two_tiles``
      - register reset values, fields, read-only and unmapped addresses, 3,000
        idle cycles with empty streams and no SRAM select, then one sequence on
-       tiles 0 and 5 and its interrupt
+       tiles 0 and 5, with SEQ_COUNT, IRQ_STATUS and irq still clear during
+       its second pass, and its interrupt
      - idle and partial-load power
    * - ``test=enables``
      - sequences on every tile, on tiles 0 and 5, and on every tile again
@@ -117,8 +127,8 @@ last column names the findings of the design review that each run covers.
        or reverse beats is offered
      - S3
    * - ``test=stress``
-     - two sequences with 30% random gaps on fwd, rev and ckpt and 55% random
-       back-pressure on grad
+     - a workload sequence and then the special sequence, with 30% random
+       gaps on fwd, rev and ckpt and 55% random back-pressure on grad
      - lockstep stop, output buffer room
    * - ``test=core_reset``
      - core reset in mid-traffic with a CTRL write in its handshake (PSLVERR,
@@ -140,14 +150,19 @@ last column names the findings of the design review that each run covers.
      - R2, R7
    * - ``test=bist_fault +sram_fault=5``
      - bit 0 of ``u_bank2_1`` stuck at 0, reported in ``BIST_FAIL`` bit 5
-       alone
+       alone, then a second BIST stopped by a core reset, after which no
+       BIST runs, no SRAM is selected and ``STATUS``, ``BIST_FAIL`` and
+       ``IRQ_STATUS`` read 0
      - R7
    * - ``test=bist_fault +sram_fault=18 +sram_fault_bit=77 +sram_fault_value=1``
      - bit 77 of ``u_ckpt2`` stuck at 1, reported in ``BIST_FAIL`` bit 18
-       alone
+       alone, then the same BIST stopped by a core reset
      - R7
 
 The ``test=stress`` run also takes ``+gap_percent`` and ``+stall_percent``.
+In the ``test=bist_fault`` runs the BIST start is the last request that
+crosses to the core domain before the core reset, so a crossing that replays
+its last request after a reset starts the BIST again and is caught.
 
 The figures printed by the runs are listed in the following table. A
 full-load window runs from the first grad beat of a run's first sequence to
@@ -179,7 +194,8 @@ work between them.
 ===========
 
 The runs of the tile testbench are listed in the following table. Each runs
-both passes of one sequence on one tile.
+both passes of one sequence on one tile. The special sequence gives every
+tile all eight of its recipes, so one tile is enough for it.
 
 .. list-table::
    :header-rows: 1
@@ -194,7 +210,7 @@ both passes of one sequence on one tile.
      - bubble tokens at random on each side, a quarter of all tokens
    * - ``test=reset +tile=2``
      - reset in the middle of pass 0 with tokens in flight, no output from
-       them afterwards, then both passes
+       them afterwards, then both passes of the special sequence
 
 5 Running
 =========
@@ -209,10 +225,98 @@ with the files and runs listed in ``designs/tmb_top.json`` and
    signoff run signoff/tmb_tile.toml --only design,bench
 
 A single run is repeated by building the same files with the testbench as top
-and passing the run's plusargs. The twelve top-level runs take about 17 s
+and passing the run's plusargs. The twelve top-level runs take about 13 s
 together and the three tile runs about 2 s.
 
-6 Not Covered
+The vectors are written again by ``python3 model/gen_vectors.py``, which
+takes about a minute.
+
+6 Coverage and Mutants
+======================
+
+Coverage and mutants are judged by the sign-off command over all runs of a
+level together:
+
+.. code-block:: text
+
+   signoff run signoff/tmb_tile.toml --only design,bench,coverage,mutants --out build/verify/tile_mut
+   signoff run signoff/tmb_top.toml --only design,bench,coverage,mutants --out build/verify/top_mut
+
+The figures of these runs are given in the following table. The bars are
+90% of lines and branches, 26 of 30 mutants drawn over all modules and 14 of
+20 drawn in control logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 24 24
+
+   * - Level
+     - Lines
+     - Branches
+     - Mutants, all
+     - Mutants, control
+   * - ``tmb_tile``
+     - 99.7%
+     - 99.5%
+     - 29 of 30
+     - 20 of 20
+   * - ``tmb_top``
+     - 100.0%
+     - 99.7%
+     - 28 of 30
+     - 15 of 20
+
+Before the special sequence the tile caught 18 of 30 mutants of all modules
+and the top 24 of 30. Their survivors changed only results with overflowing,
+infinite, NaN or zero operands, a decay of 1 or more, a negative checkpoint
+or a rounding tie. Two checks of the top-level runs were added with it. The
+check of ``SEQ_COUNT`` during the second pass of ``test=idle_two_tiles``
+catches a sequence that is counted at the end of its first pass, and the BIST
+stopped by a core reset in ``test=bist_fault`` catches a crossing that
+replays its last request after a reset.
+
+The survivors are listed in the following table. None of them changes a
+port in any cycle, so no test can catch them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 34 56
+
+   * - Level
+     - Mutant
+     - Reason
+   * - tile
+     - ``accum_stop`` stuck at 0
+     - The accumulators keep running after a pass and add -0 to each held
+       value, which leaves it unchanged, so only power changes.
+   * - top
+     - ``distance > 36`` compared with 52 in the gradient exp of tile 3
+     - Every shift of 36 or more moves the whole 36-bit product out.
+   * - top
+     - ``step`` stuck at 1 for ``ctl_gr_chunk_first`` of tile 6
+     - The register can only lose the flag during a stop, and the tile's
+       token index wraps from 0 to 63 at every chunk end, so the flag never
+       changes an address.
+   * - top
+     - ``step`` stuck at 1 for ``ctl_channel`` of tile 7
+     - The column holds channel 3 while the tiles stop, which is the value
+       that the register already has.
+   * - top
+     - ``carry_enable`` stuck at 1 in tile 3, ``carry_stop`` at the first
+       channel of the last token in tile 1
+     - After a pass the carry loops multiply by 1.0 and add a zero, and the
+       carries of the last token are never used, so only power changes.
+   * - top
+     - enable of the ``s1_sign`` register of ``u_gb_mul`` in tile 1 stuck at
+       1
+     - The sign loaded while the loop is stopped belongs to a carry that the
+       next pass's first token clears.
+   * - top
+     - enable of ``buffer_last`` inverted in one output buffer entry
+     - A pass writes 4,100 entries, a multiple of the four entries, so the
+       last beat always falls in the same entry and the others hold 0.
+
+7 Not Covered
 =============
 
 The following are not checked by these testbenches:

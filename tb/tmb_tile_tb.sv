@@ -146,11 +146,16 @@ module tmb_tile_tb;
   // Streams of the case
   // ==========================================================================
 
-  // Two sequences back to back, with each beat's flags above its data bits
-  logic [515:0] fwd  [2 * FWD_BEATS];
-  logic [771:0] rev  [2 * REV_BEATS];
-  logic [131:0] ckpt [2 * CKPT_BEATS];
-  logic [515:0] grad [2 * GRAD_BEATS];
+  // Sequences 0 and 1 are the workload and sequence 2 the special operands,
+  // with each beat's flags above its data bits
+  localparam int SEQUENCES = 3;
+  localparam int SPECIAL   = 2;
+
+  logic [515:0] fwd    [SEQUENCES * FWD_BEATS];
+  logic [771:0] rev    [SEQUENCES * REV_BEATS];
+  logic [131:0] ckpt   [SEQUENCES * CKPT_BEATS];
+  logic [515:0] grad   [SEQUENCES * GRAD_BEATS];
+  logic [63:0]  params [SEQUENCES * PASSES * 32];
 
   string test_name;
   int    source = 0;
@@ -161,6 +166,12 @@ module tmb_tile_tb;
     $readmemh("tests/cases/workload_rev.hex", rev);
     $readmemh("tests/cases/workload_ckpt.hex", ckpt);
     $readmemh("tests/cases/workload_grad.hex", grad);
+    $readmemh("tests/cases/workload_params.hex", params);
+    $readmemh("tests/cases/special_fwd.hex", fwd, SPECIAL * FWD_BEATS);
+    $readmemh("tests/cases/special_rev.hex", rev, SPECIAL * REV_BEATS);
+    $readmemh("tests/cases/special_ckpt.hex", ckpt, SPECIAL * CKPT_BEATS);
+    $readmemh("tests/cases/special_grad.hex", grad, SPECIAL * GRAD_BEATS);
+    $readmemh("tests/cases/special_params.hex", params, SPECIAL * PASSES * 32);
   endtask
 
   // Channel of the pass that this tile handles in cycle n, and its place in a beat
@@ -180,20 +191,11 @@ module tmb_tile_tb;
   // Parameters d = exp(w) and e = exp(u)
   // ==========================================================================
 
-  // The checkpoint store computes d and e with the engine's exp operator,
-  // which its own unit testbench holds to the reference model, so the tile
-  // receives them from the same operator here.
-  logic [31:0] exp_in;
-  logic [31:0] exp_out;
-  logic [31:0] param_d [PASSES][4];
-  logic [31:0] param_e [PASSES][4];
-
-  tmb_fp_exp u_exp (
-    .clk (core_clk),
-    .en  (1'b1),
-    .a   (exp_in),
-    .y   (exp_out)
-  );
+  // The checkpoint store computes {e, d} from the parameter beats, and the
+  // tile receives the model's values of them
+  function automatic logic [63:0] parameter_word(input int pass, input int n);
+    return params[PASSES * 32 * source + 32 * pass + pass_channel(n)];
+  endfunction
 
   // Inputs change a little after the clock edge. A process woken by the edge
   // may otherwise change an input before the design has sampled it.
@@ -202,22 +204,6 @@ module tmb_tile_tb;
   task automatic after_edge();
     @(posedge core_clk);
     #(DRIVE_DELAY);
-  endtask
-
-  task automatic compute_parameters();
-    for (int pass = 0; pass < PASSES; pass++) begin
-      for (int n = 0; n < 4; n++) begin
-        logic [63:0] word;
-        word = ckpt[CKPT_BEATS * source + PASS_CKPT * pass + pass_channel(n) / 2][64 * (pass_channel(n) % 2) +: 64];
-        after_edge();
-        exp_in = word[31:0];
-        repeat (FP_EXP_LATENCY + 2) after_edge();
-        param_d[pass][n] = exp_out;
-        exp_in = word[63:32];
-        repeat (FP_EXP_LATENCY + 2) after_edge();
-        param_e[pass][n] = exp_out;
-      end
-    end
   endtask
 
   // ==========================================================================
@@ -376,7 +362,7 @@ module tmb_tile_tb;
         in_rc_data = fwd[beat][32 * lane_of(n) +: 32];
         beat = CKPT_BEATS * source + PASS_CKPT * rc.pass + 16 + 16 * rc.chunk + pass_channel(n) / 2;
         in_rc_ckpt = (rc.step == 0) ? ckpt[beat][64 * (pass_channel(n) % 2) +: 64] : 'x;
-        in_param   = (rc.step == 0 && rc.chunk == CHUNKS - 1) ? {param_e[rc.pass][n], param_d[rc.pass][n]} : 'x;
+        in_param   = (rc.step == 0 && rc.chunk == CHUNKS - 1) ? parameter_word(rc.pass, n) : 'x;
       end else begin
         in_rc_data = 'x;
         in_rc_ckpt = 'x;
@@ -558,7 +544,8 @@ module tmb_tile_tb;
   endtask
 
   // The reset falls in the middle of pass 0 with tokens on both sides in
-  // flight. Nothing of the first attempt may come out after it.
+  // flight. Nothing of the first attempt may come out after it, and the
+  // sequence of special operands follows.
   task automatic run_reset();
     watchdog_cycles = 32000;
     reset_tile(4);
@@ -574,6 +561,7 @@ module tmb_tile_tb;
         fail("output after the reset from a token before it");
       end
     end
+    source = SPECIAL;
     selects_start();
     run_schedule(PASSES, 0, 0);
     check_complete(PASSES);
@@ -586,7 +574,6 @@ module tmb_tile_tb;
 
   initial begin
     core_rst_n = 1'b0;
-    exp_in     = '0;
     drive_idle();
 
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -597,7 +584,6 @@ module tmb_tile_tb;
     $display("test %s, tile %0d, sequence %0d, core clock period %0.3f ns", test_name, tile, source, period_ns);
 
     load_vectors();
-    compute_parameters();
 
     case (test_name)
       "workload": run_workload();

@@ -411,12 +411,16 @@ module tmb_top_tb;
   // Sequences
   // ==========================================================================
 
-  // The vector files hold two sequences back to back, with each beat's flags
-  // above its data bits
-  logic [515:0] fwd_file      [2 * FWD_BEATS];
-  logic [771:0] rev_file      [2 * REV_BEATS];
-  logic [131:0] ckpt_file     [2 * CKPT_BEATS];
-  logic [515:0] grad_file     [2 * GRAD_BEATS];
+  // Sources 0 and 1 are the two workload sequences and source 2 the special
+  // operands, with each beat's flags above its data bits. Only the workload
+  // has expected beats for two tiles.
+  localparam int SOURCES = 3;
+  localparam int SPECIAL = 2;
+
+  logic [515:0] fwd_file      [SOURCES * FWD_BEATS];
+  logic [771:0] rev_file      [SOURCES * REV_BEATS];
+  logic [131:0] ckpt_file     [SOURCES * CKPT_BEATS];
+  logic [515:0] grad_file     [SOURCES * GRAD_BEATS];
   logic [515:0] two_tile_file [2 * GRAD_BEATS];
 
   localparam logic [7:0] TWO_TILES = 8'h21;
@@ -427,6 +431,10 @@ module tmb_top_tb;
     $readmemh("tests/cases/workload_ckpt.hex", ckpt_file);
     $readmemh("tests/cases/workload_grad.hex", grad_file);
     $readmemh("tests/cases/two_tile_grad.hex", two_tile_file);
+    $readmemh("tests/cases/special_fwd.hex", fwd_file, SPECIAL * FWD_BEATS);
+    $readmemh("tests/cases/special_rev.hex", rev_file, SPECIAL * REV_BEATS);
+    $readmemh("tests/cases/special_ckpt.hex", ckpt_file, SPECIAL * CKPT_BEATS);
+    $readmemh("tests/cases/special_grad.hex", grad_file, SPECIAL * GRAD_BEATS);
   endtask
 
   int sequence_count = 0;
@@ -441,8 +449,8 @@ module tmb_top_tb;
     int index;
 
     index = sequence_count;
-    if (enables != 8'hFF && enables != TWO_TILES) begin
-      fail($sformatf("no expected beats for tile_enable %h", enables));
+    if (enables != 8'hFF && (enables != TWO_TILES || source == SPECIAL)) begin
+      fail($sformatf("no expected beats of source %0d for tile_enable %h", source, enables));
     end
     sequence_fwd_base[index]  = u_fwd.length;
     sequence_rev_base[index]  = u_rev.length;
@@ -688,8 +696,12 @@ module tmb_top_tb;
     $display("FIGURE idle_end_ns %0.3f", $realtime);
     selects_check("idle");
 
-    // One sequence on tiles 0 and 5
+    // One sequence on tiles 0 and 5, which is not done after its first pass
     release_streams();
+    wait_grad(PASS_GRAD + 200);
+    apb_expect(REG_SEQ_COUNT, 0);
+    apb_expect(REG_IRQ_STATUS, 0);
+    if (irq !== 1'b0) fail("irq during the second pass");
     wait_grad(sequence_end(0));
     core_cycles(100);
     print_window("partial", 0, sequence_end(0) - PASS_GRAD + PASS_FWD - CHUNK_GRAD);
@@ -867,6 +879,7 @@ module tmb_top_tb;
   // Run: random gaps and back-pressure
   // ==========================================================================
 
+  // The second sequence holds the special operands
   task automatic run_stress();
     int gap_percent;
     int stall_percent;
@@ -877,7 +890,7 @@ module tmb_top_tb;
     void'($value$plusargs("stall_percent=%d", stall_percent));
     watchdog_cycles = 80000;
     add_sequence(0, 8'hFF);
-    add_sequence(1, 8'hFF);
+    add_sequence(SPECIAL, 8'hFF);
     start_run();
     set_rates(gap_percent, stall_percent);
     selects_start();
@@ -1144,17 +1157,33 @@ module tmb_top_tb;
     apb_expect(REG_STATUS, STATUS_BIST_DONE);
   endtask
 
-  // A stuck bit set through the SRAM model's plusargs must show in BIST_FAIL
+  // A stuck bit set through the SRAM model's plusargs must show in BIST_FAIL.
+  // A second BIST is then stopped by a core reset, with its start as the last
+  // request that crossed to the core, and must not run again after the release.
   task automatic run_bist_fault();
     int fault_index;
 
-    watchdog_cycles = 12000;
+    watchdog_cycles = 18000;
     if (!$value$plusargs("sram_fault=%d", fault_index)) begin
       fail("the fault run needs +sram_fault");
       return;
     end
     start_run();
     bist_run(8'hFF, 32'h1 << fault_index, 0);
+
+    apb_write(REG_BIST, 32'h1);
+    core_cycles(500);
+    core_reset_assert();
+    note("core reset during a BIST");
+    apb_cycles(6);
+    core_reset_release();
+    selects_start();
+    apb_wait(REG_STATUS, STATUS_IN_RESET, 0, 20, "core domain after the reset");
+    core_cycles(3000);
+    apb_expect(REG_STATUS, 0);
+    apb_expect(REG_BIST_FAIL, 0);
+    apb_expect(REG_IRQ_STATUS, 0);
+    selects_check("after a BIST stopped by a core reset");
   endtask
 
   // ==========================================================================
