@@ -305,7 +305,7 @@ def signed_checkpoint(rng):
             return f32_from_float(rng.choice([-1.0, -2.0, 0.5]))
         return f32_from_float(rng.uniform(-8.0, 8.0))
 
-    # An a of 1.5 x 2^k puts ga x a on a rounding tie for every other ga
+    # An a of 1.5 x 2^k puts ga x a on a rounding tie for about one ga in three
     if rng.random() < 0.5:
         return f32_from_float(rng.choice([-1.5, 1.5]) * 2.0 ** rng.randint(-3, 3)), one()
     return one(), one()
