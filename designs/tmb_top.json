@@ -28,6 +28,7 @@
     "rtl/tmb_ckpt_store.sv",
     "rtl/tmb_mbist.sv",
     "rtl/tmb_bank_mux.sv",
+    "rtl/tmb_bist_stage.sv",
     "rtl/tmb_top.sv"
   ],
   "inc": [],

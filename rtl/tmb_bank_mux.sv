@@ -32,8 +32,8 @@ module tmb_bank_mux #(
   // Local copy of the broadcast
   // ==========================================================================
 
-  // The broadcast crosses the die, so it is registered here once more and
-  // the SRAM sees it one cycle after the controller sent it.
+  // The broadcast is registered once more beside the SRAM, which sees it one
+  // cycle after the column stage or, for a checkpoint SRAM, the controller.
   logic       active;
   logic       ce;
   logic       we;

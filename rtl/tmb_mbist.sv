@@ -2,7 +2,9 @@
 // tmb_mbist.sv : March C- controller for every SRAM
 // ============================================================================
 
-module tmb_mbist (
+module tmb_mbist #(
+  parameter int STAGES = 4
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        start,
@@ -23,8 +25,11 @@ module tmb_mbist (
   // Elements: 0 up w0, 1 up r0 w1, 2 up r1 w0, 3 down r0 w1, 4 down r1 w0, 5 up r0
   localparam logic [2:0] LAST_ELEMENT = 3'd5;
 
-  // Cycles from the last read broadcast until every checker's flag has settled
-  localparam logic [2:0] TAIL_CYCLES = 3'd4;
+  // Cycles from the last read broadcast until every checker's flag is back.
+  // Each column stage delays the broadcast by one cycle and the returning
+  // fail flags by another, so the tail grows by two cycles a stage.
+  localparam int TAIL_CYCLES = 4 + 2 * STAGES;
+  localparam int COUNT_WIDTH = $clog2(TAIL_CYCLES);
 
   typedef enum logic [1:0] {
     IDLE,
@@ -37,12 +42,12 @@ module tmb_mbist (
   // Sequence state
   // ==========================================================================
 
-  phase_t     phase;
-  logic [2:0] element;
-  logic       write_op;
-  logic [7:0] address;
-  logic [2:0] wait_count;
-  logic [7:0] tested_tiles;
+  phase_t                 phase;
+  logic [2:0]             element;
+  logic                   write_op;
+  logic [7:0]             address;
+  logic [COUNT_WIDTH-1:0] wait_count;
+  logic [7:0]             tested_tiles;
 
   logic       element_has_read;
   logic       element_has_write;
@@ -66,19 +71,19 @@ module tmb_mbist (
       element    <= 3'd0;
       write_op   <= 1'b0;
       address    <= 8'h00;
-      wait_count <= 3'd0;
+      wait_count <= '0;
     end else begin
       case (phase)
         IDLE: begin
           if (start) begin
             phase      <= LEAD;
-            wait_count <= 3'd0;
+            wait_count <= '0;
           end
         end
 
         LEAD: begin
-          wait_count <= wait_count + 3'd1;
-          if (wait_count == 3'd1) begin
+          wait_count <= wait_count + COUNT_WIDTH'(1);
+          if (wait_count == COUNT_WIDTH'(1)) begin
             phase    <= MARCH;
             element  <= 3'd0;
             write_op <= 1'b1;
@@ -98,13 +103,13 @@ module tmb_mbist (
             address  <= next_down ? 8'hFF : 8'h00;
           end else begin
             phase      <= TAIL;
-            wait_count <= 3'd0;
+            wait_count <= '0;
           end
         end
 
         TAIL: begin
-          wait_count <= wait_count + 3'd1;
-          if (wait_count == TAIL_CYCLES - 3'd1) begin
+          wait_count <= wait_count + COUNT_WIDTH'(1);
+          if (wait_count == COUNT_WIDTH'(TAIL_CYCLES - 1)) begin
             phase <= IDLE;
           end
         end
@@ -119,7 +124,7 @@ module tmb_mbist (
   logic [19:0] tested;
   logic        finishing;
 
-  assign finishing = (phase == TAIL) && (wait_count == TAIL_CYCLES - 3'd1);
+  assign finishing = (phase == TAIL) && (wait_count == COUNT_WIDTH'(TAIL_CYCLES - 1));
 
   for (genvar tile = 0; tile < 8; tile++) begin : g_tested
     assign tested[2*tile]   = tested_tiles[tile];

@@ -11,6 +11,7 @@ module tmb_mbist_tb;
   localparam int BANKS         = 16;
   localparam int CKPTS         = 4;
   localparam int MARCH_SELECTS = 256 + 4 * 512 + 256;
+  localparam int STAGES        = 4;
 
   logic clk = 1'b0;
   logic rst_n;
@@ -35,7 +36,9 @@ module tmb_mbist_tb;
   logic        bist_expect_bit;
   logic [19:0] bist_fail_in;
 
-  tmb_mbist u_mbist (
+  tmb_mbist #(
+    .STAGES (STAGES)
+  ) u_mbist (
     .clk             (clk),
     .rst_n           (rst_n),
     .start           (start),
@@ -54,6 +57,73 @@ module tmb_mbist_tb;
   );
 
   // ==========================================================================
+  // Column stages
+  // ==========================================================================
+
+  // Wired as in the top: column c holds tiles c and c + 4, its banks take
+  // the broadcast from chain tap c + 1, and stage c returns the flags of
+  // columns c to 3
+  logic        chain_active     [STAGES + 1];
+  logic        chain_ce         [STAGES + 1];
+  logic        chain_we         [STAGES + 1];
+  logic [7:0]  chain_addr       [STAGES + 1];
+  logic        chain_wdata_bit  [STAGES + 1];
+  logic        chain_check      [STAGES + 1];
+  logic        chain_expect_bit [STAGES + 1];
+  logic [15:0] stage_fail       [STAGES];
+  logic [15:0] bank_fail;
+
+  assign chain_active[0]     = bist_active;
+  assign chain_ce[0]         = bist_ce;
+  assign chain_we[0]         = bist_we;
+  assign chain_addr[0]       = bist_addr;
+  assign chain_wdata_bit[0]  = bist_wdata_bit;
+  assign chain_check[0]      = bist_check;
+  assign chain_expect_bit[0] = bist_expect_bit;
+
+  for (genvar column = 0; column < STAGES; column++) begin : g_stage
+    localparam int FLAGS = 4 * (STAGES - column);
+
+    logic [FLAGS-1:0] fail_in;
+
+    if (column == STAGES - 1) begin : g_last
+      assign fail_in = {bank_fail[2*column + 9 -: 2], bank_fail[2*column +: 2]};
+    end else begin : g_inner
+      assign fail_in = {stage_fail[column + 1][FLAGS-5:0], bank_fail[2*column + 9 -: 2], bank_fail[2*column +: 2]};
+    end
+
+    if (FLAGS < 16) begin : g_high
+      assign stage_fail[column][15:FLAGS] = '0;
+    end
+
+    tmb_bist_stage #(
+      .FLAGS (FLAGS)
+    ) u_stage (
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .in_active      (chain_active[column]),
+      .in_ce          (chain_ce[column]),
+      .in_we          (chain_we[column]),
+      .in_addr        (chain_addr[column]),
+      .in_wdata_bit   (chain_wdata_bit[column]),
+      .in_check       (chain_check[column]),
+      .in_expect_bit  (chain_expect_bit[column]),
+      .out_active     (chain_active[column + 1]),
+      .out_ce         (chain_ce[column + 1]),
+      .out_we         (chain_we[column + 1]),
+      .out_addr       (chain_addr[column + 1]),
+      .out_wdata_bit  (chain_wdata_bit[column + 1]),
+      .out_check      (chain_check[column + 1]),
+      .out_expect_bit (chain_expect_bit[column + 1]),
+      .fail_in        (fail_in),
+      .fail_out       (stage_fail[column][FLAGS-1:0])
+    );
+
+    assign bist_fail_in[2*column +: 2]     = stage_fail[0][4*column +: 2];
+    assign bist_fail_in[2*column + 8 +: 2] = stage_fail[0][4*column + 2 +: 2];
+  end
+
+  // ==========================================================================
   // Banks and checkpoint SRAMs
   // ==========================================================================
 
@@ -67,9 +137,13 @@ module tmb_mbist_tb;
   logic [7:0]   sram_addr  [20];
   logic [127:0] sram_wdata [20];
   logic [127:0] sram_rdata [20];
+  logic [127:0] mux_rdata  [20];
 
   for (genvar index = 0; index < 20; index++) begin : g_mux
     localparam int WIDTH = (index < 16) ? 64 : 128;
+    localparam int TAP = (index < 16) ? (index / 2) % 4 + 1 : 0;
+
+    logic mux_fail;
 
     tmb_bank_mux #(
       .WIDTH (WIDTH)
@@ -82,24 +156,27 @@ module tmb_mbist_tb;
       .func_addr       (func_addr[index]),
       .func_wdata      (func_wdata[index][WIDTH-1:0]),
       .func_rdata      (func_rdata[index][WIDTH-1:0]),
-      .bist_active     (bist_active),
-      .bist_ce         (bist_ce),
-      .bist_we         (bist_we),
-      .bist_addr       (bist_addr),
-      .bist_wdata_bit  (bist_wdata_bit),
-      .bist_check      (bist_check),
-      .bist_expect_bit (bist_expect_bit),
-      .bist_fail       (bist_fail_in[index]),
+      .bist_active     (chain_active[TAP]),
+      .bist_ce         (chain_ce[TAP]),
+      .bist_we         (chain_we[TAP]),
+      .bist_addr       (chain_addr[TAP]),
+      .bist_wdata_bit  (chain_wdata_bit[TAP]),
+      .bist_check      (chain_check[TAP]),
+      .bist_expect_bit (chain_expect_bit[TAP]),
+      .bist_fail       (mux_fail),
       .sram_ce         (sram_ce[index]),
       .sram_we         (sram_we[index]),
       .sram_addr       (sram_addr[index]),
       .sram_wdata      (sram_wdata[index][WIDTH-1:0]),
-      .sram_rdata      (sram_rdata[index][WIDTH-1:0])
+      .sram_rdata      (mux_rdata[index][WIDTH-1:0])
     );
 
     if (index < 16) begin : g_narrow
       assign func_rdata[index][127:64] = '0;
       assign sram_wdata[index][127:64] = '0;
+      assign bank_fail[index]          = mux_fail;
+    end else begin : g_ckpt
+      assign bist_fail_in[index] = mux_fail;
     end
   end
 
@@ -183,6 +260,35 @@ module tmb_mbist_tb;
     end
   end
 
+  // Bit 0 of the last read of SRAM late_index is flipped in every test. Only
+  // a tail long enough for the farthest column's flag to return catches it.
+  int late_index;
+
+  for (genvar index = 0; index < 20; index++) begin : g_late
+    logic flip;
+
+    assign flip             = (index == late_index) && (pin_selects[index] == MARCH_SELECTS) && g_mux[index].u_mux.active;
+    assign mux_rdata[index] = sram_rdata[index] ^ 128'(flip);
+  end
+
+  // Bank gate enables as the top registers them for the BIST
+  logic [7:0] bank_gate_open;
+  int         closed_selects;
+
+  always @(posedge clk) begin
+    for (int tile = 0; tile < 8; tile++) begin
+      bank_gate_open[tile] <= rst_n && chain_active[tile % 4 + 1] && tile_enable[tile];
+    end
+  end
+
+  always @(posedge clk) begin
+    for (int index = 0; index < 16; index++) begin
+      if ((sram_ce[index] === 1'b1) && (bank_gate_open[index / 2] !== 1'b1)) begin
+        closed_selects++;
+      end
+    end
+  end
+
   task automatic clear_counts();
     for (int index = 0; index < 20; index++) begin
       pin_selects[index] = 0;
@@ -207,11 +313,15 @@ module tmb_mbist_tb;
     int          cycles;
 
     clear_counts();
-    tile_enable = tiles;
-    mask        = tested_mask(tiles);
-    expected    = '0;
+    closed_selects = 0;
+    tile_enable    = tiles;
+    mask           = tested_mask(tiles);
+    expected       = '0;
     if ((fault_index >= 0) && mask[fault_index]) begin
       expected[fault_index] = 1'b1;
+    end
+    if ((late_index >= 0) && mask[late_index]) begin
+      expected[late_index] = 1'b1;
     end
 
     @(negedge clk);
@@ -232,7 +342,7 @@ module tmb_mbist_tb;
       @(negedge clk);
       cycles++;
     end
-    check(cycles > MARCH_SELECTS && cycles < MARCH_SELECTS + 12, $sformatf("%s: ran %0d cycles", name, cycles));
+    check(cycles > MARCH_SELECTS && cycles < MARCH_SELECTS + 12 + 2 * STAGES, $sformatf("%s: ran %0d cycles", name, cycles));
     check(done === 1'b1, {name, ": done"});
     check(fail === expected, $sformatf("%s: fail %05h, expected %05h", name, fail, expected));
 
@@ -249,6 +359,10 @@ module tmb_mbist_tb;
 
     repeat (10) @(negedge clk);
     check(done === 1'b1 && busy === 1'b0 && bist_active === 1'b0, {name, ": idle after the test"});
+    for (int tap = 1; tap <= STAGES; tap++) begin
+      check(chain_active[tap] === 1'b0 && chain_ce[tap] === 1'b0, $sformatf("%s: stage %0d idle after the test", name, tap - 1));
+    end
+    check(closed_selects == 0, $sformatf("%s: %0d bank selects behind a closed gate", name, closed_selects));
   endtask
 
   // Functional port straight through after a test
@@ -314,6 +428,9 @@ module tmb_mbist_tb;
     four_state = $isunknown(probe);
     if (!$value$plusargs("sram_fault=%d", fault_index)) begin
       fault_index = -1;
+    end
+    if (!$value$plusargs("late_fault=%d", late_index)) begin
+      late_index = -1;
     end
 
     rst_n       = 1'b0;
