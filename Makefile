@@ -255,7 +255,8 @@ own-layout-report-tmb_top-%:
 
 # Idle and two-tile power against full load. The windows' times come from RTL
 # runs of the top's bench, and a sample of each is dumped from the routed
-# netlists and measured at the typical corner.
+# netlists and measured at the typical corner. The dump holds nets, and the
+# power tool reads activity by pin, so each net's code is given to its pins.
 POWER_DIR        := $(OWN_DIR)/power
 OWN_POWER_CYCLES ?= 256
 POWER_WINDOWS    := idle partial load
@@ -282,11 +283,13 @@ own-power-%: own-power-windows $(CELL_MODEL_FILES)
 	@$(call own_sim,tmb_top_tb tmb_power_dump,$(POWER_DIR)/netlist.f,$$(cat $(POWER_DIR)/$*.args)) > $(POWER_DIR)/$*.sim.log 2>&1; \
 	  status=$$?; grep -q '^DUMP window' $(POWER_DIR)/$*.sim.log && [ -s $(POWER_DIR)/$*.vcd ] || \
 	  { echo "power $*: FAIL, the netlist run wrote no dump (exit $$status, see $(POWER_DIR)/$*.sim.log)"; exit 1; }
+	@python3 scripts/vcd_pins.py --vcd $(POWER_DIR)/$*.vcd --out $(POWER_DIR)/$*.pins.vcd --scope tmb_top_tb.dut \
+	  --tile $(call signoff_netlist,tmb_tile) --top $(call signoff_netlist,tmb_top)
 	$(call own_session,power $*,$(POWER_DIR)/$*.log, \
 	  POWER_WINDOW=$* POWER_LIBS="$(call kit_libs,TT)" POWER_SDC=constraints/tmb_top_func.sdc \
 	  POWER_TILE_V=$(call signoff_netlist,tmb_tile) POWER_TOP_V=$(call signoff_netlist,tmb_top) \
 	  POWER_TILE_SPEF=$(call signoff_spef,tmb_tile,TT) POWER_TOP_SPEF=$(call signoff_spef,tmb_top,TT) \
-	  POWER_VCD=$(POWER_DIR)/$*.vcd POWER_SCOPE=tmb_top_tb/dut POWER_REPORT=$(POWER_DIR)/$*.rpt \
+	  POWER_VCD=$(POWER_DIR)/$*.pins.vcd POWER_SCOPE=tmb_top_tb/dut POWER_REPORT=$(POWER_DIR)/$*.rpt \
 	  $(TIMING_RUN) scripts/power_window.tcl)
 	@grep -E '^power $*: ' $(POWER_DIR)/$*.log | tail -1 > $(POWER_DIR)/$*.power
 

@@ -58,7 +58,11 @@ set_propagated_clock [all_clocks]
 # ----------------------------------------------------------------------------
 read_vcd -scope $::env(POWER_SCOPE) $::env(POWER_VCD)
 
-set text [sta::with_output_to_variable text { report_power -digits 6 }]
+sta::with_output_to_variable text { report_power -digits 6 }
+set file [open $::env(POWER_REPORT) w]
+puts $file $text
+close $file
+
 set rows [dict create]
 foreach line [split $text "\n"] {
   if {[regexp {^\s*(Sequential|Combinational|Clock|Macro|Pad|Total)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line \
@@ -75,7 +79,4 @@ set pads [expr {[dict exists $rows Pad] ? [dict get $rows Pad] : 0.0}]
 set cells_mw [expr {1e3 * ([dict get $rows Total] - [dict get $rows Macro] - $pads)}]
 set macro_mw [expr {1e3 * [dict get $rows Macro]}]
 
-set file [open $::env(POWER_REPORT) w]
-puts $file $text
-close $file
 verdict DONE [format "cells %.4f mW, macros %.4f mW" $cells_mw $macro_mw]

@@ -1,0 +1,221 @@
+.. ============================================================================
+.. signoff_scripts.rst : the project's own sign-off scripts
+.. ============================================================================
+
+=========================
+Project Sign-off Scripts
+=========================
+
+1 Scope
+=======
+
+The engine is signed off at both levels by the sign-off command, configured in ``signoff/``.
+That command does not trace scan chains, run four-state simulation, time the two levels
+flat, count threshold flavours or compare power between activity windows. The project's own
+scripts cover these targets of the specification, and the engine is signed off only when
+both levels give ``SIGNOFF PASS`` and every script below passes. ``make signoff`` runs the
+scripts after the sign-off of the top (``make -k own-checks``), and each script can be run
+alone by its make target.
+
+Each script prints one verdict line that holds its figure, exits non-zero on a miss, and
+fails when an input is missing, a tool ends without a verdict, or a report line can't be
+read. A target that a script measures stands in ``signoff/pending``, under a key without a
+colon, for as long as it is missed.
+
+2 Scripts
+=========
+
+The scripts, their limits and their make targets are listed in the table below.
+
+=====================  ================================  =========================  ======================
+Check                  Limit from the specification      Make target                Verdict line
+=====================  ================================  =========================  ======================
+Scan shift             every chain returns its pattern   ``own-scan-shift``         ``scan shift LEVEL``
+Four-state reset       no unknown control output         ``own-xcheck``             ``four-state tmb_top``
+Flat timing            setup and hold slack >= 0         ``own-flat-timing``        ``flat timing CORNER``
+SLVT share             at most 28% of cells              ``own-slvt``               ``SLVT share``
+Idle, two-tile power   15% and 35% of full load          ``own-power``              ``idle and partial power``
+Scan chains            at most 500 flops, within 10%     ``own-scan-chains``        ``scan chains``
+Layout report          none, report only                 ``own-layout-report``      ``layout report``
+=====================  ================================  =========================  ======================
+
+The inputs are taken from the build as the table below shows. The netlist checks read the
+flow's final netlists (``TILE_FINAL_V`` and ``TOP_FINAL_V`` of ``flow/flow.mk``). Timing,
+power and the layout report read the copy of each layout that the sign-off command writes
+under ``build/signoff/LEVEL/layout`` and its extracted parasitics under
+``build/signoff/LEVEL/parasitics``, because the names in a SPEF must match its netlist.
+
+===============================  ===============================================================
+Input                            Scripts that read it
+===============================  ===============================================================
+Final netlists of both levels    scan shift, four-state, SLVT share, scan chains
+``layout/final.v`` of both       flat timing, power
+``layout/final.def`` of both     layout report
+``parasitics/SS.spef``, ``FF``   flat timing, layout report
+``parasitics/TT.spef``           power
+``constraints/tmb_*_func.sdc``   flat timing, power, layout report
+RTL and ``tb/tmb_top_tb.sv``     four-state (RTL run), power (window times)
+===============================  ===============================================================
+
+3 Scan Shift
+============
+
+``tests/scan/tmb_tile_scan_tb.sv`` holds the tile netlist, and ``tests/scan/tmb_top_scan_tb.sv``
+the top netlist with its eight tiles and the SRAM models, so that the tiles' chains are shifted
+through the top's scan ports. Both run in the four-state simulator with the kit's cell models
+and no cell delays. scan_en and test_mode are held at 1, both resets are released, and the
+shift clock of 100 MHz drives both clock ports.
+
+``tests/scan/tmb_scan_flush.sv`` sends a 32-bit LFSR sequence of its own into every chain for
+816 cycles and records every scan output. A chain passes when some delay up to 560 cycles
+makes its output repeat the input over every later cycle, inverted or true, because every
+SDFH flop inverts. ``scripts/scan_shift.py`` then compares each delay with the chain's
+length as traced in the netlist. A chain fails when no delay fits (an open, a constant or an
+unknown bit) or when its delay differs from the traced length (a flop skipped or added).
+
+The script does not check capture, the scan enable's tree timing, or the polarity of a chain
+against the test program, which the pattern generator takes from the netlist.
+
+4 Four-State Reset
+==================
+
+``tests/xcheck/tmb_top_xcheck_tb.sv`` holds the top with every stream empty, grad_tready high
+and the test inputs low. Both resets are held low for six APB cycles and released, ID is
+read, CTRL is written with every tile enabled and read back, and the run ends 200 core cycles
+later. From the fourth APB cycle of reset on, fwd_tready, rev_tready, ckpt_tready,
+grad_tvalid, grad_tlast, grad_tuser and irq are checked on every falling core clock edge, and
+apb_pready and apb_pslverr on every falling APB clock edge. Any unknown value fails the run.
+
+The run is made twice, on the RTL and on the final netlists, in which every register without
+a reset starts unknown. Data outputs (grad_tdata, apb_prdata) are not judged, and only one
+reset pattern is run, with both domains released together.
+
+5 Flat Timing
+=============
+
+``scripts/flat_timing.tcl`` reads the sign-off's final netlists of both levels, links the top
+with its eight tile copies as modules, reads the top's SPEF and the tile's SPEF once for each
+copy (``read_spef -path``), and reads ``constraints/tmb_top_func.sdc`` with propagated clocks.
+One session runs for each corner, SS with the slow RC and FF with the fast. The SDC's 5%
+derates apply to both levels.
+
+The verdict gives the worst setup and hold slack and their totals. It fails on negative slack
+at either corner, and on a loaded net whose driver has no parasitics. Unloaded nets, which are
+never extracted (unread port bits, unused carry outputs), are left out of that count. The
+report under ``build/own_checks/flat_timing`` lists the ten worst paths of each check.
+
+The shift mode is not timed flat, nor are recovery and removal judged apart from setup and
+hold. The SRAMs keep their one Liberty view at both corners.
+
+6 SLVT Share
+============
+
+``scripts/slvt_share.py`` counts the kit's standard cells of each flavour in the final netlist
+of each level, without fill, tap and decap cells and without macros. The share together counts
+the top's own cells and eight copies of the tile. Each of the three shares must be at most 28%.
+
+7 Idle and Two-Tile Power
+=========================
+
+Standard-cell power is compared between three windows that the top's testbench prints as
+FIGURE lines: ``idle`` and ``partial`` in the run ``+test=idle_two_tiles`` (streams empty
+with clocks running, then one sequence on tiles 0 and 5 enabled over APB), and ``load`` in
+the run ``+test=workload``. The limits are 15% of full load for idle and 35% for two tiles.
+
+The steps are these:
+
+1. Both runs are simulated on the RTL, and ``scripts/power_windows.py`` takes the three
+   windows from their logs. A run that does not end on ``BENCH PASS``, or that lacks a window,
+   fails the check.
+2. A sample of ``OWN_POWER_CYCLES`` core cycles (256 by default, one slot) from the middle of
+   each window is dumped from a run of the same bench on the sign-off's final netlists
+   (``tests/power/tmb_power_dump.sv``, a second top), which ends with its sample.
+3. ``scripts/vcd_pins.py`` names each net's code in the dump once more under every cell pin on
+   that net, because the power tool reads activity by pin and the dump holds nets.
+4. ``scripts/power_window.tcl`` reads both levels flat with their TT parasitics and the dump,
+   and takes the standard-cell power as the total of ``report_power`` without its macro and
+   pad rows.
+5. ``scripts/power_windows.py`` divides idle and two-tile power by full-load power.
+
+The windows' times come from the RTL because the sample must be known before the netlist run
+starts. A zero-delay netlist run is cycle for cycle the RTL's, which the sign-off's gate
+simulation checks. The sample is used because dumping slows the simulator by two orders of
+magnitude (``tools/README.rst``). In steady state every slot repeats the same work on other
+data, so one slot stands for the window, but the figures are estimates from a sample and
+leave out glitch power, as a zero-delay run does.
+
+8 Scan Chains
+=============
+
+``scripts/scan_chain_lengths.py`` traces every chain of both final netlists from scan_in[i]
+through buffers, inverters and lockup latches, from each flop's QN to the next flop's SI (or
+to the scan mux ahead of a flop with an asynchronous reset), and at the top through each tile
+copy's chain to scan_out[i]. It fails when a chain does not end on its own scan_out port, when
+a flop is on no chain, when a tile chain reaches no top port, when a chain holds more than 500
+flops, or when the shortest and longest chains of both levels together differ by more than
+10% of the longest. The lengths of every chain go to ``build/own_checks/scan_chains.txt``.
+
+9 Layout Report
+===============
+
+``scripts/layout_report.tcl`` reads each level's DEF with its SPEF and functional SDC, one
+session for each level and corner, and reports the standard-cell utilization of the core
+outside the macros, and for each clock the insertion delay (the late arrival at every
+register clock pin) with its spread, followed by ``report_clock_skew``. The figures are
+reported and not judged, because the sign-off command holds the limits on them. At the top,
+the tile copies are the tile's Liberty view, so their registers are not counted there.
+
+10 Failure Tests
+================
+
+Each script was seen to fail on a bad input, as the table below records. The truncated
+netlist was the tile's final netlist cut after 3,000,000 characters. The broken chain was the
+same netlist with the SI pin of its 2,001st scan flop moved to a new, undriven net.
+
+=====================  ==============================================  ================================================
+Script                 Bad input                                       Verdict
+=====================  ==============================================  ================================================
+Scan shift             chain broken by one connection                  ``scan shift tmb_tile: FAIL, 15 of 16 chains
+                                                                       return the pattern at the traced length``
+Scan shift             truncated tile netlist                          ``FAIL, ... the file ends inside a statement``
+Four-state             routed trial netlist from before grad_tlast     ``four-state tmb_top netlist: FAIL, 397 unknown
+                       and grad_tuser were cleared in reset            control outputs in 397 core and 44 APB cycles``
+Four-state             truncated tile netlist                          ``FAIL, the simulator exits 1``
+Flat timing            truncated tile netlist                          session ends without a verdict (STA-0171)
+Flat timing            no sign-off outputs                             ``FAIL, missing input: .../layout/final.v``
+SLVT share             truncated tile netlist                          ``FAIL, ... the file ends inside a statement``
+Power                  RTL log without the partial window's end        ``FAIL, the idle_two_tiles run prints no partial
+                                                                       window``
+Power                  results without the load window                 ``FAIL, missing input: .../load.power``
+Scan chains            chain broken by one connection                  ``FAIL``, chain 10 broken after 382 flops,
+                                                                       63 flops on no chain
+Layout report          no sign-off outputs                             ``FAIL, missing input: .../layout/final.def``
+=====================  ==============================================  ================================================
+
+11 Results
+==========
+
+At the time of writing neither level has been through a full sign-off run, so the scripts
+that read its outputs end with ``missing input``, and the top has no final netlist. The tile's
+final netlist gave ``scan shift tmb_tile: PASS, 16 of 16 chains return the pattern at the
+traced length``, and the committed RTL gave ``four-state tmb_top RTL: PASS, 0 unknown control
+outputs in 397 core and 44 APB cycles``.
+
+The scripts were also run on a routed trial of both levels, with parasitics extracted for the
+purpose by OpenROAD with the kit's one set of RC rules at every corner. The trial's RTL was
+older than the committed RTL, so its figures below are estimates that show the scripts at
+work and are not results of the design.
+
+======================  ================================================================
+Script                  Trial figure
+======================  ================================================================
+Scan shift              tile 16 of 16 chains, top 177 of 177 chains at the traced length
+Scan chains             16 tile and 49 top chains of 436 to 446 flops, spread 2.2%
+SLVT share              tile 7.4%, top 12.2%, together 8.3% of cells
+Flat timing, SS         setup WNS -1854.4 ps, hold WNS -470.0 ps
+Flat timing, FF         setup WNS -683.8 ps, hold WNS -294.3 ps
+Layout report, SS       tile 61.4%, insertion 208 to 227 ps, top insertion 381 to 767 ps
+======================  ================================================================
+
+The worst setup path of the trial runs from a tile flop through the scan chain to
+scan_out[112], which the functional SDC times at 50% of the core period.
