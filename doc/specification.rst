@@ -602,7 +602,7 @@ and synthesis at high effort gives 55,428 cells. The FP32 operators are 85%
 of it, so a one-lane tile is off the planned 26,000 cells, and two lanes would
 double it. ``LANES`` is therefore 1, and the planned tile is corrected to the
 count, which stays under its ceiling of 78,000. The top's own logic
-synthesizes to 47,059 cells and 19,044 flops, under its ceiling of 51,000.
+synthesizes to 47,820 cells and 19,141 flops, under its ceiling of 51,000.
 The counts are given in the following table.
 
 .. list-table::
@@ -618,8 +618,8 @@ The counts are given in the following table.
      - 7,124
      - 7,578 um2
    * - ``tmb_top`` own logic
-     - 47,059
-     - 19,044
+     - 47,820
+     - 19,141
      - about 9,600 um2
 
 9.2 Floorplan
@@ -760,8 +760,8 @@ the first synthesis, and the top's scan ports carry every chain of both
 levels, ``TOP_CHAINS`` + 8 ``TILE_CHAINS`` in all. Chains stop at no
 synchronizer's first stage.
 
-The tile has 7,124 flops in 16 chains of 445 or 446, and the top 19,044 flops
-in 42 chains of 445 to 454, so the scan ports carry 42 + 8 x 16 = 170 chains
+The tile has 7,124 flops in 16 chains of 445 or 446, and the top 19,141 flops
+in 43 chains of 445 or 446, so the scan ports carry 43 + 8 x 16 = 171 chains
 and every chain lies within 2% of the others. The few registers clocked by
 ``apb_pclk`` share a top chain behind a lockup latch, because a chain of
 their own would break the balance.

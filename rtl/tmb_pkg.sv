@@ -11,7 +11,7 @@ package tmb_pkg;
 
   // Scan chains per level
   localparam int TILE_CHAINS = 16;
-  localparam int TOP_CHAINS  = 42;
+  localparam int TOP_CHAINS  = 43;
   localparam int SCAN_PORTS  = TOP_CHAINS + TILES * TILE_CHAINS;
 
   // Operator latencies
