@@ -88,8 +88,9 @@ TILE_VIEWS      := $(LAYOUT_ROOT)/tmb_tile/views
 TILE_LEF        := $(TILE_VIEWS)/tmb_tile.lef
 TILE_VIEW_FILES := $(TILE_LEF) $(foreach corner,slow typical fast,$(TILE_VIEWS)/tmb_tile_$(corner).lib)
 
+# The flow has no rule for its last database, which its finish stage writes
 $(TILE_RESULTS)/$(VIEW_STAGE).odb: $(TILE_RESULTS)/1_2_yosys.v $(TILE_RESULTS)/1_2_yosys.sdc
-	$(call layout_make,tmb_tile) $@
+	$(call layout_make,tmb_tile) $(if $(filter 6_final,$(VIEW_STAGE)),finish,$@)
 
 $(TILE_VIEWS)/tmb_tile_%.lib: $(TILE_RESULTS)/$(VIEW_STAGE).odb
 	$(call layout_run,tmb_tile,tile_views.tcl,views_$*,CORNERS=$* VIEW_STAGE=$(VIEW_STAGE) VIEW_DIR=$(TILE_VIEWS))
