@@ -20,7 +20,7 @@ layout_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(LAYOUT_THREADS) \
   TILE_NETLIST=$(abspath $(TILE_NETLIST)) TILE_SDC=$(abspath $(TILE_SDC)) \
   TOP_NETLIST=$(abspath $(TOP_NETLIST)) TOP_SDC=$(abspath $(TOP_SDC)) \
-  TILE_VIEWS=$(TILE_VIEWS) \
+  TILE_VIEWS=$(TILE_VIEWS) TILE_GDS=$(TILE_FINAL_GDS) \
   $(LAYOUT_FLAGS) \
   -o $(call layout_results,$(1))/1_2_yosys.v \
   -o $(call layout_results,$(1))/1_2_yosys.sdc

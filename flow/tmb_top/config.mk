@@ -24,6 +24,7 @@ export TILE_VIEWS
 SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/$(BANK_MACRO).lib $(PLATFORM_DIR)/lib/NLDM/$(CKPT_MACRO).lib
 export ADDITIONAL_LEFS      = $(PLATFORM_DIR)/lef/$(BANK_MACRO).lef $(PLATFORM_DIR)/lef/$(CKPT_MACRO).lef \
                               $(TILE_VIEWS)/tmb_tile.lef
+export ADDITIONAL_GDS       = $(TILE_GDS)
 export SLOW_LIB_FILES       = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE_VIEWS)/tmb_tile_slow.lib
 export FAST_LIB_FILES       = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE_VIEWS)/tmb_tile_fast.lib
 export TYPICAL_LIB_FILES    = $(TC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE_VIEWS)/tmb_tile_typical.lib
@@ -77,3 +78,4 @@ export SETUP_SLACK_MARGIN   = 0
 # Routing and reports
 # ----------------------------------------------------------------------------
 export SKIP_REPORT_METRICS  = 1
+export PRE_FINAL_REPORT_TCL = $(LAYOUT_DIR)/scripts/final_rc.tcl
