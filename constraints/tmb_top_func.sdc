@@ -92,6 +92,13 @@ set_input_delay  {*}$core_outside -min 0          $test_inputs
 set_output_delay {*}$core_outside -max $core_half $core_outputs
 set_output_delay {*}$core_outside -min 0          $core_outputs
 
+# Scan data moves only in shift mode, whose constraints time these ports at the
+# 100 MHz shift clock. With scan_en held low each scan_in bit reaches only the
+# unselected scan input of its chain's first flop, and the tester reads scan_out
+# only while it shifts, so functional mode keeps their hold checks alone
+set_false_path -setup -from [get_ports {scan_in[*]}]
+set_false_path -setup -to   [get_ports {scan_out[*]}]
+
 # ----------------------------------------------------------------------------
 # APB (50% of apb_pclk outside)
 # ----------------------------------------------------------------------------

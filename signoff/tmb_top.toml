@@ -62,6 +62,12 @@ what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latch where a scan chain passes from core_clk to apb_pclk flops"
 
+# Registers decode word addresses, and no register field reaches above bit 10
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "APB registers are word-addressed, so paddr[1:0] are ignored, and the widest writable field ends at pwdata[10]"
+
 # ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
@@ -78,6 +84,14 @@ scheme = "reset"
 from   = ["core_rst_n", "apb_presetn"]
 modes  = ["func"]
 reason = "each reset asserts asynchronously and is released through a tmb_reset_sync in each clock domain"
+
+# The chain that holds the apb_pclk flops ends on one of them at scan_out[1]
+[[crossing]]
+scheme = "other"
+from   = ["u_regs.in_transfer"]
+to     = ["scan_out"]
+modes  = ["func"]
+reason = "scan_out carries chain data only in shift mode, where both clock ports take the one shift clock; in functional mode no receiver samples it"
 
 [[crossing]]
 scheme = "synchroniser"
