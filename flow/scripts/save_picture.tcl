@@ -14,7 +14,11 @@ read_def $::env(PICTURE_DEF)
 
 # Supply wires hide the cells, so they are left out of the picture
 set width  [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDX]]
-set pixels [expr {max($width / 4000.0, 0.05)}]
+set columns 4000
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set columns $::env(PICTURE_WIDTH)
+}
+set pixels [expr {max($width / double($columns), 0.05)}]
 gui::show "gui::set_display_controls Nets/Power visible false; \
   gui::set_display_controls Nets/Ground visible false; \
   save_image -resolution $pixels $::env(PICTURE_PNG)" false
