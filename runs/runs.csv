@@ -10,3 +10,6 @@ route-1,832f2ca,tmb_tile,routing,,,,,0,,"router violations 0"
 place-1,832f2ca,tmb_top,placement,-103.3,-571.5,-6.1,"8,659 tracks on 3,100 edges (derated)",,,"BIST broadcast to far bank multiplexers"
 cts-1,832f2ca,tmb_top,clock tree,+0.1,0,+10.0,,,,"clock arrival spread about 400 ps by the tree builder"
 route-1,832f2ca,tmb_top,routing,,,,,45,,"router violations in the row channel"
+route-2,d01833b,tmb_tile,GDS,+38.9,0,+3.3,0,0,14577,"signoff-tile-2: SIGNOFF PASS, IR 0.19%"
+route-2,d01833b,tmb_top,GDS,-1338,,+6.0,0,0,207914,"signoff-top-1: SIGNOFF FAIL; setup misses only through scan ports in functional mode, IR 3.68% VDD and 3.94% VSS"
+signoff-only-1,7f97b50,tmb_top,GDS,met,0,,,,,"signoff-top-only-1: slack 42 of 42 after functional mode times scan ports for hold only; 128 scan_in crossings and ckpt_tuser unread remain"

@@ -17,10 +17,10 @@ The picture shows the routed top at commit d01833b, with supply wires hidden
 
 ## Status
 
-Both levels are routed and have GDS. The tile's full sign-off fails only on
-its record row, which a recording run writes. The top's full sign-off is
-`SIGNOFF FAIL`, and every miss is listed in `signoff/pending`. Nothing is
-signed off yet, because only `SIGNOFF PASS` counts as sign-off.
+Both levels are routed and have GDS. The tile is signed off: its full,
+recording run `signoff-tile-2` gave `SIGNOFF PASS` on the layout of commit
+d01833b. The top's full sign-off `signoff-top-1` is `SIGNOFF FAIL`, and every
+miss is listed in `signoff/pending`. The top is not signed off.
 
 Closed:
 
@@ -28,8 +28,10 @@ Closed:
   (12 top runs and 3 tile runs, all passing).
 - Synthesis, floorplan, power grid, scan insertion and stitching, clock tree,
   routing and GDS of both levels at 1.111 ns.
-- Tile sign-off checks: every check except `record` passed in run
-  `signoff-tile-1` (layout of commit e1e43e3).
+- Tile sign-off: `SIGNOFF PASS` in run `signoff-tile-2`.
+- Top setup and hold at every corner and mode: 42 of 42 items passed in run
+  `signoff-top-only-1` (`--only structure,crossings,slack,exceptions`, commit
+  7f97b50).
 
 Open:
 
@@ -37,12 +39,11 @@ Open:
   top's limits, worst over the north tile row (run `signoff-top-1`). The M8 and
   M9 mesh is the suspect. A wider M8 strap was refused by the router's width
   limit of 2 um, and no wider grid has been run.
-- Top setup in functional mode through the scan ports (-1.338 ns from
-  `u_tile3/scan_out[10]` to `scan_out[101]`). The functional constraints now
-  time these ports for hold only, because scan data moves only in shift mode
-  (commit 7f97b50); the full run has not been repeated.
-- Top structure and crossings: the unread APB inputs and the APB chain's scan
-  output are now listed with reasons (commit 7f97b50), not yet re-run.
+- Top crossings: once functional mode times the scan inputs for hold only
+  (commit 7f97b50), 128 paths from `scan_in` to the tiles' scan inputs count as
+  asynchronous and need an entry or a budget of their own
+  (`signoff-top-only-1`).
+- Top structure: `ckpt_tuser` is read by no register (`signoff-top-only-1`).
 - Top electrical: `apb_presetn` and `core_rst_n` reach their synchronizers with
   no input buffer.
 - The project's own scripts (scan shift, four-state reset, flat timing, SLVT
@@ -57,21 +58,21 @@ Each figure names its run, which is recorded in `runs/`.
 
 | Target | Limit | Tile | Top | Run |
 |---|---|---|---|---|
-| Core clock at SS, setup | 1.111 ns, slack >= 0 | +38.9 ps | -1.338 ns (scan ports only, see Open) | signoff-tile-1, signoff-top-1 |
-| Hold, all corners | slack >= 0 | +3.3 ps | +6.0 ps | signoff-tile-1, signoff-top-1 |
+| Core clock at SS, setup | 1.111 ns, slack >= 0 | +38.9 ps | met (-1.338 ns through scan ports before commit 7f97b50) | signoff-tile-2, signoff-top-only-1 |
+| Hold, all corners | slack >= 0 | +3.3 ps | +6.0 ps | signoff-tile-2, signoff-top-1 |
 | Sequence time | about 17,000 cycles | - | 16,467 cycles | signoff-top-1 bench |
-| Static IR drop | 1.8% (top), 3% with 1.25x load | 0.19% | 3.68% VDD, 3.94% VSS | signoff-tile-1, signoff-top-1 |
-| Router violations, DRC | 0 | 0, passed | 0, passed | signoff-tile-1, signoff-top-1 |
-| Coverage, lines and branches | 90% | 99.7%, 99.5% | passed | signoff-tile-1, signoff-top-1 |
-| Synthesized cells | 78,000 tile, 51,000 top | 55,428 | 47,792 | signoff-tile-1, signoff-top-1 |
+| Static IR drop | 1.8% (top), 3% with 1.25x load | 0.19% | 3.68% VDD, 3.94% VSS | signoff-tile-2, signoff-top-1 |
+| Router violations, DRC | 0 | 0, passed | 0, passed | signoff-tile-2, signoff-top-1 |
+| Coverage, lines and branches | 90% | 99.7%, 99.5% | passed | signoff-tile-2, signoff-top-1 |
+| Synthesized cells | 78,000 tile, 51,000 top | 55,428 | 47,792 | signoff-tile-2, signoff-top-1 |
 | Scan chains | 500 flops, within 10% | 16 chains of 445 or 446 | 43 chains of 445 or 446 (by the stitch) | flow stitch report |
 | SLVT share | 28% of cells | not measured on this layout | not measured on this layout | - |
 | Idle and two-tile power | 15%, 35% of full load | - | not measured | - |
-| Full-load power (TT) | none | 34.3 mW | 358.3 mW | signoff-tile-1, signoff-top-1 |
+| Full-load power (TT) | none | 34.3 mW | 358.3 mW | signoff-tile-2, signoff-top-1 |
 
-Runs `signoff-tile-1` and `signoff-top-1` are full runs of `signoff run` on
-the layouts of commit d01833b, whose RTL is that of commit 88b1248. The top's
-figures are in `runs/signoff.csv`.
+Runs `signoff-tile-2` and `signoff-top-1` are full, recording runs of
+`signoff run` on the layouts of commit d01833b, whose RTL is that of commit
+88b1248. Their figures are in `runs/signoff.csv`.
 
 ## Building and testing
 
