@@ -138,6 +138,7 @@ OWN_TILE_V   ?= $(TILE_FINAL_V)
 OWN_TOP_V    ?= $(TOP_FINAL_V)
 OWN_CORNERS  := SS FF
 OWN_LEVELS   := tmb_tile tmb_top
+OWN_TIMEOUT  ?= 3600
 
 signoff_netlist = $(SIGNOFF_OUT)/$(1)/layout/final.v
 signoff_def     = $(SIGNOFF_OUT)/$(1)/layout/final.def
@@ -158,16 +159,17 @@ view_corner = $(if $(filter SS,$(1)),slow,$(if $(filter FF,$(1)),fast,typical))
 # line is shown, and a session that ends without one fails.
 define own_session
 	@mkdir -p $(dir $(2))
-	@$(3) > $(2) 2>&1; status=$$?; \
+	@timeout $(OWN_TIMEOUT) env $(3) > $(2) 2>&1; status=$$?; \
+	  if [ $$status -eq 124 ]; then echo "$(1): FAIL, timed out after $(OWN_TIMEOUT) s (see $(2))"; exit 1; fi; \
 	  verdict=$$(grep -E '^$(1): ' $(2) | tail -1); \
 	  if [ -z "$$verdict" ]; then echo "$(1): FAIL, the session ended without a verdict (exit $$status, see $(2))"; exit 1; fi; \
 	  echo "$$verdict"; test $$status -eq 0
 endef
 
 .PHONY: own-checks own-scan-shift own-xcheck own-xcheck-rtl own-xcheck-netlist own-flat-timing own-slvt own-power
-.PHONY: own-power-windows own-scan-chains own-layout-report
+.PHONY: own-power-windows own-scan-chains own-layout-report own-memory
 
-own-checks: own-scan-shift own-xcheck own-flat-timing own-slvt own-power own-scan-chains own-layout-report
+own-checks: own-scan-shift own-xcheck own-memory own-flat-timing own-slvt own-power own-scan-chains own-layout-report
 
 # Cell models in four states: the kit's RVT models, a copy for each other Vt,
 # and empty physical cells, which a flow netlist may still hold
@@ -194,7 +196,7 @@ own-scan-shift: $(CELL_MODEL_FILES)
 	  python3 scripts/scan_shift.py prepare --level $$level --tile $(OWN_TILE_V) --top $(OWN_TOP_V) \
 	    --out $(OWN_DIR)/scan_$$level --models $(CELL_MODEL_FILES) $$([ $$level = tmb_top ] && echo $(SRAM_MODEL_FILES)) \
 	    --bench tests/scan/tmb_scan_flush.sv tests/scan/$${level}_scan_tb.sv || exit 1; \
-	  $(call own_sim,$${level}_scan_tb,$(OWN_DIR)/scan_$$level/files.f) > $(OWN_DIR)/scan_$$level/sim.log 2>&1; \
+	  timeout $(OWN_TIMEOUT) $(call own_sim,$${level}_scan_tb,$(OWN_DIR)/scan_$$level/files.f) > $(OWN_DIR)/scan_$$level/sim.log 2>&1; \
 	  python3 scripts/scan_shift.py judge --level $$level --tile $(OWN_TILE_V) --top $(OWN_TOP_V) \
 	    --log $(OWN_DIR)/scan_$$level/sim.log --status $$? || exit 1; \
 	done
@@ -208,15 +210,30 @@ own-xcheck-rtl:
 	@mkdir -p $(OWN_DIR)/xcheck
 	@python3 scripts/xcheck.py prepare --name "four-state tmb_top RTL" --list $(OWN_DIR)/xcheck/rtl.f \
 	  --files $(call design_files,tmb_top) $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(SRAM_MODEL_FILES) $(XCHECK_BENCH)
-	@$(call own_sim,tmb_top_xcheck_tb,$(OWN_DIR)/xcheck/rtl.f) > $(OWN_DIR)/xcheck/rtl.log 2>&1; \
+	@timeout $(OWN_TIMEOUT) $(call own_sim,tmb_top_xcheck_tb,$(OWN_DIR)/xcheck/rtl.f) > $(OWN_DIR)/xcheck/rtl.log 2>&1; \
 	  python3 scripts/xcheck.py judge --name "four-state tmb_top RTL" --log $(OWN_DIR)/xcheck/rtl.log --status $$?
 
 own-xcheck-netlist: $(CELL_MODEL_FILES)
 	@mkdir -p $(OWN_DIR)/xcheck
 	@python3 scripts/xcheck.py prepare --name "four-state tmb_top netlist" --list $(OWN_DIR)/xcheck/netlist.f \
 	  --files $(CELL_MODEL_FILES) $(OWN_TILE_V) $(OWN_TOP_V) $(SRAM_MODEL_FILES) $(XCHECK_BENCH)
-	@$(call own_sim,tmb_top_xcheck_tb,$(OWN_DIR)/xcheck/netlist.f) > $(OWN_DIR)/xcheck/netlist.log 2>&1; \
+	@timeout $(OWN_TIMEOUT) $(call own_sim,tmb_top_xcheck_tb,$(OWN_DIR)/xcheck/netlist.f) > $(OWN_DIR)/xcheck/netlist.log 2>&1; \
 	  python3 scripts/xcheck.py judge --name "four-state tmb_top netlist" --log $(OWN_DIR)/xcheck/netlist.log --status $$?
+
+# BIST and SRAM selects on both final netlists together, the tiles included
+MEMORY_DIR  := $(OWN_DIR)/memory
+MEMORY_RUNS := bist enables
+MEMORY_ARGS ?=
+
+own-memory: $(CELL_MODEL_FILES)
+	@mkdir -p $(MEMORY_DIR)
+	@python3 scripts/xcheck.py prepare --name "memory selects and BIST" --list $(MEMORY_DIR)/netlist.f \
+	  --files rtl/tmb_pkg.sv $(CELL_MODEL_FILES) $(OWN_TILE_V) $(OWN_TOP_V) $(SRAM_MODEL_FILES) \
+	    $(filter-out tb/models/%,$(call bench_files,tmb_top))
+	@logs=""; for run in $(MEMORY_RUNS); do \
+	  timeout $(OWN_TIMEOUT) $(call own_sim,tmb_top_tb,$(MEMORY_DIR)/netlist.f,+test=$$run +period_ns=1.111 $(MEMORY_ARGS)) \
+	    > $(MEMORY_DIR)/$$run.log 2>&1; logs="$$logs $$run=$(MEMORY_DIR)/$$run.log=$$?"; \
+	done; python3 scripts/memory_runs.py --logs $$logs
 
 # Both routed levels timed flat, one session a corner
 own-flat-timing: $(foreach corner,$(OWN_CORNERS),own-flat-timing-$(corner))
@@ -270,7 +287,7 @@ own-power-windows:
 	  --files $(call design_files,tmb_top) $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
 	    $(SRAM_MODEL_FILES) $(call bench_files,tmb_top)
 	@for run in workload idle_two_tiles; do \
-	  $(call own_sim,tmb_top_tb,$(POWER_DIR)/rtl.f,+test=$$run +period_ns=1.111) > $(POWER_DIR)/rtl_$$run.log 2>&1 || \
+	  timeout $(OWN_TIMEOUT) $(call own_sim,tmb_top_tb,$(POWER_DIR)/rtl.f,+test=$$run +period_ns=1.111) > $(POWER_DIR)/rtl_$$run.log 2>&1 || \
 	    { echo "idle and partial power: FAIL, the RTL run $$run exits $$? (see $(POWER_DIR)/rtl_$$run.log)"; exit 1; }; \
 	done
 	@python3 scripts/power_windows.py windows --out $(POWER_DIR) --cycles $(OWN_POWER_CYCLES) \
@@ -280,7 +297,7 @@ own-power-windows:
 	    $(SRAM_MODEL_FILES) $(filter-out tb/models/%,$(call bench_files,tmb_top)) tests/power/tmb_power_dump.sv
 
 own-power-%: own-power-windows $(CELL_MODEL_FILES)
-	@$(call own_sim,tmb_top_tb tmb_power_dump,$(POWER_DIR)/netlist.f,$$(cat $(POWER_DIR)/$*.args)) > $(POWER_DIR)/$*.sim.log 2>&1; \
+	@timeout $(OWN_TIMEOUT) $(call own_sim,tmb_top_tb tmb_power_dump,$(POWER_DIR)/netlist.f,$$(cat $(POWER_DIR)/$*.args)) > $(POWER_DIR)/$*.sim.log 2>&1; \
 	  status=$$?; grep -q '^DUMP window' $(POWER_DIR)/$*.sim.log && [ -s $(POWER_DIR)/$*.vcd ] || \
 	  { echo "power $*: FAIL, the netlist run wrote no dump (exit $$status, see $(POWER_DIR)/$*.sim.log)"; exit 1; }
 	@python3 scripts/vcd_pins.py --vcd $(POWER_DIR)/$*.vcd --out $(POWER_DIR)/$*.pins.vcd --scope tmb_top_tb.dut \

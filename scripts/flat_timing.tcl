@@ -60,6 +60,10 @@ foreach tile $tiles {
 # ----------------------------------------------------------------------------
 # Constraints and checks
 # ----------------------------------------------------------------------------
+# The SDC's port budgets count from the mean clock arrival at the registers
+# only once it is told that the tree is built. Without this the inputs'
+# hold is timed against an ideal launch.
+set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 

@@ -41,6 +41,10 @@ if {$divider ne "/"} {
   sta::set_path_divider $divider
 }
 read_spef $::env(REPORT_SPEF)
+# The SDC's port budgets count from the mean clock arrival at the registers
+# only once it is told that the tree is built. Without this the inputs'
+# hold is timed against an ideal launch.
+set ::clock_tree_built 1
 read_sdc $::env(REPORT_SDC)
 set_propagated_clock [all_clocks]
 

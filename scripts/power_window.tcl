@@ -50,6 +50,10 @@ read_parasitics $::env(POWER_TOP_SPEF)
 foreach tile $tiles {
   read_parasitics $::env(POWER_TILE_SPEF) -path [get_full_name $tile]
 }
+# The SDC's port budgets count from the mean clock arrival at the registers
+# only once it is told that the tree is built. Without this the inputs'
+# hold is timed against an ideal launch.
+set ::clock_tree_built 1
 read_sdc $::env(POWER_SDC)
 set_propagated_clock [all_clocks]
 

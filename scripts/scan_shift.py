@@ -55,6 +55,8 @@ def judge(arguments):
         log = open(arguments.log).read()
     except OSError:
         netlist_reader.fail(f"{name}: FAIL, missing input: {arguments.log}")
+    if arguments.status == 124:
+        netlist_reader.fail(f"{name}: FAIL, the simulation timed out (see {arguments.log})")
     if arguments.status != 0:
         netlist_reader.fail(f"{name}: FAIL, the simulator exits {arguments.status} (see {arguments.log})")
     lines = log.splitlines()

@@ -27,6 +27,8 @@ def judge(arguments):
         log = open(arguments.log).read()
     except OSError:
         fail(arguments.name, f"missing input: {arguments.log}")
+    if arguments.status == 124:
+        fail(arguments.name, f"the simulation timed out (see {arguments.log})")
     if arguments.status != 0:
         fail(arguments.name, f"the simulator exits {arguments.status} (see {arguments.log})")
     found = dict(re.findall(r"^FIGURE (xcheck_\w+) (\d+)\s*$", log, re.M))
