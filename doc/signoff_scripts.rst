@@ -18,8 +18,8 @@ scripts after the sign-off of the top (``make -k own-checks``), and each script 
 alone by its make target.
 
 Each script prints one verdict line that holds its figure, exits non-zero on a miss, and
-fails when an input is missing, a tool ends without a verdict, or a report line can't be
-read. A target that a script measures stands in ``signoff/pending``, under a key without a
+fails when an input is missing, a tool ends without a verdict, a report line can't be read,
+or a session or simulation runs past ``OWN_TIMEOUT`` seconds (3,600 by default). A target that a script measures stands in ``signoff/pending``, under a key without a
 colon, for as long as it is missed.
 
 2 Scripts
@@ -32,6 +32,7 @@ Check                  Limit from the specification      Make target            
 =====================  ================================  =========================  ======================
 Scan shift             every chain returns its pattern   ``own-scan-shift``         ``scan shift LEVEL``
 Four-state reset       no unknown control output         ``own-xcheck``             ``four-state tmb_top``
+Memory selects, BIST   every run ends on BENCH PASS      ``own-memory``             ``memory selects and BIST``
 Flat timing            setup and hold slack >= 0         ``own-flat-timing``        ``flat timing CORNER``
 SLVT share             at most 28% of cells              ``own-slvt``               ``SLVT share``
 Idle, two-tile power   15% and 35% of full load          ``own-power``              ``idle and partial power``
@@ -48,7 +49,7 @@ under ``build/signoff/LEVEL/layout`` and its extracted parasitics under
 ===============================  ===============================================================
 Input                            Scripts that read it
 ===============================  ===============================================================
-Final netlists of both levels    scan shift, four-state, SLVT share, scan chains
+Final netlists of both levels    scan shift, four-state, memory, SLVT share, scan chains
 ``layout/final.v`` of both       flat timing, power
 ``layout/final.def`` of both     layout report
 ``parasitics/SS.spef``, ``FF``   flat timing, layout report
@@ -90,12 +91,30 @@ The run is made twice, on the RTL and on the final netlists, in which every regi
 a reset starts unknown. Data outputs (grad_tdata, apb_prdata) are not judged, and only one
 reset pattern is run, with both domains released together.
 
-5 Flat Timing
+5 Memory Selects and BIST
+=========================
+
+``own-memory`` runs the top's testbench on the final netlists of both levels together, the
+eight tiles included, with the project's SRAM models. Two runs are made: ``+test=bist``, in
+which March C- passes on the checkpoint store with tiles 0 to 3 and then on all 20 SRAMs,
+followed by a sequence, and ``+test=enables``, in which one sequence runs on two tiles
+between two on every tile. In both runs the testbench compares every SRAM's selects with
+the accesses that the run needs, so that a select without an access, or one on a disabled
+tile's bank, fails the run. ``scripts/memory_runs.py`` passes the check when each run ends on
+``BENCH PASS``.
+
+The sign-off command also runs these tests on the top's final netlist, but with the tiles as
+RTL. This check adds the tiles' final netlist.
+
+6 Flat Timing
 =============
 
 ``scripts/flat_timing.tcl`` reads the sign-off's final netlists of both levels, links the top
 with its eight tile copies as modules, reads the top's SPEF and the tile's SPEF once for each
 copy (``read_spef -path``), and reads ``constraints/tmb_top_func.sdc`` with propagated clocks.
+The SDC is read with ``clock_tree_built`` set, because only then do its port budgets count
+from the mean clock arrival at the registers. Read without it, every input was timed for hold
+against an ideal launch, and the top's stream inputs missed by up to 485 ps at SS.
 One session runs for each corner, SS with the slow RC and FF with the fast. The SDC's 5%
 derates apply to both levels.
 
@@ -107,14 +126,14 @@ report under ``build/own_checks/flat_timing`` lists the ten worst paths of each 
 The shift mode is not timed flat, nor are recovery and removal judged apart from setup and
 hold. The SRAMs keep their one Liberty view at both corners.
 
-6 SLVT Share
+7 SLVT Share
 ============
 
 ``scripts/slvt_share.py`` counts the kit's standard cells of each flavour in the final netlist
 of each level, without fill, tap and decap cells and without macros. The share together counts
 the top's own cells and eight copies of the tile. Each of the three shares must be at most 28%.
 
-7 Idle and Two-Tile Power
+8 Idle and Two-Tile Power
 =========================
 
 Standard-cell power is compared between three windows that the top's testbench prints as
@@ -144,7 +163,7 @@ magnitude (``tools/README.rst``). In steady state every slot repeats the same wo
 data, so one slot stands for the window, but the figures are estimates from a sample and
 leave out glitch power, as a zero-delay run does.
 
-8 Scan Chains
+9 Scan Chains
 =============
 
 ``scripts/scan_chain_lengths.py`` traces every chain of both final netlists from scan_in[i]
@@ -155,8 +174,8 @@ a flop is on no chain, when a tile chain reaches no top port, when a chain holds
 flops, or when the shortest and longest chains of both levels together differ by more than
 10% of the longest. The lengths of every chain go to ``build/own_checks/scan_chains.txt``.
 
-9 Layout Report
-===============
+10 Layout Report
+================
 
 ``scripts/layout_report.tcl`` reads each level's DEF with its SPEF and functional SDC, one
 session for each level and corner, and reports the standard-cell utilization of the core
@@ -165,7 +184,7 @@ register clock pin) with its spread, followed by ``report_clock_skew``. The figu
 reported and not judged, because the sign-off command holds the limits on them. At the top,
 the tile copies are the tile's Liberty view, so their registers are not counted there.
 
-10 Failure Tests
+11 Failure Tests
 ================
 
 Each script was seen to fail on a bad input, as the table below records. The truncated
@@ -190,32 +209,55 @@ Power                  results without the load window                 ``FAIL, m
 Scan chains            chain broken by one connection                  ``FAIL``, chain 10 broken after 382 flops,
                                                                        63 flops on no chain
 Layout report          no sign-off outputs                             ``FAIL, missing input: .../layout/final.def``
+Layout report          ``OWN_TIMEOUT=2``                               ``FAIL, timed out after 2 s``
+Memory, BIST           ``MEMORY_ARGS=+sram_fault=5`` (a stuck bit in   ``FAIL, 0 of 1 runs pass on both final netlists``,
+                       the model of u_bank2_1), ``MEMORY_RUNS=bist``   BIST_FAIL reads 00000020
+Scan chains            tile netlist cut after 3,000,000 characters     ``FAIL, ... the file ends inside a statement``
+SLVT share             no tile netlist                                 ``FAIL, missing input: ...``
 =====================  ==============================================  ================================================
 
-11 Results
+The last four rows were run with the scripts of commit 029e74d on the final netlists of run
+04, and each can be repeated by giving the make target the variables shown. The other rows
+were run on earlier netlists and scripts.
+
+12 Results
 ==========
 
-At the time of writing neither level has been through a full sign-off run, so the scripts
-that read its outputs end with ``missing input``, and the top has no final netlist. The tile's
-final netlist gave ``scan shift tmb_tile: PASS, 16 of 16 chains return the pattern at the
-traced length``, and the committed RTL gave ``four-state tmb_top RTL: PASS, 0 unknown control
-outputs in 397 core and 44 APB cycles``.
+Every script was run with the scripts of commit 029e74d on the layouts of run 04 (netlists of
+commit 88b1248). The netlist checks read the flow's final netlists of both levels. Flat
+timing, power and the layout reports read the outputs of the full sign-off runs
+``signoff-tile-2`` and ``signoff-top-1``. Every check passes, as the table below shows.
 
-The scripts were also run on a routed trial of both levels, with parasitics extracted for the
-purpose by OpenROAD with the kit's one set of RC rules at every corner. The trial's RTL was
-older than the committed RTL, so its figures below are estimates that show the scripts at
-work and are not results of the design.
+======================  =======  ==================================================================
+Check                   Verdict  Figure
+======================  =======  ==================================================================
+Scan shift, tile        PASS     16 of 16 chains return the pattern at the traced length (445, 446)
+Scan shift, top         PASS     171 of 171 chains (43 of the top, 128 through the tiles)
+Four-state, RTL         PASS     0 unknown control outputs in 397 core and 44 APB cycles
+Four-state, netlists    PASS     0 unknown control outputs in 397 core and 44 APB cycles
+Memory selects, BIST    PASS     ``bist`` and ``enables`` pass on both final netlists
+Flat timing, SS         PASS     setup WNS +18.4 ps, hold WNS +29.2 ps, TNS 0
+Flat timing, FF         PASS     setup WNS +264.4 ps, hold WNS +6.0 ps, TNS 0
+SLVT share              PASS     tile 10.0%, top 11.7%, together 10.3% of 586,902 cells
+Idle power              PASS     2.7% of full load (8.125 against 301.470 mW of standard cells)
+Two-tile power          PASS     28.9% of full load (87.003 mW)
+Scan chains             PASS     16 tile and 43 top chains of 445 to 446 flops, spread 0.2%
+======================  =======  ==================================================================
 
-======================  ================================================================
-Script                  Trial figure
-======================  ================================================================
-Scan shift              tile 16 of 16 chains, top 177 of 177 chains at the traced length
-Scan chains             16 tile and 49 top chains of 436 to 446 flops, spread 2.2%
-SLVT share              tile 7.4%, top 12.2%, together 8.3% of cells
-Flat timing, SS         setup WNS -1854.4 ps, hold WNS -470.0 ps
-Flat timing, FF         setup WNS -683.8 ps, hold WNS -294.3 ps
-Layout report, SS       tile 61.4%, insertion 208 to 227 ps, top insertion 381 to 767 ps
-======================  ================================================================
+The layout reports, which are not judged, give the figures in the table below. The top's
+utilization is that of the core outside the tiles and SRAMs.
 
-The worst setup path of the trial runs from a tile flop through the scan chain to
-scan_out[112], which the functional SDC times at 50% of the core period.
+===========  ======  ===========  ==========================  ==========================
+Level        Corner  Utilization  core_clk insertion, skew    apb_pclk insertion, skew
+===========  ======  ===========  ==========================  ==========================
+tmb_tile     SS      60.5%        205 to 230 ps, 25 ps        none
+tmb_tile     FF      60.5%        115 to 134 ps, 19 ps        none
+tmb_top      SS      21.7%        410 to 665 ps, 254 ps       85 to 88 ps, 3 ps
+tmb_top      FF      21.7%        250 to 399 ps, 149 ps       47 to 51 ps, 4 ps
+===========  ======  ===========  ==========================  ==========================
+
+The worst flat hold path at FF (+6.0 ps) lies inside the top, from a column's checkpoint
+staging register to the checkpoint store's exponent stage. No path between the two levels is
+among the ten worst of either check. The power figures are estimates from one sampled slot of
+256 cycles in each window, at TT without glitch power. The four-state run covers one reset
+pattern only, with both domains released together.
