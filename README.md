@@ -46,9 +46,6 @@ Open:
 - Top structure: `ckpt_tuser` is read by no register (`signoff-top-only-1`).
 - Top electrical: `apb_presetn` and `core_rst_n` reach their synchronizers with
   no input buffer.
-- The project's own scripts (scan shift, four-state reset, flat timing, SLVT
-  share, idle and two-tile power, chain lengths) have not all run on the final
-  layouts. Their rows stay in `signoff/pending`.
 - RTL freeze is not declared.
 
 ## Targets and measured results
@@ -65,9 +62,10 @@ Each figure names its run, which is recorded in `runs/`.
 | Router violations, DRC | 0 | 0, passed | 0, passed | signoff-tile-2, signoff-top-1 |
 | Coverage, lines and branches | 90% | 99.7%, 99.5% | passed | signoff-tile-2, signoff-top-1 |
 | Synthesized cells | 78,000 tile, 51,000 top | 55,428 | 47,792 | signoff-tile-2, signoff-top-1 |
-| Scan chains | 500 flops, within 10% | 16 chains of 445 or 446 | 43 chains of 445 or 446 (by the stitch) | flow stitch report |
-| SLVT share | 28% of cells | not measured on this layout | not measured on this layout | - |
-| Idle and two-tile power | 15%, 35% of full load | - | not measured | - |
+| Scan chains | 500 flops, within 10% | 16 chains of 445 or 446 | 43 chains of 445 or 446, spread 0.2%; all 171 shift | own-scan-chains, own-scan-shift at 029e74d |
+| Flat timing of both levels | slack >= 0 | - | SS setup +18.4 ps, hold +29.2 ps; FF hold +6.0 ps | own-flat-timing at 029e74d |
+| SLVT share | 28% of cells | 10.0% | 11.7% (10.3% together) | own-slvt at 029e74d |
+| Idle and two-tile power | 15%, 35% of full load | - | 2.7%, 28.9% (estimates, sampled at TT) | own-power at 029e74d |
 | Full-load power (TT) | none | 34.3 mW | 358.3 mW | signoff-tile-2, signoff-top-1 |
 
 Runs `signoff-tile-2` and `signoff-top-1` are full, recording runs of
