@@ -221,7 +221,7 @@ module tmb_apb_regs_tb;
   // Sequence
   // ==========================================================================
 
-  logic [11:0] unmapped [4] = '{12'h01C, 12'h020, 12'h804, 12'h006};
+  logic [11:0] unmapped [4] = '{12'h01C, 12'h020, 12'h804, 12'hFFC};
   int          starts_before;
 
   initial begin
@@ -262,11 +262,14 @@ module tmb_apb_regs_tb;
       write_register(unmapped[index], 32'h1, 1, $sformatf("write of unmapped %03h", unmapped[index]));
     end
 
-    // Read-only registers ignore writes
-    write_register(ADDR_ID, 32'h1234_5678, 0, "write of ID");
-    check(wait_cycles == 0, "ignored write has wait states");
+    // Byte offsets within a word are ignored
+    read_register(ADDR_CTRL | 12'h002, 32'h0000_07A5, 0, "CTRL read at byte offset 2");
+
+    // Writes to read-only registers are refused
+    write_register(ADDR_ID, 32'h1234_5678, 1, "write of ID");
+    check(wait_cycles == 0, "refused write has wait states");
     read_register(ADDR_ID, 32'h544D_4201, 0, "ID unchanged");
-    write_register(ADDR_SEQ_COUNT, 32'h0, 0, "write of SEQ_COUNT");
+    write_register(ADDR_SEQ_COUNT, 32'h0, 1, "write of SEQ_COUNT");
     read_register(ADDR_BIST, 32'h0, 0, "BIST reads zero");
 
     // Status and counters
@@ -433,6 +436,9 @@ module tmb_apb_regs_tb;
 
     core_cycles(20);
     $display("tmb_apb_regs: %0d passed, %0d failed", passed, failed);
+    if (failed != 0 || passed == 0) begin
+      $fatal(1, "register bench failed");
+    end
     $finish;
   end
 

@@ -148,12 +148,20 @@ module tmb_cdc_tb;
     b_ans = (answer_delay == 0) || ((answer_delay < 0) && ($urandom_range(19) == 0));
   end
 
+  // Nothing is judged before each end has seen its reset, because the
+  // registers start random in a two-state simulator.
+  bit b_reset_seen = 1'b0;
+  bit a_reset_seen = 1'b0;
+
   always @(posedge b_clk) begin
-    if (b_req) begin
+    if (b_req && b_reset_seen) begin
       check(int'(b_req_data) > last_seen_id, $sformatf("request %0d repeated or out of order", b_req_data));
       check(int'(b_req_data) <= issued_max, $sformatf("request %0d was never made", b_req_data));
       last_seen_id = b_req_data;
       b_requests++;
+    end
+    if (!b_rst_n) begin
+      b_reset_seen = 1'b1;
     end
   end
 
@@ -169,7 +177,10 @@ module tmb_cdc_tb;
   int max_gap     = 3;
 
   always @(posedge a_clk) begin
-    if (!a_rst_n) begin
+    if (!a_reset_seen) begin
+      a_reset_seen = !a_rst_n;
+      a_req       <= 1'b0;
+    end else if (!a_rst_n) begin
       if (outstanding || a_req) begin
         abandoned++;
       end
@@ -285,6 +296,9 @@ module tmb_cdc_tb;
              completed, dropped, abandoned, b_requests);
     check(dropped > 10, "too few drops to show the dropped path");
     $display("tmb_cdc: %0d passed, %0d failed", passed, failed);
+    if (failed != 0 || passed == 0) begin
+      $fatal(1, "crossing bench failed");
+    end
     $finish;
   end
 
