@@ -476,6 +476,9 @@ module tmb_mbist_tb;
     check(tmb_sram_stats_pkg::sram_index("top.dut.u_other") == -1, "model index of another instance");
 
     $display("tmb_mbist: %0d passed, %0d failed", passed, failed);
+    if (failed != 0 || passed == 0) begin
+      $fatal(1, "BIST bench failed");
+    end
     $finish;
   end
 

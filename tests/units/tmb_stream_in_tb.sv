@@ -201,6 +201,9 @@ module tmb_stream_in_tb;
     run_phase("reset mid-traffic", 1000, 70, 2, 90, 0);
 
     $display("tmb_stream_in: %0d passed, %0d failed", passed, failed);
+    if (failed != 0 || passed == 0) begin
+      $fatal(1, "stream input bench failed");
+    end
     $finish;
   end
 
