@@ -132,7 +132,8 @@ The table lists every finding with its severity and the run that covers it.
        bubble otherwise. The tiles keep advancing while results are still in
        flight, and a bubble leaves every loop unchanged, so the running
        sequence finishes without input from the next one.
-     - ``test=late_reverse``
+     - ``test=late_reverse`` (a sequence's last gradients held until the
+       next sequence's reverse beats arrive)
    * - S2
      - Loading the handshake toggles from the other end during a reset creates
        false requests, and at power-up random toggles circulate between the two
@@ -141,7 +142,8 @@ The table lists every finding with its severity and the run that covers it.
      - On either domain's reset both ends clear their toggles to zero and stay
        idle until the zeros have passed both synchronizers. A request dropped so
        completes with PSLVERR.
-     - ``test=apb_reset``, ``test=core_reset``, the crossing unit test
+     - ``test=apb_reset``, ``test=core_reset``, ``tmb_cdc_tb`` from random
+       start states at both clock ratios
    * - S3
      - Loading a whole sequence's checkpoints before its forward data hangs the
        engine, because the next pass's parameter beats wait for a set that is
@@ -149,7 +151,8 @@ The table lists every finding with its severity and the run that covers it.
      - high
      - The checkpoint store holds one parameter set for each pass and accepts a
        pass's parameter beats when its own set is free.
-     - ``test=ckpt_first``
+     - ``test=ckpt_first`` (1,056 checkpoint beats of each sequence before
+       its forward data)
    * - S4
      - After a core reset alone, the rest of the old sequence is taken as the
        start of a new one and paired with the next sequence's checkpoints.

@@ -225,8 +225,26 @@ with the files and runs listed in ``designs/tmb_top.json`` and
    signoff run signoff/tmb_tile.toml --only design,bench
 
 A single run is repeated by building the same files with the testbench as top
-and passing the run's plusargs. The twelve top-level runs take about 13 s
-together and the three tile runs about 2 s.
+and passing the run's plusargs. The results of both benches at commit d01833b
+(``signoff run --only bench``, RTL of commit 88b1248) are given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Level
+     - Runs passed
+     - Time of the runs
+     - ``cycles`` of ``test=workload``
+   * - ``tmb_top``
+     - 12 of 12
+     - 13.3 s
+     - 16,467 (limit 17,000)
+   * - ``tmb_tile``
+     - 3 of 3
+     - 2.3 s
+     - not printed
 
 The vectors are written again by ``python3 model/gen_vectors.py``, which
 takes about a minute.
@@ -239,12 +257,15 @@ level together:
 
 .. code-block:: text
 
-   signoff run signoff/tmb_tile.toml --only design,bench,coverage,mutants --out build/verify/tile_mut
-   signoff run signoff/tmb_top.toml --only design,bench,coverage,mutants --out build/verify/top_mut
+   signoff run signoff/tmb_tile.toml --only coverage,mutants --out build/verify/tile_mut
+   signoff run signoff/tmb_top.toml --only coverage,mutants --out build/verify/top_mut
 
-The figures of these runs are given in the following table. The bars are
-90% of lines and branches, 26 of 30 mutants drawn over all modules and 14 of
-20 drawn in control logic.
+The figures of ``signoff run --only coverage,mutants`` at commit d01833b are
+given in the following table. The top's RTL is that of commit 88b1248, which
+registers the BIST broadcast and fail flags once a column, and the tile's is
+unchanged since its previous run. The bars are 90% of lines and branches, 26
+of 30 mutants drawn over all modules and 14 of 20 drawn in control logic. The
+top's mutant run took 24 minutes on three cores.
 
 .. list-table::
    :header-rows: 1
@@ -263,8 +284,14 @@ The figures of these runs are given in the following table. The bars are
    * - ``tmb_top``
      - 100.0%
      - 99.7%
-     - 28 of 30
+     - 27 of 30
      - 15 of 20
+
+The branches left are the same at both levels' runs, one arm in
+``tmb_fp_recip`` and, at the top, one in ``tmb_apb_regs``. At commit db81b14,
+before the BIST staging, the top caught 28 of 30 and 15 of 20. The new draw
+brings in one survivor of the staging register, and the others are those
+listed below.
 
 Before the special sequence the tile caught 18 of 30 mutants of all modules
 and the top 24 of 30. Their survivors changed only results with overflowing,
@@ -293,7 +320,13 @@ port in any cycle, so no test can catch them.
      - ``distance > 36`` compared with 52 in the gradient exp of tile 3
      - Every shift of 36 or more moves the whole 36-bit product out.
    * - top
-     - ``step`` stuck at 1 for ``ctl_gr_chunk_first`` of tile 6
+     - bit 6 of ``out_addr`` inverted in ``u_bist_stage1``
+     - Every BIST access of that column's SRAMs moves to the same other
+       address, and March C- finds the same faults in any address order
+       whose descending elements reverse the ascending ones.
+   * - top
+     - ``step`` stuck at 1 for ``ctl_gr_chunk_first`` of tile 6 (and of
+       tile 1 of column 2 in the latest draw)
      - The register can only lose the flag during a stop, and the tile's
        token index wraps from 0 to 63 at every chunk end, so the flag never
        changes an address.
@@ -316,7 +349,45 @@ port in any cycle, so no test can catch them.
      - A pass writes 4,100 entries, a multiple of the four entries, so the
        last beat always falls in the same entry and the others hold 0.
 
-7 Not Covered
+7 Unit Testbenches
+==================
+
+The control units also have unit testbenches in ``tests/units``, which
+``tests/units/run_benches.sh`` builds in Verilator and runs. Each ends with a
+fatal error on any failed check. The crossing bench runs from random start
+states with four seeds at both clock ratios (10 ns against 1.111 ns, and the
+reverse). It resets each end alone and both ends together in the middle of a
+request, 120 times in all, and checks that no request is repeated, invented or
+answered wrongly, and that a dropped request is only reported during a reset.
+A crossing whose ends clear only on their own reset fails it with 55 failed
+checks.
+
+The results at commit c9168bb are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Bench
+     - Runs
+     - Checks passed
+   * - ``tmb_cdc_tb``
+     - 8
+     - all, about 2,200 a run at the first ratio and 16,000 at the reverse
+   * - ``tmb_apb_regs_tb``
+     - 1
+     - 534
+   * - ``tmb_stream_in_tb``
+     - 1
+     - 39,228
+   * - ``tmb_mbist_tb``
+     - 1
+     - 339
+
+The operator benches (``tmb_fp_add_tb`` and the others) read the vectors that
+``tests/units/gen_unit_vectors.py`` writes.
+
+8 Not Covered
 =============
 
 The following are not checked by these testbenches:
