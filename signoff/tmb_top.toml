@@ -68,6 +68,12 @@ what   = "unread_input"
 names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "APB registers are word-addressed, so paddr[1:0] are ignored, and the widest writable field ends at pwdata[10]"
 
+# The beat number alone tells a parameter beat from a checkpoint beat
+[[allow]]
+what   = "unread_input"
+names  = ["ckpt_tuser"]
+reason = "ckpt_tuser repeats what the beat count within the pass already gives (parameter beats 0 to 15), so the engine does not check it (Interface, TLAST errors)"
+
 # ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
@@ -92,6 +98,13 @@ from   = ["u_regs.in_transfer"]
 to     = ["scan_out"]
 modes  = ["func"]
 reason = "scan_out carries chain data only in shift mode, where both clock ports take the one shift clock; in functional mode no receiver samples it"
+
+# Functional mode times scan_in for hold alone, so its paths read as unclocked
+[[crossing]]
+scheme = "other"
+from   = ["scan_in"]
+modes  = ["func"]
+reason = "scan_en is held low in functional mode, so scan_in reaches only the unselected scan input of each chain's first flop; shift mode times these paths against the shift clock"
 
 [[crossing]]
 scheme = "synchroniser"

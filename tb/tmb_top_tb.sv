@@ -132,7 +132,16 @@ module tmb_top_tb;
 
   assign scan_en   = 1'b0;
   assign test_mode = 1'b0;
-  assign scan_in   = '0;
+
+  // Scan data toggles through every functional run. With scan_en low it must
+  // change no result, which the functional constraints rely on when they time
+  // scan_in for hold alone.
+  initial scan_in = '0;
+
+  always @(posedge core_clk) begin
+    for (int bit_index = 0; bit_index < SCAN_PORTS; bit_index++)
+      scan_in[bit_index] <= $urandom_range(1, 0);
+  end
 
   tmb_top dut (
     .core_clk    (core_clk),
