@@ -16,7 +16,7 @@ TOP_SDC  := constraints/tmb_top_flow.sdc
 SIGNOFF_THREADS := 8
 
 .PHONY: help model vectors synth-tile synth-top synth equiv-tile-synth equiv-tile sim-tile sim-top
-.PHONY: views bumps ci ci-top ci-tile ci-tile-bench ci-layout ci-early ci-bumps signoff signoff-tile signoff-top
+.PHONY: views bumps ci ci-top ci-tile ci-units ci-tile-bench ci-layout ci-early ci-bumps signoff signoff-tile signoff-top
 
 help:
 	@echo "model vectors synth-tile synth-top equiv-tile-synth equiv-tile sim-tile sim-top"
@@ -107,7 +107,11 @@ ci: check-tools
 ci-top:
 	signoff run signoff/tmb_top.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants --out $(CI_DIR)/tmb_top_bench
 
-ci-tile: ci-tile-bench ci-layout ci-early ci-bumps
+ci-tile: ci-units ci-tile-bench ci-layout ci-early ci-bumps
+
+# Control units' own benches, the crossing from random start states
+ci-units:
+	tests/units/run_benches.sh $(CI_DIR)/units
 
 ci-tile-bench:
 	signoff run signoff/tmb_tile.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants --out $(CI_DIR)/tmb_tile_bench
@@ -317,7 +321,7 @@ own-power-%: own-power-windows $(CELL_MODEL_FILES)
 # The top's supply sources, one point every 4 um along the M9 strap under each bump's pad
 bumps:
 	python3 signoff/bump_sources.py --die $(TOP_WIDTH) $(TOP_HEIGHT) --core-margin $(TOP_CORE_MARGIN) \
-	  --origin $(BUMP_X0) $(BUMP_Y0) --pitch $(BUMP_PITCH) --strap-offset $(BUMP_STRAP_OFFSET) \
+	  --origin $(BUMP_X0) $(BUMP_Y0) --pitch $(BUMP_PITCH) --mesh-pitch $(MESH_PITCH) --strap-offset $(BUMP_STRAP_OFFSET) \
 	  --output signoff/tmb_top_bumps.toml
 
 signoff: signoff-tile signoff-top
