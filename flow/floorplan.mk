@@ -38,10 +38,14 @@ export CKPT_CHANNEL      = 12.0
 # Bumps over the top
 # ----------------------------------------------------------------------------
 # VDD and VSS bumps alternate on a 50 um grid, VDD where column plus row is
-# even. Each bump column has a VDD M9 strap 4 um west of its centre and a VSS
-# strap 4 um east, and each bump row the same on M8, so every bump lands on a
-# strap of its own net.
+# even. M9 straps run north to south and M8 straps east to west, 2 um wide, a
+# VDD and VSS pair every 6.25 um. A bump column has a VDD strap 1.5625 um west
+# of its centre and a VSS strap as far east, so each 16 um pad covers three
+# straps of its own net. The M9 sheet resistance sets the drop, so the mesh is
+# dense and at the M8 width limit.
 export BUMP_PITCH        = 50.0
 export BUMP_X0           ?= 28.802
 export BUMP_Y0           ?= 11.435
-export BUMP_STRAP_OFFSET = 4.0
+export MESH_WIDTH        = 2.0
+export MESH_PITCH        = 6.25
+export BUMP_STRAP_OFFSET = 1.5625

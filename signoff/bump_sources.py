@@ -12,6 +12,7 @@ parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH
 parser.add_argument("--core-margin", type=float, required=True)
 parser.add_argument("--origin", nargs=2, type=float, required=True, metavar=("X0", "Y0"))
 parser.add_argument("--pitch", type=float, default=50.0)
+parser.add_argument("--mesh-pitch", type=float, required=True)
 parser.add_argument("--pad", type=float, default=16.0)
 parser.add_argument("--strap-offset", type=float, required=True)
 parser.add_argument("--point-step", type=float, default=4.0)
@@ -24,9 +25,9 @@ x0, y0 = args.origin
 half_pad = args.pad / 2
 low, high = args.core_margin, height - args.core_margin
 
-# Vertical straps: a VDD and VSS pair at every bump column and halfway between columns
+# Vertical straps: a VDD and VSS pair every mesh pitch, one pair centred on each bump column
 straps = {"VDD": [], "VSS": []}
-step = args.pitch / 2
+step = args.mesh_pitch
 first = x0 - step * int(x0 // step + 1)
 x = first
 while x < width:

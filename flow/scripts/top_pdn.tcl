@@ -16,16 +16,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 # M5 and M6 are sparser than the tile's, because the top's own logic draws
 # less current and the row channel needs the M6 tracks to reach the north
-# tiles' pins. M7 runs over the whole die and lands on the tiles' M6 straps. M8 and M9 pairs sit 25 um apart, every other pair
-# under a row or column of bumps (offsets place strap centres from the
-# core's corner).
+# tiles' pins. M7 runs over the whole die and lands on the tiles' M6 straps.
+# The M8 and M9 mesh follows the bump grid, with a strap of each net under
+# every bump (offsets place strap centres from the core's corner).
 set core    [[ord::get_db_block] getCoreArea]
 set dbu     [[ord::get_db_block] getDefUnits]
 set core_x0 [expr {double([$core xMin]) / $dbu}]
 set core_y0 [expr {double([$core yMin]) / $dbu}]
 
-set mesh_width   1.6
-set mesh_pitch   [expr {$::env(BUMP_PITCH) / 2.0}]
+set mesh_width   $::env(MESH_WIDTH)
+set mesh_pitch   $::env(MESH_PITCH)
 set mesh_spacing [expr {2 * $::env(BUMP_STRAP_OFFSET) - $mesh_width}]
 set m9_offset [expr {fmod($::env(BUMP_X0) - $::env(BUMP_STRAP_OFFSET) - $core_x0, $mesh_pitch)}]
 set m8_offset [expr {fmod($::env(BUMP_Y0) - $::env(BUMP_STRAP_OFFSET) - $core_y0, $mesh_pitch)}]
