@@ -60,6 +60,7 @@ export PLACE_DENSITY        ?= 0.60
 export GPL_TIMING_DRIVEN    = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT      = 100
+export POST_DETAIL_PLACE_TCL = $(LAYOUT_DIR)/scripts/place_repair.tcl
 
 # ----------------------------------------------------------------------------
 # Clock tree and repair
@@ -68,6 +69,7 @@ export PRE_CTS_TCL          = $(LAYOUT_DIR)/scripts/cts_setup.tcl
 export CTS_BUF_LIST         = BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL         = $(LAYOUT_DIR)/scripts/post_cts.tcl
+export KEEP_INPUT_BUFFERS   = core_rst_n apb_presetn
 export BANK_CLOCK_TCL       = $(LAYOUT_DIR)/scripts/bank_clock.tcl
 # Margins are in ps. Hold inside a block reads a few ps worse in flat timing
 # than alone, so hold repair keeps 10 ps in hand.
