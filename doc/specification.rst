@@ -765,3 +765,14 @@ in 43 chains of 445 or 446, so the scan ports carry 43 + 8 x 16 = 171 chains
 and every chain lies within 2% of the others. The few registers clocked by
 ``apb_pclk`` share a top chain behind a lockup latch, because a chain of
 their own would break the balance.
+
+10 RTL Freeze
+=============
+
+The RTL is frozen at commit 88b1248, the last commit that changes ``rtl/``.
+The first full sign-off of both levels called for no further RTL change, and
+its remaining misses at the top are in layout, constraints and the sign-off
+configuration. From the freeze on, an RTL change needs a reason from a report,
+a review finding or a failing test, and the commit that makes it names that
+reason. Testbenches, constraints and layout scripts can still change.
+

@@ -22,7 +22,11 @@ as a sender may. A sink (``tb/tmb_axis_sink.sv``) takes grad with optional
 random back-pressure and compares tdata, tlast and tuser of every beat. An
 APB3 master (``tb/tmb_apb_master.sv``) reaches the registers. ``core_clk``
 runs at the period given by ``+period_ns`` (1.111 ns by default) and
-``apb_pclk`` at 10 ns with an unrelated phase.
+``apb_pclk`` at 10 ns with an unrelated phase. ``scan_en`` and ``test_mode``
+are held low, and ``scan_in`` takes a new random value on every core clock
+edge. On a netlist with its scan chains this shows that scan data changes no
+result in functional mode, which the functional constraints rely on when they
+time ``scan_in`` for hold only.
 
 ``tb/tmb_tile_tb.sv`` drives one ``tmb_tile`` token by token as the sequencer
 does, with its two banks on the SRAM model, and checks every gradient and
@@ -353,7 +357,8 @@ port in any cycle, so no test can catch them.
 ==================
 
 The control units also have unit testbenches in ``tests/units``, which
-``tests/units/run_benches.sh`` builds in Verilator and runs. Each ends with a
+``tests/units/run_benches.sh`` builds in Verilator and runs, and ``make ci``
+runs that script (target ``ci-units``, about 30 s). Each bench ends with a
 fatal error on any failed check. The crossing bench runs from random start
 states with four seeds at both clock ratios (10 ns against 1.111 ns, and the
 reverse). It resets each end alone and both ends together in the middle of a
