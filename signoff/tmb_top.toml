@@ -91,10 +91,11 @@ from   = ["core_rst_n", "apb_presetn"]
 modes  = ["func"]
 reason = "each reset asserts asynchronously and is released through a tmb_reset_sync in each clock domain"
 
-# The chain that holds the apb_pclk flops ends on one of them at scan_out[1]
+# The chains that hold the apb_pclk flops end on one of them, and which one
+# follows the stitch by location
 [[crossing]]
 scheme = "other"
-from   = ["u_regs.in_transfer"]
+from   = ["u_regs.*"]
 to     = ["scan_out"]
 modes  = ["func"]
 reason = "scan_out carries chain data only in shift mode, where both clock ports take the one shift clock; in functional mode no receiver samples it"
