@@ -3,8 +3,10 @@
 # ============================================================================
 
 # Each level runs the flow scripts in build/flow/<level>. A stage reuses the
-# saved database of the stage before it, so a change reruns only from the
-# stage that it touches (make tile-clean-<stage> forces that).
+# saved database of the stage before it. The flow itself goes by dates and
+# takes the netlist as given, so a stamp of each level's inputs clears the
+# level's stages whenever their content changes, and the level is redone from
+# its floorplan. make tile-clean-<stage> reruns from a later stage by hand.
 
 LAYOUT_THREADS ?= 8
 LAYOUT_ROOT    ?= $(CURDIR)/build/flow
@@ -42,8 +44,15 @@ TILE_FINAL_DEF  := $(TILE_RESULTS)/6_final.def
 TILE_FINAL_GDS  := $(TILE_RESULTS)/6_final.gds
 TILE_FINAL_V    := $(TILE_RESULTS)/6_final.v
 
-$(TILE_RESULTS)/1_2_yosys.v: $(TILE_NETLIST)
+LAYOUT_SCRIPTS = flow/floorplan.mk $(sort $(wildcard flow/scripts/*.tcl))
+clear_stages   = rm -f $(1)/1_synth.* $(1)/[2-6]_* $(1)/route.guide $(1)/updated_clks.sdc
+
+$(TILE_RESULTS)/inputs.sha256: FORCE
+	$(call content_stamp,$(TILE_NETLIST) $(TILE_SDC) flow/tmb_tile/config.mk $(LAYOUT_SCRIPTS),threads $(LAYOUT_THREADS))
+
+$(TILE_RESULTS)/1_2_yosys.v: $(TILE_NETLIST) $(TILE_RESULTS)/inputs.sha256
 	mkdir -p $(dir $@)
+	$(call clear_stages,$(TILE_RESULTS))
 	cp $< $@
 
 $(TILE_RESULTS)/1_2_yosys.sdc: $(TILE_SDC)
@@ -113,8 +122,13 @@ TOP_FINAL_GDS  := $(TOP_RESULTS)/6_final.gds
 TOP_FINAL_V    := $(TOP_RESULTS)/6_final.v
 TOP_VIEW_FILES  = $(TILE_FINAL_GDS) $(TOP_FINAL_GDS) $(TOP_FINAL_V) $(TOP_FINAL_DEF)
 
-$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST)
+$(TOP_RESULTS)/inputs.sha256: $(TILE_VIEW_FILES) $(TILE_FINAL_GDS) FORCE
+	$(call content_stamp,$(TOP_NETLIST) $(TOP_SDC) flow/tmb_top/config.mk $(LAYOUT_SCRIPTS) \
+	  $(TILE_VIEW_FILES) $(TILE_FINAL_GDS),threads $(LAYOUT_THREADS))
+
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(TOP_RESULTS)/inputs.sha256
 	mkdir -p $(dir $@)
+	$(call clear_stages,$(TOP_RESULTS))
 	cp $< $@
 
 $(TOP_RESULTS)/1_2_yosys.sdc: $(TOP_SDC)
