@@ -80,4 +80,5 @@ export SETUP_SLACK_MARGIN   = 0
 # Routing and reports
 # ----------------------------------------------------------------------------
 export SKIP_REPORT_METRICS  = 1
-export PRE_FINAL_REPORT_TCL = $(LAYOUT_DIR)/scripts/final_rc.tcl
+export PRE_FINAL_REPORT_TCL = $(LAYOUT_DIR)/scripts/final_eco.tcl
+export ECO_FILL_CELLS       = $(FILL_CELLS)
