@@ -693,6 +693,13 @@ VSS bumps form a 50 um checkerboard over the whole block, about 8 x 5 sites
 on the smaller outline, and each bump is given to sign-off as source points
 on the M9 straps under its pad.
 
+The M8 and M9 straps are 2 um wide (the M8 width limit), with a VDD and VSS
+pair every 6.25 um. A bump column has its VDD strap 1.5625 um west of the
+bump centre and its VSS strap as far east, so each 16 um pad covers three
+straps of its own net. M9's sheet resistance dominates the top's drop. A
+mesh of 1.6 um pairs every 25 um read 3.7%, and this mesh reads 1.4% on VDD
+and 1.6% on VSS.
+
 The limit is 3% per rail at 1.25 times full-load power. Static drop is
 proportional to current, so this is 3% / 1.25 = 2.4% at full-load power. The
 drops of the two levels add, so the budget is shared as 1.8% for the top and

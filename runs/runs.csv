@@ -13,3 +13,7 @@ route-1,832f2ca,tmb_top,routing,,,,,45,,"router violations in the row channel"
 route-2,d01833b,tmb_tile,GDS,+38.9,0,+3.3,0,0,14577,"signoff-tile-2: SIGNOFF PASS, IR 0.19%"
 route-2,d01833b,tmb_top,GDS,-1338,,+6.0,0,0,207914,"signoff-top-1: SIGNOFF FAIL; setup misses only through scan ports in functional mode, IR 3.68% VDD and 3.94% VSS"
 signoff-only-1,7f97b50,tmb_top,GDS,met,0,,,,,"signoff-top-only-1: slack 42 of 42 after functional mode times scan ports for hold only; 128 scan_in crossings and ckpt_tuser unread remain"
+signoff-tile-3,91bdf4f,tmb_tile,GDS,+38.9,0,+3.3,0,0,14577,"signoff-tile-3: SIGNOFF PASS on a new machine, figures equal to signoff-tile-2"
+place-2,91bdf4f,tmb_top,placement,+74.5,0,-6.5,"6,358 tracks on 2,522 edges (derated)",,,"setup repair after detailed placement; was -263.1 ps"
+cts-2,91bdf4f,tmb_top,clock tree,+12.2,0,+10.0,,,,"reset input buffers put back after repair"
+signoff-top-2,ca4e784,tmb_top,GDS,+2.0,0,+4.2,0,0,207914,"SIGNOFF FAIL: one slew pin at 300 ps on a detoured net; IR 1.42% VDD and 1.56% VSS"
