@@ -318,7 +318,7 @@ own-power-%: own-power-windows $(CELL_MODEL_FILES)
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# The top's supply sources, one point every 4 um along the M9 strap under each bump's pad
+# The top's supply sources, one point every 4 um along each M9 strap under a bump's pad
 bumps:
 	python3 signoff/bump_sources.py --die $(TOP_WIDTH) $(TOP_HEIGHT) --core-margin $(TOP_CORE_MARGIN) \
 	  --origin $(BUMP_X0) $(BUMP_Y0) --pitch $(BUMP_PITCH) --mesh-pitch $(MESH_PITCH) --strap-offset $(BUMP_STRAP_OFFSET) \

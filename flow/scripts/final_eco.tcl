@@ -1,22 +1,29 @@
 # ============================================================================
-# final_eco.tcl : slew repair on the routed top, then the final report
+# final_eco.tcl : slew and port-path repair on the routed top
 # ============================================================================
 
 source [file join [file dirname [info script]] final_rc.tcl]
 
 # ----------------------------------------------------------------------------
-# Extracted slews at the slow corner
+# Extracted timing with sign-off's port reference
+# ----------------------------------------------------------------------------
+# The port budgets count from the mean register arrival, which is taken again
+# here on the extracted tree, as sign-off takes it.
+set eco_block [ord::get_db_block]
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+set ::clock_tree_built 1
+read_sdc $::env(LAYOUT_SDC)
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Nets over the slew limit
 # ----------------------------------------------------------------------------
 # The router can detour a net far from its global route (one top net ran
 # 347 um round a full channel for 42 um between its pins), and only
 # extraction shows the slew that follows. Each driver of such a net becomes
 # the strongest buffer of its footprint class, and the net is routed again.
-set eco_block [ord::get_db_block]
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
-set_propagated_clock [all_clocks]
-
 set eco_report [file join $::env(REPORTS_DIR) final_eco_slew.rpt]
 report_check_types -max_slew -violators > $eco_report
 
@@ -35,9 +42,57 @@ close $file
 puts "final_eco: [dict size $eco_drivers] drivers of nets over the slew limit"
 
 # ----------------------------------------------------------------------------
+# Hold buffers on near-critical input paths
+# ----------------------------------------------------------------------------
+# Hold repair after the tree sees both corners in one session and buffers the
+# stream inputs' paths to the column slices for more hold than either corner
+# needs at sign-off. The buffers sit behind the multiplexer that the
+# valid input also passes, so setup there ends within a few ps. Where setup
+# at the slow corner is under ECO_SETUP_TARGET, the hold buffer next to the
+# endpoint is taken out if hold at both corners keeps ECO_HOLD_KEEP after it.
+set eco_trims {}
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 500 -endpoint_path_count 1 \
+                -slack_max $::env(ECO_SETUP_TARGET)] {
+  set endpoint [get_property $path endpoint]
+  set last ""
+  foreach point [get_property $path points] {
+    set cell [get_cells -of_objects [get_property $point pin]]
+    if {[string match hold* [get_full_name $cell]]} {
+      set last [get_full_name $cell]
+    }
+  }
+  if {$last eq ""} {
+    continue
+  }
+  set loads [get_pins -of_objects [get_nets -of_objects [get_pins $last/Y]] -filter "direction == input"]
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set hold {}
+  foreach scene {slow fast} {
+    foreach hold_path [find_timing_paths -path_delay min -scenes $scene -to $endpoint] {
+      lappend hold [get_property $hold_path slack]
+    }
+  }
+  if {[llength $hold] != 2} {
+    continue
+  }
+  set hold [tcl::mathfunc::min {*}$hold]
+  if {$hold - $::env(ECO_HOLD_COST) >= $::env(ECO_HOLD_KEEP)} {
+    dict set eco_trims $last [list [get_full_name $endpoint] [get_property $path slack] $hold]
+  }
+}
+unset_case_analysis [get_ports {scan_en test_mode}]
+dict for {name figures} $eco_trims {
+  puts "final_eco: remove $name before [lindex $figures 0] (setup [format %.1f [lindex $figures 1]], hold [format %.1f [lindex $figures 2]])"
+}
+puts "final_eco: [dict size $eco_trims] hold buffers to remove"
+
+# ----------------------------------------------------------------------------
 # Upsize and route again
 # ----------------------------------------------------------------------------
-if {[dict size $eco_drivers] > 0} {
+if {[dict size $eco_drivers] + [dict size $eco_trims] > 0} {
   set locations {}
   foreach inst [$eco_block getInsts] {
     dict set locations [$inst getName] [$inst getLocation]
@@ -60,6 +115,20 @@ if {[dict size $eco_drivers] > 0} {
     lappend changed $inst
   }
 
+  # Nets on both sides of each buffer taken out, whichever survives
+  set joined {}
+  foreach name [dict keys $eco_trims] {
+    foreach iterm [[$eco_block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "" && [$net getSigType] ni {POWER GROUND}} {
+        lappend joined [$net getName]
+      }
+    }
+  }
+  if {[dict size $eco_trims] > 0} {
+    remove_buffers [dict keys $eco_trims]
+  }
+
   detailed_placement
   check_placement
 
@@ -76,6 +145,12 @@ if {[dict size $eco_drivers] > 0} {
       if {$net ne "" && [$net getSigType] ni {POWER GROUND}} {
         dict set nets [$net getName] $net
       }
+    }
+  }
+  foreach name $joined {
+    set net [$eco_block findNet $name]
+    if {$net ne "NULL" && $net ne ""} {
+      dict set nets $name $net
     }
   }
   foreach net [dict values $nets] {
