@@ -223,10 +223,11 @@ were run on earlier netlists and scripts.
 12 Results
 ==========
 
-Every script was run with the scripts of commit 029e74d on the layouts of run 04 (netlists of
-commit 88b1248). The netlist checks read the flow's final netlists of both levels. Flat
-timing, power and the layout reports read the outputs of the full sign-off runs
-``signoff-tile-2`` and ``signoff-top-1``. Every check passes, as the table below shows.
+Every script was run with the scripts of commit a1706f1 on the final layouts of runs 05
+and 06 (netlists of commit 88b1248). The netlist checks read the flow's final netlists of
+both levels. Flat timing, power and the layout reports read the outputs of the full
+sign-off runs ``signoff-tile-3`` and ``signoff-top-4``. Every check passes, as the table
+below shows.
 
 ======================  =======  ==================================================================
 Check                   Verdict  Figure
@@ -236,11 +237,11 @@ Scan shift, top         PASS     171 of 171 chains (43 of the top, 128 through t
 Four-state, RTL         PASS     0 unknown control outputs in 397 core and 44 APB cycles
 Four-state, netlists    PASS     0 unknown control outputs in 397 core and 44 APB cycles
 Memory selects, BIST    PASS     ``bist`` and ``enables`` pass on both final netlists
-Flat timing, SS         PASS     setup WNS +18.4 ps, hold WNS +29.2 ps, TNS 0
-Flat timing, FF         PASS     setup WNS +264.4 ps, hold WNS +6.0 ps, TNS 0
-SLVT share              PASS     tile 10.0%, top 11.7%, together 10.3% of 586,902 cells
-Idle power              PASS     2.7% of full load (8.125 against 301.470 mW of standard cells)
-Two-tile power          PASS     28.9% of full load (87.003 mW)
+Flat timing, SS         PASS     setup WNS +7.2 ps, hold WNS +18.5 ps, TNS 0
+Flat timing, FF         PASS     setup WNS +267.6 ps, hold WNS +4.2 ps, TNS 0
+SLVT share              PASS     tile 10.0%, top 13.0%, together 10.5% of cells
+Idle power              PASS     3.4% of full load (10.222 against 302.360 mW of standard cells)
+Two-tile power          PASS     29.5% of full load (89.185 mW)
 Scan chains             PASS     16 tile and 43 top chains of 445 to 446 flops, spread 0.2%
 ======================  =======  ==================================================================
 
@@ -252,12 +253,14 @@ Level        Corner  Utilization  core_clk insertion, skew    apb_pclk insertion
 ===========  ======  ===========  ==========================  ==========================
 tmb_tile     SS      60.5%        205 to 230 ps, 25 ps        none
 tmb_tile     FF      60.5%        115 to 134 ps, 19 ps        none
-tmb_top      SS      21.7%        410 to 665 ps, 254 ps       85 to 88 ps, 3 ps
-tmb_top      FF      21.7%        250 to 399 ps, 149 ps       47 to 51 ps, 4 ps
+tmb_top      SS      21.5%        416 to 687 ps, 271 ps       102 to 109 ps, 7 ps
+tmb_top      FF      21.5%        252 to 430 ps, 178 ps       55 to 61 ps, 6 ps
 ===========  ======  ===========  ==========================  ==========================
 
-The worst flat hold path at FF (+6.0 ps) lies inside the top, from a column's checkpoint
-staging register to the checkpoint store's exponent stage. No path between the two levels is
-among the ten worst of either check. The power figures are estimates from one sampled slot of
+The worst flat hold path at FF (+4.2 ps) lies inside the top, between two registers of the
+grad output buffer. The worst flat setup path at SS (+7.2 ps) runs from ``fwd_tvalid`` to a
+column's fwd slice, and reads about 6 ps later than in sign-off because the flat mean
+register arrival, the reference of the port budgets, also counts the tiles' registers.
+No path between the two levels is among the paths that either report lists. The power figures are estimates from one sampled slot of
 256 cycles in each window, at TT without glitch power. The four-state run covers one reset
 pattern only, with both domains released together.

@@ -20,7 +20,7 @@ tmb_top,bench_load_end_ns,37509.3
 tmb_top,bench_load_start_ns,1214.02
 tmb_top,bench_partial_end_ns,23526.2
 tmb_top,bench_partial_start_ns,5526.92
-tmb_top,cell_area_um2,15144.3
+tmb_top,cell_area_um2,15139.8
 tmb_top,core_area_um2,203913
 tmb_top,die_area_um2,207914
 tmb_top,excepted_endpoints,594
@@ -28,8 +28,8 @@ tmb_top,exceptions,22
 tmb_top,hold_slack_ns,0.00415
 tmb_top,max_delays_ns,11.111
 tmb_top,period_ns,1.111
-tmb_top,power_mw,358.924
-tmb_top,setup_slack_ns,0.002038
+tmb_top,power_mw,84.7119
+tmb_top,setup_slack_ns,0.013028
 tmb_top,synth_cells,47769
 tmb_top,timed_endpoints,89099
-tmb_top,wire_length_um,1.29214e+06
+tmb_top,wire_length_um,1.29186e+06
