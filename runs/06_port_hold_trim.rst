@@ -59,3 +59,43 @@ changed nets are routed again with the slew repair's.
    * - Hold WNS at FF
      - +5.1 ps
      - +5.1 ps
+
+3 Full Sign-off
+===============
+
+The flat timing of both levels then passed on this layout (setup WNS +7.2 ps
+at SS, hold WNS +4.2 ps at FF), as did every other own check. The full,
+recording run ``signoff-top-4`` on the layout of commit a1706f1 passed every
+check but ``levels``: the tile's GDS had been written again when the tile was
+rebuilt for the new scripts, with the same views but new dates inside, so no
+tile run had judged it, and the top counted the tiles at no power
+(84.7 mW). ``signoff-tile-4`` passed the rewritten GDS with the same figures
+as before, and the top's run was repeated as ``signoff-top-5``.
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed
+   PASS  levels       1 of 1 items passed
+   SIGNOFF PASS tmb_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table:: Top sign-off figures
+   :header-rows: 1
+
+   * - Figure
+     - signoff-top-2
+     - signoff-top-5
+   * - Setup slack at SS
+     - +2.0 ps
+     - +13.0 ps
+   * - Hold slack at FF
+     - +4.2 ps
+     - +4.2 ps
+   * - Slew
+     - 1 pin at 300 ps
+     - 0 pins over, worst 197 ps
+   * - IR drop VDD, VSS
+     - 1.42%, 1.56%
+     - 1.42%, 1.56%
+   * - Full-load power (TT)
+     - 358.9 mW
+     - 358.9 mW

@@ -17,3 +17,9 @@ signoff-tile-3,91bdf4f,tmb_tile,GDS,+38.9,0,+3.3,0,0,14577,"signoff-tile-3: SIGN
 place-2,91bdf4f,tmb_top,placement,+74.5,0,-6.5,"6,358 tracks on 2,522 edges (derated)",,,"setup repair after detailed placement; was -263.1 ps"
 cts-2,91bdf4f,tmb_top,clock tree,+12.2,0,+10.0,,,,"reset input buffers put back after repair"
 signoff-top-2,ca4e784,tmb_top,GDS,+2.0,0,+4.2,0,0,207914,"SIGNOFF FAIL: one slew pin at 300 ps on a detoured net; IR 1.42% VDD and 1.56% VSS"
+signoff-top-3,d8824eb,tmb_top,GDS,met,0,,0,,207914,"stopped after lvs to take the hold-buffer repair; every check it reached passed, slew included"
+place-3,a1706f1,tmb_top,placement,+74.5,0,-6.5,"6,358 tracks on 2,522 edges (derated)",,,"same placement as place-2"
+route-3,a1706f1,tmb_top,GDS,,,,0,0,,"final stage: 1 driver upsized, 50 hold buffers taken out, 54 nets rerouted, 0 router violations"
+signoff-top-4,a1706f1,tmb_top,GDS,+13.0,0,+4.2,0,0,207914,"SIGNOFF FAIL on levels alone: the tile's GDS was rewritten after signoff-tile-3, so its power counted 0"
+signoff-tile-4,a1706f1,tmb_tile,GDS,+38.9,0,+3.3,0,0,14577,"SIGNOFF PASS on the rewritten GDS, same views"
+signoff-top-5,a1706f1,tmb_top,GDS,+13.0,0,+4.2,0,0,207914,"SIGNOFF PASS: IR 1.42% VDD and 1.56% VSS, 358.9 mW, flat setup +7.2 ps in the own check"

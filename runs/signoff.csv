@@ -28,7 +28,7 @@ tmb_top,exceptions,22
 tmb_top,hold_slack_ns,0.00415
 tmb_top,max_delays_ns,11.111
 tmb_top,period_ns,1.111
-tmb_top,power_mw,84.7119
+tmb_top,power_mw,358.921
 tmb_top,setup_slack_ns,0.013028
 tmb_top,synth_cells,47769
 tmb_top,timed_endpoints,89099

@@ -12,65 +12,72 @@ is specified in `doc/specification.rst` and its ports and registers in
 
 ![Routed top level with its eight tiles](doc/images/tmb_top.png)
 
-The picture shows the routed top at commit d01833b, with supply wires hidden
-(`flow/scripts/save_picture.tcl`).
+The picture shows the routed top of run `signoff-top-5` (layout of commit
+a1706f1), with supply wires hidden (`flow/scripts/save_picture.tcl`).
 
 ## Status
 
-Both levels are routed and have GDS. The tile is signed off: its full,
-recording run `signoff-tile-2` gave `SIGNOFF PASS` on the layout of commit
-d01833b. The top's full sign-off `signoff-top-1` is `SIGNOFF FAIL`, and every
-miss is listed in `signoff/pending`. The top is not signed off.
+Both levels are routed and have GDS, and both are signed off by the
+sign-off command: the tile's full, recording run `signoff-tile-4` and the
+top's full, recording run `signoff-top-5` gave `SIGNOFF PASS`. The project's
+own sign-off scripts all pass on the same layouts. `signoff/pending` is
+empty. The RTL is frozen at commit 88b1248 (Specification, RTL Freeze).
 
 Closed:
 
-- RTL of every unit at full size, the reference model, and both testbenches
-  (12 top runs and 3 tile runs, all passing).
+- RTL of every unit at full size, the reference model, both testbenches
+  (12 top runs and 3 tile runs) and the control units' benches, all passing.
 - Synthesis, floorplan, power grid, scan insertion and stitching, clock tree,
-  routing and GDS of both levels at 1.111 ns.
-- Tile sign-off: `SIGNOFF PASS` in run `signoff-tile-2`.
-- Top setup and hold at every corner and mode: 42 of 42 items passed in run
-  `signoff-top-only-1` (`--only structure,crossings,slack,exceptions`, commit
-  7f97b50).
+  routing and GDS of both levels at 1.111 ns, placed timing within the period
+  at both levels (tile +19.9 ps, top +74.5 ps at SS).
+- Static drop at the top, 1.42% on VDD and 1.56% on VSS against 1.8%, on a
+  denser M8 and M9 mesh (`runs/05_top_closure.rst`).
+- Slew on a detoured net and setup on the stream input paths, repaired on the
+  routed top in the flow's final stage (`runs/05_top_closure.rst`,
+  `runs/06_port_hold_trim.rst`).
 
-Open:
+Open or thin:
 
-- Top static IR drop: 3.68% on VDD and 3.94% on VSS against 1.8% in the
-  top's limits, worst over the north tile row (run `signoff-top-1`). The M8 and
-  M9 mesh is the suspect. A wider M8 strap was refused by the router's width
-  limit of 2 um, and no wider grid has been run.
-- Top crossings: once functional mode times the scan inputs for hold only
-  (commit 7f97b50), 128 paths from `scan_in` to the tiles' scan inputs count as
-  asynchronous and need an entry or a budget of their own
-  (`signoff-top-only-1`).
-- Top structure: `ckpt_tuser` is read by no register (`signoff-top-only-1`).
-- Top electrical: `apb_presetn` and `core_rst_n` reach their synchronizers with
-  no input buffer.
-- RTL freeze is not declared.
+- Timing margins are small: setup +13.0 ps at SS and hold +4.2 ps at FF at the
+  top, hold +3.3 ps at FF in the tile, and flat setup +7.2 ps at SS. The
+  flat timing of both levels reads port paths 6 ps later than sign-off,
+  because its port reference also counts the tiles' registers.
+- Top mutants: 27 of 30 and 15 of 20 control mutants are caught (limits 85%
+  and 70%); the survivors are listed in `doc/verification.rst`.
+- The SRAM timing and power views are typical only, so paths and power that
+  touch the SRAMs are estimates.
+- The design holds 586,902 cells with its eight tiles, against the planned
+  size of about 225,000 placed cells (26,000 a tile), because a one-lane tile
+  synthesizes to 55,428 cells (`runs/01_first_synthesis.rst`). Both levels
+  pass their own cell limits.
 
 ## Targets and measured results
 
-The table gives the specification's targets with the figures measured so far.
-Each figure names its run, which is recorded in `runs/`.
+The table gives the specification's targets with the figures measured at the
+final layouts. Each figure names its run, which is recorded in `runs/`.
 
 | Target | Limit | Tile | Top | Run |
 |---|---|---|---|---|
-| Core clock at SS, setup | 1.111 ns, slack >= 0 | +38.9 ps | met (-1.338 ns through scan ports before commit 7f97b50) | signoff-tile-2, signoff-top-only-1 |
-| Hold, all corners | slack >= 0 | +3.3 ps | +6.0 ps | signoff-tile-2, signoff-top-1 |
-| Sequence time | about 17,000 cycles | - | 16,467 cycles | signoff-top-1 bench |
-| Static IR drop | 1.8% (top), 3% with 1.25x load | 0.19% | 3.68% VDD, 3.94% VSS | signoff-tile-2, signoff-top-1 |
-| Router violations, DRC | 0 | 0, passed | 0, passed | signoff-tile-2, signoff-top-1 |
-| Coverage, lines and branches | 90% | 99.7%, 99.5% | passed | signoff-tile-2, signoff-top-1 |
-| Synthesized cells | 78,000 tile, 51,000 top | 55,428 | 47,792 | signoff-tile-2, signoff-top-1 |
-| Scan chains | 500 flops, within 10% | 16 chains of 445 or 446 | 43 chains of 445 or 446, spread 0.2%; all 171 shift | own-scan-chains, own-scan-shift at 029e74d |
-| Flat timing of both levels | slack >= 0 | - | SS setup +18.4 ps, hold +29.2 ps; FF hold +6.0 ps | own-flat-timing at 029e74d |
-| SLVT share | 28% of cells | 10.0% | 11.7% (10.3% together) | own-slvt at 029e74d |
-| Idle and two-tile power | 15%, 35% of full load | - | 2.7%, 28.9% (estimates, sampled at TT) | own-power at 029e74d |
-| Full-load power (TT) | none | 34.3 mW | 358.3 mW | signoff-tile-2, signoff-top-1 |
+| Core clock at SS, setup | 1.111 ns, slack >= 0 | +38.9 ps | +13.0 ps | signoff-tile-4, signoff-top-5 |
+| Hold, all corners | slack >= 0 | +3.3 ps | +4.2 ps | signoff-tile-4, signoff-top-5 |
+| Placed timing at SS | WNS >= -55 ps | +19.9 ps | +74.5 ps | place-1, place-2 |
+| Sequence time | about 17,000 cycles | - | 16,467 cycles | signoff-top-5 bench |
+| Static IR drop | 1.8% (top), 3% with 1.25x load | 0.19% | 1.42% VDD, 1.56% VSS | signoff-tile-4, signoff-top-5 |
+| Router violations, DRC | 0 | 0, passed | 0, passed | signoff-tile-4, signoff-top-5 |
+| Coverage, lines and branches | 90% | 99.7%, 99.5% | 100%, 99.7% | signoff-tile-4, signoff-top-5 |
+| Mutants caught, all and control | 85%, 70% | 29 of 30, 20 of 20 | 27 of 30, 15 of 20 | signoff-tile-4, signoff-top-5 |
+| Synthesized cells | 78,000 tile, 51,000 top | 55,428 | 47,724 | signoff-tile-4, signoff-top-5 |
+| Scan chains | 500 flops, within 10% | 16 chains of 445 or 446 | 43 chains of 445 or 446, spread 0.2%; all 171 shift | own-scan-chains, own-scan-shift |
+| Flat timing of both levels | slack >= 0 | - | SS setup +7.2 ps, hold +18.5 ps; FF hold +4.2 ps | own-flat-timing |
+| SLVT share | 28% of cells | 10.0% | 13.0% (10.5% together) | own-slvt |
+| Idle and two-tile power | 15%, 35% of full load | - | 3.4%, 29.5% (estimates, sampled at TT) | own-power |
+| Full-load power (TT) | none | 34.3 mW | 358.9 mW | signoff-tile-4, signoff-top-5 |
 
-Runs `signoff-tile-2` and `signoff-top-1` are full, recording runs of
-`signoff run` on the layouts of commit d01833b, whose RTL is that of commit
-88b1248. Their figures are in `runs/signoff.csv`.
+Runs `signoff-tile-4` and `signoff-top-5` are full, recording runs of
+`signoff run` on the layouts of commit a1706f1, whose RTL is that of commit
+88b1248. Their figures are in `runs/signoff.csv`. The own checks (`make
+own-checks`, `doc/signoff_scripts.rst`) read the outputs of `signoff-tile-3`
+and `signoff-top-4`, which judged the same layouts.
 
 ## Building and testing
 
@@ -81,7 +88,7 @@ files. `build/` may be a link to a cache folder.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: lock, design and bench checks of both levels, mutants, the tile through global placement with its floorplan check, equivalence, and the early sign-off of both levels |
+| `make ci` | the test command: lock, design and bench checks of both levels, mutants, the control units' benches, the tile through global placement with its floorplan check, equivalence, and the early sign-off of both levels |
 | `make synth` | netlists of both levels |
 | `make tile-final tile-views` | routed tile, GDS and its LEF and Liberty views, one corner a session |
 | `make top-final` | routed top and its merged GDS |
