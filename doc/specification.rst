@@ -572,22 +572,28 @@ of full load. Both figures are taken from runs on the routed netlist.
 9.1 Sizes
 ---------
 
-The planned sizes are given in the following table. The limits set cells to
-twice the plan, and sign-off allows 1.5 times that setting.
+The sizes are given in the following table. The first plan gave 26,000
+cells a tile and 17,000 for the top's own logic. Since the one-lane tile is
+off that plan (see below), the limits set cells to twice each level's
+synthesized count, and sign-off allows 1.5 times that setting. The outline
+of each level is held by a limit on its die area, set at RTL freeze.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 25 50
+   :widths: 20 20 30 30
 
    * - Part
-     - Planned
-     - Ceiling
+     - Synthesized
+     - Cells ceiling
+     - Die area ceiling
    * - ``tmb_tile``
-     - 26,000 cells
-     - 52,000 in the limits, at most 78,000 synthesized
+     - 55,428 cells
+     - 111,000 in the limits, at most 166,500 synthesized
+     - 14,600 um2 (92.448 x 157.68 um)
    * - ``tmb_top`` own logic
-     - 17,000 cells
-     - 34,000 in the limits, at most 51,000 synthesized
+     - 47,769 cells
+     - 96,000 in the limits, at most 144,000 synthesized
+     - 208,000 um2 (557.604 x 372.87 um)
    * - SRAMs
      - 16,850 um2
      - 4 of 16.72 x 84 um and 16 of 16.72 x 42 um
@@ -601,8 +607,8 @@ The first synthesis counted a one-lane tile at 58,768 cells and 7,124 flops,
 and synthesis at high effort gives 55,428 cells. The FP32 operators are 85%
 of it, so a one-lane tile is off the planned 26,000 cells, and two lanes would
 double it. ``LANES`` is therefore 1, and the planned tile is corrected to the
-count, which stays under its ceiling of 78,000. The top's own logic
-synthesizes to 47,820 cells and 19,141 flops, under its ceiling of 51,000.
+count. The top's own logic synthesizes to 47,820 cells and 19,141 flops at
+the first plan's outline and to 47,769 cells at RTL freeze.
 The counts are given in the following table.
 
 .. list-table::

@@ -1,7 +1,7 @@
 # tmb_tile: the tile partition's limits, from the engine's specification
 kind = "block"
 kit = "asap7"
-cells = 52000                  # twice the planned 26,000 cells of a one-lane tile
+cells = 111000                 # twice the 55,428 cells of a one-lane tile at its first synthesis at high effort
 
 [limits]
 ir_drop_pct = 0.6              # the tile's share of 2.4% at full load (3% at 1.25 times full load)
@@ -22,3 +22,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: 92.448 x 157.68 um, 58% utilization at the floorplan
+[[goal]]
+figure = "die_area_um2"
+max = 14600

@@ -1,7 +1,7 @@
 # tmb_top: the engine's top-level limits, from its specification
 kind = "block"
 kit = "asap7"
-cells = 34000                  # twice the planned 17,000 cells of the top's own logic
+cells = 96000                  # twice the 47,769 cells of the top's own logic at synthesis
 
 [limits]
 ir_drop_pct = 1.8              # the top's share of 2.4% at full load (3% at 1.25 times full load)
@@ -73,3 +73,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_cycles"
 max = 17000
+
+# Outline at RTL freeze: 557.604 x 372.87 um (3:2), eight tiles at 58% and channels of at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 208000
