@@ -93,7 +93,7 @@ views: tile-final tile-views top-final top-views
 
 CI_DIR := build/ci
 
-# The top's bench and mutants take about 16 minutes on 8 cores, so they run beside the tile's checks, layout
+# The top's bench, coverage and mutants take about 16 minutes on 8 cores, so they run beside the tile's checks, layout
 # and early sign-off, which get the other 7
 ci: check-tools
 	@mkdir -p $(CI_DIR)
@@ -105,7 +105,7 @@ ci: check-tools
 	@echo "ci: 2 passed, 0 failed"
 
 ci-top:
-	signoff run signoff/tmb_top.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants --out $(CI_DIR)/tmb_top_bench
+	signoff run signoff/tmb_top.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/tmb_top_bench
 
 ci-tile: ci-units ci-tile-bench ci-layout ci-early ci-bumps
 
@@ -114,7 +114,7 @@ ci-units:
 	tests/units/run_benches.sh $(CI_DIR)/units
 
 ci-tile-bench:
-	signoff run signoff/tmb_tile.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants --out $(CI_DIR)/tmb_tile_bench
+	signoff run signoff/tmb_tile.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/tmb_tile_bench
 
 ci-layout: tile-gpl
 	$(call run_equivalence,tmb_tile,$(TILE_PLACED_V),tmb_tile_placed)

@@ -89,7 +89,7 @@ files. `build/` may be a link to a cache folder.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: lock, design and bench checks of both levels, mutants, the control units' benches, the tile through global placement with its floorplan check, equivalence, and the early sign-off of both levels |
+| `make ci` | the test command: lock, design and bench checks of both levels, coverage, mutants, the control units' benches, the tile through global placement with its floorplan check, equivalence, and the early sign-off of both levels |
 | `make synth` | netlists of both levels |
 | `make tile-final tile-views` | routed tile, GDS and its LEF and Liberty views, one corner a session |
 | `make top-final` | routed top and its merged GDS |
