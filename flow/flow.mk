@@ -44,11 +44,20 @@ TILE_FINAL_DEF  := $(TILE_RESULTS)/6_final.def
 TILE_FINAL_GDS  := $(TILE_RESULTS)/6_final.gds
 TILE_FINAL_V    := $(TILE_RESULTS)/6_final.v
 
-LAYOUT_SCRIPTS = flow/floorplan.mk $(sort $(wildcard flow/scripts/*.tcl))
-clear_stages   = rm -f $(1)/1_synth.* $(1)/[2-6]_* $(1)/route.guide $(1)/updated_clks.sdc
+# Each level's stamp counts only the scripts that its own settings name and
+# those they source, so that a change at the top leaves the tile's GDS alone
+TILE_SCRIPTS = flow/floorplan.mk $(addprefix flow/scripts/,tile_pins.tcl pin_procs.tcl scan_swap.tcl \
+  tile_pdn.tcl scan_stitch.tcl cts_setup.tcl post_cts.tcl write_def.tcl tile_views.tcl)
+TOP_SCRIPTS  = flow/floorplan.mk $(addprefix flow/scripts/,top_pins.tcl pin_procs.tcl top_plan.tcl scan_swap.tcl \
+  top_macros.tcl top_gates.tcl top_pdn.tcl scan_stitch.tcl place_repair.tcl cts_setup.tcl post_cts.tcl \
+  bank_clock.tcl final_eco.tcl final_rc.tcl write_def.tcl)
+clear_stages = rm -f $(1)/1_synth.* $(1)/[2-6]_* $(1)/route.guide $(1)/updated_clks.sdc
+
+# GDS headers carry the time of writing: give them one fixed date
+fix_gds_dates = python3 scripts/gds_dates.py $(call layout_results,$(1))/6_final.gds
 
 $(TILE_RESULTS)/inputs.sha256: FORCE
-	$(call content_stamp,$(TILE_NETLIST) $(TILE_SDC) flow/tmb_tile/config.mk $(LAYOUT_SCRIPTS),threads $(LAYOUT_THREADS))
+	$(call content_stamp,$(TILE_NETLIST) $(TILE_SDC) flow/tmb_tile/config.mk $(TILE_SCRIPTS),threads $(LAYOUT_THREADS))
 
 $(TILE_RESULTS)/1_2_yosys.v: $(TILE_NETLIST) $(TILE_RESULTS)/inputs.sha256
 	mkdir -p $(dir $@)
@@ -90,6 +99,7 @@ tile-route: tile-cts
 
 tile-final: tile-route
 	$(call layout_make,tmb_tile) finish
+	$(call fix_gds_dates,tmb_tile)
 
 # One session a corner, from the routed tile unless VIEW_STAGE names another
 VIEW_STAGE      ?= 6_final
@@ -100,6 +110,7 @@ TILE_VIEW_FILES := $(TILE_LEF) $(foreach corner,slow typical fast,$(TILE_VIEWS)/
 # The flow has no rule for its last database, which its finish stage writes
 $(TILE_RESULTS)/$(VIEW_STAGE).odb: $(TILE_RESULTS)/1_2_yosys.v $(TILE_RESULTS)/1_2_yosys.sdc
 	$(call layout_make,tmb_tile) $(if $(filter 6_final,$(VIEW_STAGE)),finish,$@)
+	$(if $(filter 6_final,$(VIEW_STAGE)),$(call fix_gds_dates,tmb_tile))
 
 $(TILE_VIEWS)/tmb_tile_%.lib: $(TILE_RESULTS)/$(VIEW_STAGE).odb
 	$(call layout_run,tmb_tile,tile_views.tcl,views_$*,CORNERS=$* VIEW_STAGE=$(VIEW_STAGE) VIEW_DIR=$(TILE_VIEWS))
@@ -123,7 +134,7 @@ TOP_FINAL_V    := $(TOP_RESULTS)/6_final.v
 TOP_VIEW_FILES  = $(TILE_FINAL_GDS) $(TOP_FINAL_GDS) $(TOP_FINAL_V) $(TOP_FINAL_DEF)
 
 $(TOP_RESULTS)/inputs.sha256: $(TILE_VIEW_FILES) $(TILE_FINAL_GDS) FORCE
-	$(call content_stamp,$(TOP_NETLIST) $(TOP_SDC) flow/tmb_top/config.mk $(LAYOUT_SCRIPTS) \
+	$(call content_stamp,$(TOP_NETLIST) $(TOP_SDC) flow/tmb_top/config.mk $(TOP_SCRIPTS) \
 	  $(TILE_VIEW_FILES) $(TILE_FINAL_GDS),threads $(LAYOUT_THREADS))
 
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(TOP_RESULTS)/inputs.sha256
@@ -165,6 +176,7 @@ top-route: top-cts
 
 top-final: top-route
 	$(call layout_make,tmb_top) finish
+	$(call fix_gds_dates,tmb_top)
 
 top-clean-%:
 	$(call layout_make,tmb_top) clean_$*
