@@ -171,9 +171,10 @@ define own_session
 endef
 
 .PHONY: own-checks own-scan-shift own-xcheck own-xcheck-rtl own-xcheck-netlist own-flat-timing own-slvt own-power
-.PHONY: own-power-windows own-scan-chains own-layout-report own-memory
+.PHONY: own-power-windows own-scan-chains own-layout-report own-memory own-worst-paths
 
-own-checks: own-scan-shift own-xcheck own-memory own-flat-timing own-slvt own-power own-scan-chains own-layout-report
+own-checks: own-scan-shift own-xcheck own-memory own-flat-timing own-slvt own-power own-scan-chains own-layout-report \
+  own-worst-paths
 
 # Cell models in four states: the kit's RVT models, a copy for each other Vt,
 # and empty physical cells, which a flow netlist may still hold
@@ -273,6 +274,26 @@ own-layout-report-tmb_top-%:
 	  REPORT_DEF=$(call signoff_def,tmb_top) REPORT_SPEF=$(call signoff_spef,tmb_top,$*) \
 	  REPORT_SDC=constraints/tmb_top_func.sdc REPORT_FILE=$(OWN_DIR)/layout/tmb_top_$*.rpt \
 	  $(TIMING_RUN) scripts/layout_report.tcl)
+
+# Ten worst setup and hold paths of each level, mode and corner, for the run
+# record, from the sign-off's layout and parasitics. Reported only.
+WORST_CORNERS := SS TT FF
+WORST_MODES   := func shift
+worst_libs     = $(call kit_libs,$(2))$(if $(filter tmb_top,$(1)), $(TILE_VIEWS)/tmb_tile_$(call view_corner,$(2)).lib)
+worst_lefs     = $(KIT_LEFS) $(SRAM_LEFS)$(if $(filter tmb_top,$(1)), $(TILE_LEF))
+
+own-worst-paths: $(foreach level,$(OWN_LEVELS),$(foreach mode,$(WORST_MODES),$(foreach corner,$(WORST_CORNERS),own-worst-paths-$(level)-$(mode)-$(corner))))
+
+own-worst-paths-%:
+	$(eval level := $(word 1,$(subst -, ,$*)))
+	$(eval mode := $(word 2,$(subst -, ,$*)))
+	$(eval corner := $(word 3,$(subst -, ,$*)))
+	$(call own_session,worst paths $(level) $(mode) $(corner),$(OWN_DIR)/worst_paths/$*.log, \
+	  REPORT_LEVEL=$(level) REPORT_MODE=$(mode) REPORT_CORNER=$(corner) \
+	  REPORT_LEFS="$(call worst_lefs,$(level))" REPORT_LIBS="$(call worst_libs,$(level),$(corner))" \
+	  REPORT_DEF=$(call signoff_def,$(level)) REPORT_SPEF=$(call signoff_spef,$(level),$(corner)) \
+	  REPORT_SDC=constraints/$(level)_$(mode).sdc REPORT_FILE=$(OWN_DIR)/worst_paths/$*.rpt \
+	  $(TIMING_RUN) scripts/worst_paths.tcl)
 
 # Idle and two-tile power against full load. The windows' times come from RTL
 # runs of the top's bench, and a sample of each is dumped from the routed
