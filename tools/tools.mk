@@ -132,6 +132,9 @@ comma := ,
 
 SIM_DIR := build/sim
 
+# One run of a unit testbench, which tests/units/run_benches.sh takes from the environment
+export UNIT_SIM := tools/unit_sim.sh
+
 # Cell models for the clock gates that the RTL instantiates, read as a library
 CELL_MODELS := -v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
