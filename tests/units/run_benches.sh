@@ -1,36 +1,57 @@
 #!/usr/bin/env bash
 # ============================================================================
-# run_benches.sh : unit benches of the control units in Verilator
+# run_benches.sh : unit benches of the control units
 # ============================================================================
 
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
 build=${1:-build/units}
-files=$(python3 -c "import json; print(' '.join(json.load(open('designs/tmb_top.json'))['files']))")
-models="tb/models/tmb_sram_stats_pkg.sv tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv"
+simulate=${UNIT_SIM:-tools/unit_sim.sh}
 
-compile() {
-  verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --top-module "$1_tb" \
-    --Mdir "$build/$1" $models $files "tests/units/$1_tb.sv" > "$build/$1.build.log" 2>&1
-}
+# Sources
+mkdir -p "$build"
+rm -f "$build"/*.log
+{
+  printf '%s\n' tb/models/tmb_sram_stats_pkg.sv tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv
+  python3 -c "import json; print('\n'.join(json.load(open('designs/tmb_top.json'))['files']))"
+} > "$build/files.f"
 
 failed=0
-mkdir -p "$build"
 
-# Crossing from random start states, at both clock ratios
-compile tmb_cdc
+# A run passes only on exit 0 with the bench's own count line, at least one
+# check passed and none failed, so that a crash or a cut log is a failure.
+run() {
+  local name=$1
+  local bench=$2
+  shift 2
+  local log=$build/$name.log
+  local status=0
+  timeout 600 "$simulate" "${bench}_tb" "$build/files.f" "tests/units/${bench}_tb.sv" "$@" > "$log" 2>&1 || status=$?
+  if [ $status -eq 0 ] && grep -qE "^$bench: [1-9][0-9]* passed, 0 failed(,|$)" "$log"; then
+    echo "PASS $name: $(grep -E "^$bench: [0-9]+ passed" "$log" | cut -d' ' -f2) checks"
+  else
+    echo "FAIL $name (exit $status, $log)"
+    failed=1
+  fi
+}
+
+# Crossing from random start states at both clock ratios, then from unknown
+swapped="+a_period_ps=1111 +b_period_ps=10000"
 for seed in 1 2 3 4; do
-  for ratio in "" "+a_period_ps=1111 +b_period_ps=10000"; do
-    "$build/tmb_cdc/Vtmb_cdc_tb" +verilator+seed+$seed +verilator+rand+reset+2 $ratio \
-      > "$build/tmb_cdc.$seed${ratio:+.swapped}.log" 2>&1 || { echo "FAIL tmb_cdc seed $seed $ratio"; failed=1; }
-  done
+  run tmb_cdc.$seed         tmb_cdc --seed $seed --random-start tmb_cdc --random-start tmb_reset_sync
+  run tmb_cdc.$seed.swapped tmb_cdc --seed $seed --random-start tmb_cdc --random-start tmb_reset_sync $swapped
 done
+run tmb_cdc.unknown         tmb_cdc --seed 5
+run tmb_cdc.unknown.swapped tmb_cdc --seed 5 $swapped
 
 # Registers, stream input and BIST
-for bench in tmb_apb_regs tmb_stream_in tmb_mbist; do
-  compile "$bench"
-  "$build/$bench/V${bench}_tb" > "$build/$bench.log" 2>&1 || { echo "FAIL $bench"; failed=1; }
-done
+run tmb_apb_regs  tmb_apb_regs
+run tmb_stream_in tmb_stream_in
+run tmb_mbist     tmb_mbist
 
-test $failed -eq 0 && echo "unit benches: all passed"
+if [ $failed -ne 0 ]; then
+  echo "unit benches: failed"
+  exit 1
+fi
+echo "unit benches: all passed"
