@@ -1105,6 +1105,28 @@ module tmb_top_tb;
     end
   end
 
+  // Every SRAM that a BIST tests must see the whole of March C- in order,
+  // and the banks of the other tiles nothing
+  task automatic march_check(input logic [7:0] enables);
+    for (int index = 0; index < SRAMS; index++) begin
+      bit tested;
+      tested = (index >= 16) || enables[index / 2];
+      if (tested && tmb_sram_stats_pkg::march_steps[index] < tmb_sram_stats_pkg::MARCH_STEPS) begin
+        fail($sformatf("BIST: SRAM %0d saw %0d accesses of March C-, expected %0d", index,
+                       tmb_sram_stats_pkg::march_steps[index], tmb_sram_stats_pkg::MARCH_STEPS));
+      end
+      if (tested && tmb_sram_stats_pkg::march_errors[index] != 0) begin
+        fail($sformatf("BIST: SRAM %0d has %0d accesses out of March C- order, first %s", index,
+                       tmb_sram_stats_pkg::march_errors[index], tmb_sram_stats_pkg::march_report[index]));
+      end
+      if (!tested && tmb_sram_stats_pkg::march_steps[index] != 0) begin
+        fail($sformatf("BIST: SRAM %0d of a disabled tile saw %0d accesses", index,
+                       tmb_sram_stats_pkg::march_steps[index]));
+      end
+    end
+    tmb_sram_stats_pkg::march_stop();
+  endtask
+
   // A BIST on the given tiles' banks and the checkpoint store. Checkpoint
   // beats offered during the run must wait until it ends, which is at least
   // the 2,560 cycles of March C- after the start write, less the handshake.
@@ -1112,6 +1134,7 @@ module tmb_top_tb;
     longint started;
 
     apb_write(REG_CTRL, 32'(enables) | IRQ_EN_BIST);
+    tmb_sram_stats_pkg::march_start();
     apb_write(REG_BIST, 32'h1);
     started = core_cycle;
     if (offered > 0) begin
@@ -1120,6 +1143,7 @@ module tmb_top_tb;
     end
     apb_expect(REG_STATUS, STATUS_BIST_BUSY, STATUS_BIST_BUSY | STATUS_BIST_DONE);
     apb_wait(REG_STATUS, STATUS_BIST_BUSY | STATUS_BIST_DONE, STATUS_BIST_DONE, 200, "BIST end");
+    march_check(enables);
     apb_expect(REG_BIST_FAIL, fail_bits);
     apb_expect(REG_STATUS, (fail_bits != 0) ? STATUS_BIST_FAIL : 0, STATUS_BIST_FAIL);
     apb_expect(REG_IRQ_STATUS, IRQ_BIST_DONE);

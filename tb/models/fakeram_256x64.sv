@@ -103,6 +103,9 @@ module fakeram_256x64 (
       end else begin
         tmb_sram_stats_pkg::reads[index]++;
       end
+      if (tmb_sram_stats_pkg::march_on) begin
+        tmb_sram_stats_pkg::march_access(index, we_in, addr_in, (wd_in === '0) ? 0 : (wd_in === '1) ? 1 : 2);
+      end
     end
   end
 
