@@ -357,17 +357,22 @@ port in any cycle, so no test can catch them.
 ==================
 
 The control units also have unit testbenches in ``tests/units``, which
-``tests/units/run_benches.sh`` builds in Verilator and runs, and ``make ci``
-runs that script (target ``ci-units``, about 30 s). Each bench ends with a
-fatal error on any failed check. The crossing bench runs from random start
-states with four seeds at both clock ratios (10 ns against 1.111 ns, and the
-reverse). It resets each end alone and both ends together in the middle of a
+``tests/units/run_benches.sh`` runs in the four-state simulator, and ``make ci``
+runs that script (target ``ci-units``, about 1 s, where the former two-state
+builds took 30 s). Each bench ends with a fatal error on any failed check, and
+a run passes only on a clean exit with the bench's own count line and no failed
+check. The crossing bench runs from random start states of the crossing and its
+reset synchronizers with four seeds at both clock ratios (10 ns against
+1.111 ns, and the reverse), and once at each ratio from an unknown start state.
+It resets each end alone and both ends together in the middle of a
 request, 120 times in all, and checks that no request is repeated, invented or
 answered wrongly, and that a dropped request is only reported during a reset.
-A crossing whose ends clear only on their own reset fails it with 55 failed
-checks.
+A crossing whose ends clear only on their own reset fails every run, with 61
+to 136 failed checks a run. The other benches start from an unknown state. The BIST bench makes 22
+checks more in four states than in two, on read data that must be unknown after
+a write, after a cycle without a select and after an unknown address.
 
-The results at commit c9168bb are given in the following table.
+The results at commit ac24d10 are given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -377,17 +382,17 @@ The results at commit c9168bb are given in the following table.
      - Runs
      - Checks passed
    * - ``tmb_cdc_tb``
-     - 8
-     - all, about 2,200 a run at the first ratio and 16,000 at the reverse
+     - 10
+     - all, about 2,150 a run at the first ratio and 16,200 at the reverse
    * - ``tmb_apb_regs_tb``
      - 1
      - 534
    * - ``tmb_stream_in_tb``
      - 1
-     - 39,228
+     - 39,351
    * - ``tmb_mbist_tb``
      - 1
-     - 339
+     - 361
 
 The operator benches (``tmb_fp_add_tb`` and the others) read the vectors that
 ``tests/units/gen_unit_vectors.py`` writes.
