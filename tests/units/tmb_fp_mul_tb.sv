@@ -78,6 +78,35 @@ module tmb_fp_mul_tb;
     return busy;
   endfunction
 
+  // A stopped multiplier holds every register, because its clock gate
+  // stands for the enable. The operands change while it is stopped.
+  logic [94:0] full_state;
+  logic [94:0] short_state;
+  int          held_failed = 0;
+
+  assign full_state  = {u_full.s1_sign, u_full.s1_nan, u_full.s1_inf, u_full.s1_zero, u_full.s1_exp,
+                        48'(u_full.s1_product), u_full.y};
+  assign short_state = {u_short.s1_sign, u_short.s1_nan, u_short.s1_inf, u_short.s1_zero, u_short.s1_exp,
+                        48'(u_short.s1_product), u_short.y};
+
+  always @(posedge clk) begin
+    logic        edge_en;
+    logic [94:0] full_before;
+    logic [94:0] short_before;
+
+    edge_en      = en;
+    full_before  = full_state;
+    short_before = short_state;
+    #1;
+    if (edge_en === 1'b0 && (full_state !== full_before || short_state !== short_before)) begin
+      held_failed++;
+      if (held_failed <= 10) begin
+        $display("hold mismatch: registers changed while stopped, %h to %h, %h to %h",
+                 full_before, full_state, short_before, short_state);
+      end
+    end
+  end
+
   initial begin
     for (int i = 0; i < LATENCY; i++) begin
       pipe_valid[i] = 1'b0;
@@ -112,6 +141,8 @@ module tmb_fp_mul_tb;
       stepped = en;
     end
 
+    $display("%0d registers changed while stopped", held_failed);
+    failed = failed + held_failed;
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0 || passed == 0) begin
       $fatal(1, "multiplier bench failed");
