@@ -56,9 +56,9 @@ export PRE_CTS_TCL          = $(LAYOUT_DIR)/scripts/cts_setup.tcl
 export CTS_BUF_LIST         = BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL         = $(LAYOUT_DIR)/scripts/post_cts.tcl
-# Margins are in ps. Hold inside a block reads a few ps worse in flat timing
-# than alone, so hold repair keeps 10 ps in hand.
-export HOLD_SLACK_MARGIN    = 10
+# Margins are in ps. Hold repair works on placement's parasitics, and routed
+# hold has read 5 to 7 ps below them, so it keeps 20 ps in hand.
+export HOLD_SLACK_MARGIN    = 20
 export SETUP_SLACK_MARGIN   = 0
 
 # ----------------------------------------------------------------------------
