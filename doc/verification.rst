@@ -306,52 +306,125 @@ catches a sequence that is counted at the end of its first pass, and the BIST
 stopped by a core reset in ``test=bist_fault`` catches a crossing that
 replays its last request after a reset.
 
-The survivors are listed in the following table. None of them changes a
-port in any cycle, so no test can catch them.
+A survivor that changes no port can still change specified behaviour, so
+each is answered by a test or by a proof. Loop enables and register holds
+inside a tile are not visible at the ports, so they are checked by unit
+testbenches that probe the tile's control and the multiplier. A survivor that
+the testbenches cannot reach is equivalent only with a proof, either an
+equivalence run of the mutated module or an argument from the specification
+whose premise a named check shows. The survivors of the runs signoff-top-5
+and signoff-tile-4 are listed in the following table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 34 56
+   :widths: 8 30 62
 
    * - Level
      - Mutant
-     - Reason
-   * - tile
-     - ``accum_stop`` stuck at 0
-     - The accumulators keep running after a pass and add -0 to each held
-       value, which leaves it unchanged, so only power changes.
-   * - top
-     - ``distance > 36`` compared with 52 in the gradient exp of tile 3
-     - Every shift of 36 or more moves the whole 36-bit product out.
+     - Test or proof
    * - top
      - bit 6 of ``out_addr`` inverted in ``u_bist_stage1``
-     - Every BIST access of that column's SRAMs moves to the same other
-       address, and March C- finds the same faults in any address order
-       whose descending elements reverse the ascending ones.
+     - Caught. The SRAM models report every access of a BIST, and the top
+       testbench checks that each tested SRAM sees the 2,560 steps of March
+       C- in order with the address and word of each step, and that a
+       disabled tile's banks see none. The mutant fails ``test=bist`` (18
+       failures, banks of columns 1 to 3 start at address 64) and both
+       ``test=bist_fault`` runs.
+   * - tile
+     - ``accum_stop`` stuck at 0
+     - Caught by ``tmb_tile_ctrl_tb`` (1,211 failed checks). The
+       accumulators keep running after a pass, where the specification
+       (Power Management) has the tile hold every stage without valid data.
    * - top
-     - ``step`` stuck at 1 for ``ctl_gr_chunk_first`` of tile 6 (and of
-       tile 1 of column 2 in the latest draw)
-     - The register can only lose the flag during a stop, and the tile's
-       token index wraps from 0 to 63 at every chunk end, so the flag never
-       changes an address.
+     - ``carry_enable`` stuck at 1 in tile 3
+     - Caught by ``tmb_tile_ctrl_tb`` (1,524 failed checks), for the same
+       reason.
    * - top
-     - ``step`` stuck at 1 for ``ctl_channel`` of tile 7
-     - The column holds channel 3 while the tiles stop, which is the value
-       that the register already has.
-   * - top
-     - ``carry_enable`` stuck at 1 in tile 3, ``carry_stop`` at the first
-       channel of the last token in tile 1
-     - After a pass the carry loops multiply by 1.0 and add a zero, and the
-       carries of the last token are never used, so only power changes.
+     - ``carry_stop`` at the first channel of the last token in tile 1
+     - Caught by ``tmb_tile_ctrl_tb`` (16 failed checks). The carry loops
+       stop while channels 1 to 3 of the last token are still in them.
    * - top
      - enable of the ``s1_sign`` register of ``u_gb_mul`` in tile 1 stuck at
        1
-     - The sign loaded while the loop is stopped belongs to a carry that the
-       next pass's first token clears.
+     - Caught by ``tmb_fp_mul_tb``, whose hold check finds 2,558 register
+       changes while the multiplier is stopped.
+   * - top
+     - ``distance > 36`` compared with 52 in the gradient exp of tile 3
+     - Open. The only reader of ``s1_shift`` is the right shift of the
+       36-bit ``s1_product``, which gives 0 for every shift from 36 to 63,
+       so a shift of 37 to 52 in place of 36 changes no value. Equivalence
+       of the synthesized mutant with the RTL gave no answer within 246 s
+       with free registers, and fails register by register because
+       ``s1_shift`` itself differs. A proof by reachability on the miter of
+       both modules gave no answer in 300 s.
+   * - top
+     - ``step`` stuck at 1 for ``ctl_gr_chunk_first`` of tile 6 (column 2,
+       tile 1)
+     - Argument. The register can lose the flag only during a stop. A tile
+       that misses the flag takes the next index of its own counter, which is
+       63 after every complete chunk, because the gradient side reads each
+       chunk's 64 tokens in full. The premise is shown by the bank read
+       counts (8,192 reads a bank and sequence) and by the bit-exact gk and gv
+       of every token in every top-level run.
+   * - top
+     - ``step`` stuck at 1 for ``ctl_channel`` of tile 7
+     - Argument. The column holds channel 3 while the tiles stop, which is
+       the value that the register already has, because groups run four
+       channels as a whole (specification, Lockstep advance, bubbles and
+       drain). The premise is
+       shown by the same result checks, since a channel out of turn would mix
+       the parameters and carries of two channels.
    * - top
      - enable of ``buffer_last`` inverted in one output buffer entry
-     - A pass writes 4,100 entries, a multiple of the four entries, so the
-       last beat always falls in the same entry and the others hold 0.
+     - Argument. Only parameter-gradient beat 3 sets ``buffer_last``. A
+       pass writes 4,100 entries, a multiple of the four entries, and the
+       write pointer starts at entry 0 after a core reset, so that beat
+       always falls in entry 3 and the mutated entry holds 0 as it should.
+       The premise is shown by the grad check of every run, which expects
+       4,100 beats a pass with TLAST on the last one alone.
+
+``tmb_tile_ctrl_tb`` drives the tile control as the sequencer does, with
+chunks of 64 tokens, three chunks a pass, random bubbles and idle time
+between sequences, and checks in every cycle that each loop enable is high
+from the first token of its job reaching the loop to the last token's
+channel 3 leaving it, and low in every other cycle. The stages are given in
+the following table, counted from the tile's input register, with E =
+``FP_EXP_LATENCY`` and R = ``FP_RECIP_LATENCY``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - Enable
+     - Job
+     - First stage
+     - Last stage
+   * - ``state_enable``
+     - chunk
+     - E
+     - E + 3
+   * - ``carry_enable``
+     - pass
+     - E + R + 5
+     - E + R + 10
+   * - ``accum_enable``
+     - pass
+     - E + R + 9
+     - E + R + 14
+
+Each mutant above is applied to a copy of the RTL by a patch in
+``tests/units/mutants``, whose script builds one unit bench on the copy:
+
+.. code-block:: text
+
+   tests/units/mutants/run_mutant.sh tests/units/mutants/carry_enable_stuck1.patch tmb_tile_ctrl build/mutants/carry
+   tests/units/mutants/run_mutant.sh none tmb_tile_ctrl build/mutants/rtl
+
+The unit benches are not part of the sign-off command's mutant count, so the
+figures above stay those of the runs that drew them until the next full run.
+The March C- check adds no measurable time to the top-level runs, which took
+16.5 s together in ``signoff run --only design,bench`` at commit dd487f8
+against 14.4 s in signoff-top-5, with other runs on the machine.
 
 7 Unit Testbenches
 ==================
