@@ -143,7 +143,7 @@ module tmb_fp_mul_tb;
 
     $display("%0d registers changed while stopped", held_failed);
     failed = failed + held_failed;
-    $display("%0d passed, %0d failed", passed, failed);
+    $display("tmb_fp_mul: %0d passed, %0d failed", passed, failed);
     if (failed != 0 || passed == 0) begin
       $fatal(1, "multiplier bench failed");
     end
