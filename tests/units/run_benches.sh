@@ -50,6 +50,11 @@ run tmb_apb_regs  tmb_apb_regs
 run tmb_stream_in tmb_stream_in
 run tmb_mbist     tmb_mbist
 
+# Loop enables of the tile's control, and a stopped multiplier's registers
+python3 tests/units/gen_unit_vectors.py mul "$build/mul.vec" --count 5000
+run tmb_tile_ctrl tmb_tile_ctrl
+run tmb_fp_mul    tmb_fp_mul +vectors=$build/mul.vec
+
 if [ $failed -ne 0 ]; then
   echo "unit benches: failed"
   exit 1
