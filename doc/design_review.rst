@@ -14,7 +14,8 @@ only the statement of work and the plan. Each finding below is a concrete case
 that breaks the plan as it stood, with the fix that the specification now holds
 and the test or run that covers it. Findings R1 to R11 come from the first
 review. Findings S1 to S4 come from a second reading of the plan, and were
-taken into the specification before the RTL was written.
+taken into the specification before the RTL was written. Findings L1 to L3
+come from a review of the landed design after its first full sign-off.
 
 Run names are those of the top-level testbench (``test=NAME``), of the tile
 testbench (``tile:NAME``), or of a flow or sign-off step.
@@ -162,3 +163,33 @@ The table lists every finding with its severity and the run that covers it.
        unexpected sets an error status, raises the interrupt when enabled, and
        stops input until the next core reset.
      - ``test=core_reset``, ``test=tlast_error``
+   * - L1
+     - A change to a top-only flow script rebuilt the tile, whose GDS then
+       held new header dates. The top's run signoff-top-4 failed ``levels``
+       because the tile's GDS differed from the one that its own sign-off had
+       judged.
+     - medium
+     - Each level's stage stamp counts only its own settings and scripts, and
+       every final GDS is written with one fixed header date.
+     - Two builds of the tile from its floorplan at one commit gave identical
+       GDS, DEF, netlist and views (``runs/07_clean_signoff.rst``); the clean
+       ``make signoff`` passes ``levels``
+   * - L2
+     - CI ran no coverage check, although the specification asks for it from
+       RTL freeze on.
+     - medium
+     - Both levels' CI runs take ``coverage`` with lock, design, bench and
+       mutants.
+     - ``make ci`` (``ci-top``, ``ci-tile-bench``)
+   * - L3
+     - Mutant survivors were listed as changing no port, while some changed
+       specified behaviour that the ports don't show: accumulators and carry
+       loops that keep running after a pass (Power Management), and a BIST
+       address order other than March C-.
+     - medium
+     - The top bench checks the March C- order that each SRAM sees. A unit
+       bench of the tile's control checks the loop enables and a stopped
+       multiplier's registers. Each equivalent survivor has a proof or an
+       argument with the test of its premise.
+     - ``test=bist``, ``test=bist_fault``, ``tmb_tile_ctrl_tb``,
+       ``tmb_fp_mul_tb`` (``doc/verification.rst``, section 6)
