@@ -90,9 +90,20 @@ dict for {name figures} $eco_trims {
 puts "final_eco: [dict size $eco_trims] hold buffers to remove"
 
 # ----------------------------------------------------------------------------
+# Hold on the extracted tree
+# ----------------------------------------------------------------------------
+# Hold repair after the tree works on placement's parasitics, and routed hold
+# at the fast corner has read 5 to 6 ps below its margin (scan chains' SI pins
+# and the bank multiplexers' SRAM pins). Endpoints under ECO_HOLD_MARGIN on
+# the extracted wires get buffers here, where setup keeps ECO_HOLD_SETUP_KEEP.
+set eco_hold_ends [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                             -slack_max $::env(ECO_HOLD_MARGIN)]]
+puts "final_eco: $eco_hold_ends endpoints under $::env(ECO_HOLD_MARGIN) ps of hold"
+
+# ----------------------------------------------------------------------------
 # Upsize and route again
 # ----------------------------------------------------------------------------
-if {[dict size $eco_drivers] + [dict size $eco_trims] > 0} {
+if {[dict size $eco_drivers] + [dict size $eco_trims] + $eco_hold_ends > 0} {
   set locations {}
   foreach inst [$eco_block getInsts] {
     dict set locations [$inst getName] [$inst getLocation]
@@ -127,6 +138,10 @@ if {[dict size $eco_drivers] + [dict size $eco_trims] > 0} {
   }
   if {[dict size $eco_trims] > 0} {
     remove_buffers [dict keys $eco_trims]
+  }
+
+  if {$eco_hold_ends > 0} {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_HOLD_SETUP_KEEP) -verbose
   }
 
   detailed_placement

@@ -86,3 +86,5 @@ export ECO_FILL_CELLS       = $(FILL_CELLS)
 export ECO_SETUP_TARGET     = 25
 export ECO_HOLD_COST        = 16
 export ECO_HOLD_KEEP        = 15
+export ECO_HOLD_MARGIN      = 10
+export ECO_HOLD_SETUP_KEEP  = 10
