@@ -348,8 +348,9 @@ bumps:
 signoff: signoff-tile signoff-top
 	$(MAKE) -k own-checks
 
+# SIGNOFF_FLAGS=--record writes the figures of a full run to runs/signoff.csv
 signoff-tile: tile-final tile-views
-	signoff run signoff/tmb_tile.toml -j $(SIGNOFF_THREADS)
+	signoff run signoff/tmb_tile.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 signoff-top: signoff-tile top-final bumps
-	signoff run signoff/tmb_top.toml -j $(SIGNOFF_THREADS)
+	signoff run signoff/tmb_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
