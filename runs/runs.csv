@@ -23,3 +23,6 @@ route-3,a1706f1,tmb_top,GDS,,,,0,0,,"final stage: 1 driver upsized, 50 hold buff
 signoff-top-4,a1706f1,tmb_top,GDS,+13.0,0,+4.2,0,0,207914,"SIGNOFF FAIL on levels alone: the tile's GDS was rewritten after signoff-tile-3, so its power counted 0"
 signoff-tile-4,a1706f1,tmb_tile,GDS,+38.9,0,+3.3,0,0,14577,"SIGNOFF PASS on the rewritten GDS, same views"
 signoff-top-5,a1706f1,tmb_top,GDS,+13.0,0,+4.2,0,0,207914,"SIGNOFF PASS: IR 1.42% VDD and 1.56% VSS, 358.9 mW, flat setup +7.2 ps in the own check"
+route-4,5856409,tmb_tile,GDS,+31.2,0,+16.7,0,,,"hold margin 20 ps in repair; slack check signoff-tile-only-2 at 211b8b9; flow's extraction +22.4 setup, +14.5 hold (was +28.1, +5.4); two builds from the floorplan byte-identical"
+route-4,5856409+,tmb_top,GDS,+63.6,,-14.4,0,0,,"hold margin 15 ps in repair (not committed): the global-route setup repair took out 5,594 buffers and left stream input hold at -14.4 ps FF, -25.6 ps SS (flow's extraction)"
+route-5,211b8b9,tmb_top,GDS,+23.9,0,+11.9,0,0,,"hold repair to 10 ps on the extracted routed top in the final stage (67 endpoints, 4,129 buffers, 0 router violations); slack check signoff-top-only-2"
