@@ -350,13 +350,23 @@ and signoff-tile-4 are listed in the following table.
        changes while the multiplier is stopped.
    * - top
      - ``distance > 36`` compared with 52 in the gradient exp of tile 3
-     - Open. The only reader of ``s1_shift`` is the right shift of the
-       36-bit ``s1_product``, which gives 0 for every shift from 36 to 63,
-       so a shift of 37 to 52 in place of 36 changes no value. Equivalence
-       of the synthesized mutant with the RTL gave no answer within 246 s
-       with free registers, and fails register by register because
-       ``s1_shift`` itself differs. A proof by reachability on the miter of
-       both modules gave no answer in 300 s.
+     - Proved equivalent. The only reader of ``s1_shift`` is the right
+       shift of the 36-bit ``s1_product``, which gives 0 for every shift
+       from 36 to 63, so a shift of 37 to 52 in place of 36 changes no
+       value. ``tests/formal/run_proofs.sh`` applies the mutant's patch to a
+       copy of ``tmb_fp_exp`` and proves by k-induction (SymbiYosys and
+       Yices, depth 2) that the copy's ``y`` equals the RTL's in every cycle
+       for every input, from any start in which both hold the same registers,
+       the zero state among them. The invariant is that every register of
+       the two copies is equal except ``s1_shift``, whose two values are
+       equal or both at least 36. The mutated copy's logic reads the
+       original's registers, which the invariant holds equal, so that the
+       solver sees one copy of the logic behind them. Both variants pass at
+       commit e70b98a, ``A_BF16`` = 1 (as in the gradient exp) in 25 s and
+       ``A_BF16`` = 0 in 27 s. With the comparison made against 30
+       (``exp_distance_30.patch`` beside the proof), which is not
+       equivalent, both fail in 1 s at the first step on the ``s1_shift``
+       relation, and without that relation the induction step fails.
    * - top
      - ``step`` stuck at 1 for ``ctl_gr_chunk_first`` of tile 6 (column 2,
        tile 1)
