@@ -21,7 +21,7 @@ SIGNOFF_THREADS := 8
 help:
 	@echo "model vectors synth-tile synth-top equiv-tile-synth equiv-tile sim-tile sim-top"
 	@echo "tile-floorplan tile-gpl tile-place tile-cts tile-route tile-final (and top-*)"
-	@echo "views ci signoff"
+	@echo "views ci signoff units proofs"
 
 # ----------------------------------------------------------------------------
 # Reference model and bench vectors
@@ -64,6 +64,16 @@ sim-tile:
 
 sim-top:
 	$(call run_simulation,tmb_top,$(SRAM_MODELS),1.111)
+
+# ----------------------------------------------------------------------------
+# Unit benches and the formal proof of a mutant that no bench can catch
+# ----------------------------------------------------------------------------
+.PHONY: units proofs
+units:
+	tests/units/run_benches.sh build/units
+
+proofs:
+	tests/formal/run_proofs.sh
 
 # ----------------------------------------------------------------------------
 # Hand-off views
