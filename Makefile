@@ -103,7 +103,7 @@ views: tile-final tile-views top-final top-views
 
 CI_DIR := build/ci
 
-# The top's bench, coverage and mutants take about 16 minutes on 8 cores, so they run beside the tile's checks, layout
+# The top's bench, coverage and mutants take about 12 minutes on 8 cores, so they run beside the tile's checks, layout
 # and early sign-off, which get the other 7
 ci: check-tools
 	@mkdir -p $(CI_DIR)

@@ -38,6 +38,7 @@ SLVT share             at most 28% of cells              ``own-slvt``           
 Idle, two-tile power   15% and 35% of full load          ``own-power``              ``idle and partial power``
 Scan chains            at most 500 flops, within 10%     ``own-scan-chains``        ``scan chains``
 Layout report          none, report only                 ``own-layout-report``      ``layout report``
+Worst paths            none, report only                 ``own-worst-paths``        ``worst paths``
 =====================  ================================  =========================  ======================
 
 The inputs are taken from the build as the table below shows. The netlist checks read the
@@ -184,6 +185,11 @@ register clock pin) with its spread, followed by ``report_clock_skew``. The figu
 reported and not judged, because the sign-off command holds the limits on them. At the top,
 the tile copies are the tile's Liberty view, so their registers are not counted there.
 
+``scripts/worst_paths.tcl`` reads the same inputs with the SDC of each mode, one session for
+each level, mode and corner (SS, TT and FF), and lists the ten worst setup and the ten worst
+hold paths over all path groups, one a endpoint, with startpoint and endpoint. It serves the
+run records and is not judged.
+
 11 Failure Tests
 ================
 
@@ -210,6 +216,7 @@ Scan chains            chain broken by one connection                  ``FAIL``,
                                                                        63 flops on no chain
 Layout report          no sign-off outputs                             ``FAIL, missing input: .../layout/final.def``
 Layout report          ``OWN_TIMEOUT=2``                               ``FAIL, timed out after 2 s``
+Worst paths            no sign-off outputs                             ``FAIL, missing input: .../layout/final.def``
 Memory, BIST           ``MEMORY_ARGS=+sram_fault=5`` (a stuck bit in   ``FAIL, 0 of 1 runs pass on both final netlists``,
                        the model of u_bank2_1), ``MEMORY_RUNS=bist``   BIST_FAIL reads 00000020
 Scan chains            tile netlist cut after 3,000,000 characters     ``FAIL, ... the file ends inside a statement``
@@ -223,10 +230,10 @@ were run on earlier netlists and scripts.
 12 Results
 ==========
 
-Every script was run with the scripts of commit a1706f1 on the final layouts of runs 05
-and 06 (netlists of commit 88b1248). The netlist checks read the flow's final netlists of
-both levels. Flat timing, power and the layout reports read the outputs of the full
-sign-off runs ``signoff-tile-3`` and ``signoff-top-4``. Every check passes, as the table
+Every script was run by ``make signoff`` in run make-signoff-1 (commit 24c23d1, RTL of
+88b1248), from an empty build folder. The netlist checks read the flow's final netlists of
+both levels. Flat timing, power and the reports read the outputs of the full sign-off runs
+``signoff-tile-5`` and ``signoff-top-6`` of the same run. Every check passes, as the table
 below shows.
 
 ======================  =======  ==================================================================
@@ -237,11 +244,11 @@ Scan shift, top         PASS     171 of 171 chains (43 of the top, 128 through t
 Four-state, RTL         PASS     0 unknown control outputs in 397 core and 44 APB cycles
 Four-state, netlists    PASS     0 unknown control outputs in 397 core and 44 APB cycles
 Memory selects, BIST    PASS     ``bist`` and ``enables`` pass on both final netlists
-Flat timing, SS         PASS     setup WNS +7.2 ps, hold WNS +18.5 ps, TNS 0
-Flat timing, FF         PASS     setup WNS +267.6 ps, hold WNS +4.2 ps, TNS 0
-SLVT share              PASS     tile 10.0%, top 13.0%, together 10.5% of cells
-Idle power              PASS     3.4% of full load (10.222 against 302.360 mW of standard cells)
-Two-tile power          PASS     29.5% of full load (89.185 mW)
+Flat timing, SS         PASS     setup WNS +19.2 ps, hold WNS +20.0 ps, TNS 0
+Flat timing, FF         PASS     setup WNS +266.0 ps, hold WNS +11.9 ps, TNS 0
+SLVT share              PASS     tile 10.5%, top 12.1%, together 10.8% of cells
+Idle power              PASS     3.6% of full load (10.981 against 305.934 mW of standard cells)
+Two-tile power          PASS     29.6% of full load (90.409 mW)
 Scan chains             PASS     16 tile and 43 top chains of 445 to 446 flops, spread 0.2%
 ======================  =======  ==================================================================
 
@@ -251,16 +258,17 @@ utilization is that of the core outside the tiles and SRAMs.
 ===========  ======  ===========  ==========================  ==========================
 Level        Corner  Utilization  core_clk insertion, skew    apb_pclk insertion, skew
 ===========  ======  ===========  ==========================  ==========================
-tmb_tile     SS      60.5%        205 to 230 ps, 25 ps        none
-tmb_tile     FF      60.5%        115 to 134 ps, 19 ps        none
-tmb_top      SS      21.5%        416 to 687 ps, 271 ps       102 to 109 ps, 7 ps
-tmb_top      FF      21.5%        252 to 430 ps, 178 ps       55 to 61 ps, 6 ps
+tmb_tile     SS      61.5%        206 to 231 ps, 25 ps        none
+tmb_tile     FF      61.5%        116 to 135 ps, 18 ps        none
+tmb_top      SS      22.3%        422 to 685 ps, 262 ps       88 to 92 ps, 4 ps
+tmb_top      FF      22.3%        260 to 419 ps, 159 ps       48 to 52 ps, 4 ps
 ===========  ======  ===========  ==========================  ==========================
 
-The worst flat hold path at FF (+4.2 ps) lies inside the top, between two registers of the
-grad output buffer. The worst flat setup path at SS (+7.2 ps) runs from ``fwd_tvalid`` to a
-column's fwd slice, and reads about 6 ps later than in sign-off because the flat mean
-register arrival, the reference of the port budgets, also counts the tiles' registers.
-No path between the two levels is among the paths that either report lists. The power figures are estimates from one sampled slot of
-256 cycles in each window, at TT without glitch power. The four-state run covers one reset
+The worst flat hold at FF (+11.9 ps) equals the top's worst hold in sign-off, a path
+between two scan neighbours of the checkpoint store's exp stage. The worst flat setup path at SS (+19.2 ps) runs from
+``rev_tvalid`` to a column's rev slice, and reads about 5 ps later than in sign-off because
+the flat mean register arrival, the reference of the port budgets, also counts the tiles'
+registers. The worst paths of each level, mode and corner are in
+``runs/07_worst_paths.txt``. The power figures are estimates from one sampled slot of 256
+cycles in each window, at TT without glitch power. The four-state run covers one reset
 pattern only, with both domains released together.

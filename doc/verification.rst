@@ -264,12 +264,12 @@ level together:
    signoff run signoff/tmb_tile.toml --only coverage,mutants --out build/verify/tile_mut
    signoff run signoff/tmb_top.toml --only coverage,mutants --out build/verify/top_mut
 
-The figures of ``signoff run --only coverage,mutants`` at commit d01833b are
-given in the following table. The top's RTL is that of commit 88b1248, which
-registers the BIST broadcast and fail flags once a column, and the tile's is
-unchanged since its previous run. The bars are 90% of lines and branches, 26
-of 30 mutants drawn over all modules and 14 of 20 drawn in control logic. The
-top's mutant run took 24 minutes on three cores.
+The figures of the full runs signoff-tile-5 and signoff-top-6 (run
+make-signoff-1 at commit 24c23d1, RTL of commit 88b1248) are given in the
+following table. The bars are 90% of lines and branches, 26 of 30 mutants
+drawn over all modules and 14 of 20 drawn in control logic. The top's mutant
+check took 46 minutes beside the other checks of its run, and 692 s alone in
+CI.
 
 .. list-table::
    :header-rows: 1
@@ -288,14 +288,20 @@ top's mutant run took 24 minutes on three cores.
    * - ``tmb_top``
      - 100.0%
      - 99.7%
-     - 27 of 30
+     - 28 of 30
      - 15 of 20
+
+The March C- order check raised the top from 27 to 28 of 30 over all
+modules. The other survivors are those of signoff-top-5 and signoff-tile-4,
+which the sign-off command draws again from the same text. They are caught
+by the unit benches or proved below, and those benches and the proof are not
+counted by the sign-off command.
 
 The branches left are the same at both levels' runs, one arm in
 ``tmb_fp_recip`` and, at the top, one in ``tmb_apb_regs``. At commit db81b14,
-before the BIST staging, the top caught 28 of 30 and 15 of 20. The new draw
-brings in one survivor of the staging register, and the others are those
-listed below.
+before the BIST staging, the top caught 28 of 30 and 15 of 20. The staging
+brought in the survivor of its address register, bit 6 of ``out_addr``, which
+the March C- order check now catches.
 
 Before the special sequence the tile caught 18 of 30 mutants of all modules
 and the top 24 of 30. Their survivors changed only results with overflowing,
@@ -431,7 +437,7 @@ Each mutant above is applied to a copy of the RTL by a patch in
    tests/units/mutants/run_mutant.sh none tmb_tile_ctrl build/mutants/rtl
 
 The unit benches are not part of the sign-off command's mutant count, so the
-figures above stay those of the runs that drew them until the next full run.
+survivors caught there still count as survivors in the table above.
 The March C- check adds no measurable time to the top-level runs, which took
 16.5 s together in ``signoff run --only design,bench`` at commit dd487f8
 against 14.4 s in signoff-top-5, with other runs on the machine.

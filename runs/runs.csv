@@ -26,3 +26,5 @@ signoff-top-5,a1706f1,tmb_top,GDS,+13.0,0,+4.2,0,0,207914,"SIGNOFF PASS: IR 1.42
 route-4,5856409,tmb_tile,GDS,+31.2,0,+16.7,0,,,"hold margin 20 ps in repair; slack check signoff-tile-only-2 at 211b8b9; flow's extraction +22.4 setup, +14.5 hold (was +28.1, +5.4); two builds from the floorplan byte-identical"
 route-4,5856409+,tmb_top,GDS,+63.6,,-14.4,0,0,,"hold margin 15 ps in repair (not committed): the global-route setup repair took out 5,594 buffers and left stream input hold at -14.4 ps FF, -25.6 ps SS (flow's extraction)"
 route-5,211b8b9,tmb_top,GDS,+23.9,0,+11.9,0,0,,"hold repair to 10 ps on the extracted routed top in the final stage (67 endpoints, 4,129 buffers, 0 router violations); slack check signoff-top-only-2"
+signoff-tile-5,24c23d1,tmb_tile,GDS,+31.2,0,+16.7,0,0,14577,"make-signoff-1 from an empty build folder: SIGNOFF PASS, IR 0.19% VDD and 0.20% VSS, 34.6 mW"
+signoff-top-6,24c23d1,tmb_top,GDS,+23.9,0,+11.9,0,0,207914,"make-signoff-1: SIGNOFF PASS, IR 1.43% VDD and 1.58% VSS, 362.3 mW, mutants 28 of 30 and 15 of 20; own scripts all pass, flat setup +19.2 ps"

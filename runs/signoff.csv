@@ -1,18 +1,18 @@
 name,figure,value
 tmb_tile,bench_load_end_ns,18548
 tmb_tile,bench_load_start_ns,6.561
-tmb_tile,cell_area_um2,8488.21
+tmb_tile,cell_area_um2,8632.79
 tmb_tile,core_area_um2,14041.6
 tmb_tile,die_area_um2,14577.2
 tmb_tile,excepted_endpoints,0
 tmb_tile,exceptions,4
-tmb_tile,hold_slack_ns,0.003334
+tmb_tile,hold_slack_ns,0.016655
 tmb_tile,period_ns,1.111
-tmb_tile,power_mw,34.2761
-tmb_tile,setup_slack_ns,0.038895
+tmb_tile,power_mw,34.5644
+tmb_tile,setup_slack_ns,0.031246
 tmb_tile,synth_cells,55428
 tmb_tile,timed_endpoints,29744
-tmb_tile,wire_length_um,280133
+tmb_tile,wire_length_um,281219
 tmb_top,bench_cycles,16467
 tmb_top,bench_idle_end_ns,4541.46
 tmb_top,bench_idle_start_ns,1208.9
@@ -20,16 +20,16 @@ tmb_top,bench_load_end_ns,37509.3
 tmb_top,bench_load_start_ns,1214.02
 tmb_top,bench_partial_end_ns,23526.2
 tmb_top,bench_partial_start_ns,5526.92
-tmb_top,cell_area_um2,15139.8
+tmb_top,cell_area_um2,15699.5
 tmb_top,core_area_um2,203913
 tmb_top,die_area_um2,207914
 tmb_top,excepted_endpoints,594
 tmb_top,exceptions,22
-tmb_top,hold_slack_ns,0.00415
+tmb_top,hold_slack_ns,0.011877
 tmb_top,max_delays_ns,11.111
 tmb_top,period_ns,1.111
-tmb_top,power_mw,358.921
-tmb_top,setup_slack_ns,0.013028
+tmb_top,power_mw,362.267
+tmb_top,setup_slack_ns,0.023897
 tmb_top,synth_cells,47769
 tmb_top,timed_endpoints,89099
-tmb_top,wire_length_um,1.29186e+06
+tmb_top,wire_length_um,1.30128e+06

@@ -12,73 +12,78 @@ is specified in `doc/specification.rst` and its ports and registers in
 
 ![Routed top level with its eight tiles](doc/images/tmb_top.png)
 
-The picture shows the routed top of run `signoff-top-5` (layout of commit
-a1706f1), with supply wires hidden (`flow/scripts/save_picture.tcl`).
+The picture shows the routed top of run make-signoff-1 (commit 24c23d1),
+with supply wires hidden (`flow/scripts/save_picture.tcl`).
 
 ## Status
 
-Both levels are routed and have GDS, and both are signed off by the
-sign-off command: the tile's full, recording run `signoff-tile-4` and the
-top's full, recording run `signoff-top-5` gave `SIGNOFF PASS`. The project's
-own sign-off scripts all pass on the same layouts. `signoff/pending` is
-empty. The RTL is frozen at commit 88b1248 (Specification, RTL Freeze).
+Both levels are signed off. One `make signoff` from an empty build folder
+(run make-signoff-1, commit 24c23d1) rebuilt synthesis, both layouts and the
+tile's views from the committed files, and gave `SIGNOFF PASS` at the tile
+(`signoff-tile-5`) and at the top (`signoff-top-6`), with every own script
+passing (`runs/07_clean_signoff.rst`). `signoff/pending` is empty. The RTL is
+frozen at commit 88b1248 (Specification, RTL Freeze). The commits after
+24c23d1 change no input of synthesis, layout or sign-off: they add the
+formal proof of one mutant, make targets, documents and run records.
 
 Closed:
 
 - RTL of every unit at full size, the reference model, both testbenches
   (12 top runs and 3 tile runs) and the control units' benches, all passing.
 - Synthesis, floorplan, power grid, scan insertion and stitching, clock tree,
-  routing and GDS of both levels at 1.111 ns, placed timing within the period
-  at both levels (tile +19.9 ps, top +74.5 ps at SS).
-- Static drop at the top, 1.42% on VDD and 1.56% on VSS against 1.8%, on a
-  denser M8 and M9 mesh (`runs/05_top_closure.rst`).
-- Slew on a detoured net and setup on the stream input paths, repaired on the
-  routed top in the flow's final stage (`runs/05_top_closure.rst`,
-  `runs/06_port_hold_trim.rst`).
+  routing and GDS of both levels at 1.111 ns, inside the frozen outlines
+  (die-area goals of 14,600 um2 and 208,000 um2).
+- Static drop at the top, 1.43% on VDD and 1.58% on VSS against 1.8%, on the
+  M8 and M9 mesh (`runs/05_top_closure.rst`).
+- Hold margins: the tile's repair keeps 20 ps, and the top's final stage
+  repairs hold on the extracted routed wires, which took hold from +3.3 to
+  +16.7 ps in the tile and from +4.2 to +11.9 ps at the top.
+- Repeatable builds: each level's stamp counts only its own inputs and every
+  GDS has one fixed header date. Three builds of the tile and two of the top
+  gave byte-identical GDS, DEF and netlists.
+- Every mutant survivor of the sign-off command has a unit bench that fails
+  on it, a March C- order check in the top bench, an induction proof
+  (`make proofs`), or an argument with the check that shows its premise
+  (`doc/verification.rst`, section 6).
 
 Open or thin:
 
-- Timing margins are small: setup +13.0 ps at SS and hold +4.2 ps at FF at the
-  top, hold +3.3 ps at FF in the tile, and flat setup +7.2 ps at SS. The
-  flat timing of both levels reads port paths 6 ps later than sign-off,
-  because its port reference also counts the tiles' registers.
-- Top mutants: 27 of 30 and 15 of 20 control mutants are caught (limits 85%
-  and 70%); the survivors are listed in `doc/verification.rst`.
 - The SRAM timing and power views are typical only, so paths and power that
   touch the SRAMs are estimates.
-- The design holds 586,902 cells with its eight tiles, against the planned
-  size of about 225,000 placed cells (26,000 a tile), because a one-lane tile
-  synthesizes to 55,428 cells (`runs/01_first_synthesis.rst`). The cell
-  limits are now twice each level's synthesized count.
+- The design holds 608,768 placed cells with its eight tiles (61,995 a tile
+  and 112,808 in the top, without tap, fill and decap cells), against the
+  first plan of about 225,000 placed cells (26,000 a tile), because a
+  one-lane tile synthesizes to 55,428 cells (`runs/01_first_synthesis.rst`).
+  The cell limits are twice each level's synthesized count.
+- The sign-off command counts only its own benches, so the top's survivors
+  caught by unit benches still count: 28 of 30 and 15 of 20 (bars 26 and 14).
+- The tightest class is the top's handshake fanout, `fwd_tvalid` and
+  `rev_tvalid` to the column slices, at +23.8 ps at SS
+  (`runs/07_worst_paths.txt`).
 
 ## Targets and measured results
 
-The table gives the specification's targets with the figures measured at the
-final layouts. Each figure names its run, which is recorded in `runs/`.
+The table gives the specification's targets with the figures of run
+make-signoff-1 at commit 24c23d1. Its sign-off figures are in
+`runs/signoff.csv`, and its record is `runs/07_clean_signoff.rst`.
 
 | Target | Limit | Tile | Top | Run |
 |---|---|---|---|---|
-| Core clock at SS, setup | 1.111 ns, slack >= 0 | +38.9 ps | +13.0 ps | signoff-tile-4, signoff-top-5 |
-| Hold, all corners | slack >= 0 | +3.3 ps | +4.2 ps | signoff-tile-4, signoff-top-5 |
-| Placed timing at SS | WNS >= -55 ps | +19.9 ps | +74.5 ps | place-1, place-2 |
-| Sequence time | about 17,000 cycles | - | 16,467 cycles | signoff-top-5 bench |
-| Static IR drop | 1.8% (top), 3% with 1.25x load | 0.19% | 1.42% VDD, 1.56% VSS | signoff-tile-4, signoff-top-5 |
-| Router violations, DRC | 0 | 0, passed | 0, passed | signoff-tile-4, signoff-top-5 |
-| Coverage, lines and branches | 90% | 99.7%, 99.5% | 100%, 99.7% | signoff-tile-4, signoff-top-5 |
-| Mutants caught, all and control | 85%, 70% | 29 of 30, 20 of 20 | 27 of 30, 15 of 20 | signoff-tile-4, signoff-top-5 |
-| Synthesized cells | 111,000 tile, 96,000 top (1.5 times in sign-off) | 55,428 | 47,769 | signoff-tile-4, signoff-top-5 |
-| Die area | 14,600 um2 tile, 208,000 um2 top | 14,577 um2 | 207,914 um2 | signoff-tile-4, signoff-top-5 |
+| Core clock at SS, setup | 1.111 ns, slack >= 0 | +31.2 ps | +23.9 ps | signoff-tile-5, signoff-top-6 |
+| Hold, all corners | slack >= 0 | +16.7 ps | +11.9 ps | signoff-tile-5, signoff-top-6 |
+| Sequence time | about 17,000 cycles | - | 16,467 cycles | signoff-top-6 bench |
+| Static IR drop | 1.8% (top), 3% with 1.25x load | 0.19% VDD, 0.20% VSS | 1.43% VDD, 1.58% VSS | signoff-tile-5, signoff-top-6 |
+| Router violations, DRC | 0 | 0, passed | 0, passed | signoff-tile-5, signoff-top-6 |
+| Coverage, lines and branches | 90% | 99.7%, 99.5% | 100%, 99.7% | signoff-tile-5, signoff-top-6 |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 28 of 30, 15 of 20 | signoff-tile-5, signoff-top-6 |
+| Synthesized cells | 111,000 tile, 96,000 top (1.5 times in sign-off) | 55,428 | 47,769 | signoff-tile-5, signoff-top-6 |
+| Die area | 14,600 um2 tile, 208,000 um2 top | 14,577 um2 | 207,914 um2 | signoff-tile-5, signoff-top-6 |
 | Scan chains | 500 flops, within 10% | 16 chains of 445 or 446 | 43 chains of 445 or 446, spread 0.2%; all 171 shift | own-scan-chains, own-scan-shift |
-| Flat timing of both levels | slack >= 0 | - | SS setup +7.2 ps, hold +18.5 ps; FF hold +4.2 ps | own-flat-timing |
-| SLVT share | 28% of cells | 10.0% | 13.0% (10.5% together) | own-slvt |
-| Idle and two-tile power | 15%, 35% of full load | - | 3.4%, 29.5% (estimates, sampled at TT) | own-power |
-| Full-load power (TT) | none | 34.3 mW | 358.9 mW | signoff-tile-4, signoff-top-5 |
-
-Runs `signoff-tile-4` and `signoff-top-5` are full, recording runs of
-`signoff run` on the layouts of commit a1706f1, whose RTL is that of commit
-88b1248. Their figures are in `runs/signoff.csv`. The own checks (`make
-own-checks`, `doc/signoff_scripts.rst`) read the outputs of `signoff-tile-3`
-and `signoff-top-4`, which judged the same layouts.
+| Flat timing of both levels | slack >= 0 | - | SS setup +19.2 ps, hold +20.0 ps; FF hold +11.9 ps | own-flat-timing |
+| SLVT share | 28% of cells | 10.5% | 12.1% (10.8% together) | own-slvt |
+| Idle and two-tile power | 15%, 35% of full load | - | 3.6%, 29.6% (estimates, sampled at TT) | own-power |
+| Full-load power (TT) | none | 34.6 mW | 362.3 mW | signoff-tile-5, signoff-top-6 |
+| CI time | about 20 minutes | - | 697 s for `.ci/run` on a clean clone of 24c23d1 | CI measurement |
 
 ## Building and testing
 
@@ -93,7 +98,9 @@ files. `build/` may be a link to a cache folder.
 | `make synth` | netlists of both levels |
 | `make tile-final tile-views` | routed tile, GDS and its LEF and Liberty views, one corner a session |
 | `make top-final` | routed top and its merged GDS |
-| `make signoff` | full sign-off of both levels, then the project's own scripts |
+| `make signoff` | full sign-off of both levels, then the project's own scripts (`SIGNOFF_FLAGS=--record` records the figures); about 105 minutes |
+| `make units` | the control units' benches in the simulator |
+| `make proofs` | the induction proof of the exp shift mutant (about a minute) |
 | `make views` | the hand-off views of both levels |
 
 `.ci/run` installs what CI needs and calls `make ci`.
