@@ -85,8 +85,9 @@ keeps ``ECO_HOLD_SETUP_KEEP`` = 10 ps, and routes the changed nets again:
    final_eco: 7840 nets routed again
    [INFO DRT-0199]   Number of violations = 0.
 
-Setup at SS gained because the new tile views and the rebuilt top placed the
-stream input paths differently. The handshake fanout (``fwd_tvalid`` and
+Setup at SS rose as well, from +13.0 to +23.9 ps. The tile's new views and
+the top's final-stage hold repair came into this layout together, and which
+of the two moved the stream input paths was not isolated. The handshake fanout (``fwd_tvalid`` and
 ``rev_tvalid`` to the column slices) is still the top's worst setup class,
 but at +23.8 ps it is no longer within 5 ps of zero, and it was left as it is.
 
