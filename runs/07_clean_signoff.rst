@@ -278,10 +278,27 @@ mutants, 7 for the tile branch beside it), took 697 s, under the 20 minutes
 that the specification aims at. The top's mutant check was the longest part
 (692 s).
 
-7 Not Checked
+7 Repeat at the Last Commit
+===========================
+
+Run make-signoff-2 repeated ``make signoff SIGNOFF_FLAGS=--record`` at commit
+8d30be8, the last commit before this record's update, again from a new,
+empty cache folder. It took 117 minutes (top sign-off 72 minutes, own
+scripts 25). Both levels gave ``SIGNOFF PASS`` (signoff-tile-6 and
+signoff-top-7), every own script passed with the same verdict lines, and
+``runs/signoff.csv`` was written with the same figures. The tile's GDS and the
+top's GDS, DEF and netlist had the sha256 sums of section 2, a fourth build
+of the tile and a third of the top.
+
+.. code-block:: text
+
+   03:23:45 SIGNOFF PASS tmb_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   04:41:41 SIGNOFF PASS tmb_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   rc=0 seconds=7035
+
+8 Not Checked
 =============
 
 - The SRAM views are typical only, so SRAM paths and power are estimates.
-- The commits after 24c23d1 add the formal proof of one mutant, make targets
-  for the unit benches and the proof, documents and this record. None of
-  them is an input of synthesis, layout or sign-off.
+- The proof of the exp shift mutant and the unit benches run outside the
+  sign-off command, which does not count them.

@@ -28,3 +28,5 @@ route-4,5856409+,tmb_top,GDS,+63.6,,-14.4,0,0,,"hold margin 15 ps in repair (not
 route-5,211b8b9,tmb_top,GDS,+23.9,0,+11.9,0,0,,"hold repair to 10 ps on the extracted routed top in the final stage (67 endpoints, 4,129 buffers, 0 router violations); slack check signoff-top-only-2"
 signoff-tile-5,24c23d1,tmb_tile,GDS,+31.2,0,+16.7,0,0,14577,"make-signoff-1 from an empty build folder: SIGNOFF PASS, IR 0.19% VDD and 0.20% VSS, 34.6 mW"
 signoff-top-6,24c23d1,tmb_top,GDS,+23.9,0,+11.9,0,0,207914,"make-signoff-1: SIGNOFF PASS, IR 1.43% VDD and 1.58% VSS, 362.3 mW, mutants 28 of 30 and 15 of 20; own scripts all pass, flat setup +19.2 ps"
+signoff-tile-6,8d30be8,tmb_tile,GDS,+31.2,0,+16.7,0,0,14577,"make-signoff-2 from an empty build folder: SIGNOFF PASS, figures and GDS equal to signoff-tile-5"
+signoff-top-7,8d30be8,tmb_top,GDS,+23.9,0,+11.9,0,0,207914,"make-signoff-2: SIGNOFF PASS, figures and GDS equal to signoff-top-6; own scripts all pass"

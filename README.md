@@ -22,9 +22,10 @@ Both levels are signed off. One `make signoff` from an empty build folder
 tile's views from the committed files, and gave `SIGNOFF PASS` at the tile
 (`signoff-tile-5`) and at the top (`signoff-top-6`), with every own script
 passing (`runs/07_clean_signoff.rst`). `signoff/pending` is empty. The RTL is
-frozen at commit 88b1248 (Specification, RTL Freeze). The commits after
-24c23d1 change no input of synthesis, layout or sign-off: they add the
-formal proof of one mutant, make targets, documents and run records.
+frozen at commit 88b1248 (Specification, RTL Freeze). The same command at
+the issue's last commit, 8d30be8 (run make-signoff-2, `signoff-tile-6` and
+`signoff-top-7`), again from an empty build folder, passed with the same
+figures and byte-identical GDS at both levels.
 
 Closed:
 
