@@ -23,7 +23,7 @@ tile's views from the committed files, and gave `SIGNOFF PASS` at the tile
 (`signoff-tile-5`) and at the top (`signoff-top-6`), with every own script
 passing (`runs/07_clean_signoff.rst`). `signoff/pending` is empty. The RTL is
 frozen at commit 88b1248 (Specification, RTL Freeze). The same command at
-the issue's last commit, 8d30be8 (run make-signoff-2, `signoff-tile-6` and
+commit 8d30be8, after which only run records and this README changed (run make-signoff-2, `signoff-tile-6` and
 `signoff-top-7`), again from an empty build folder, passed with the same
 figures and byte-identical GDS at both levels.
 
