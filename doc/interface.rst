@@ -253,11 +253,122 @@ as ``TOP_CHAINS + 8 * TILE_CHAINS``.
 
 Every output is driven from a register, and every stream and APB input is
 captured in a register at its first edge. The stream ports lie on the south
-edge with channel 0 at the west end, and the other ports on the west edge.
+edge with channel 0 at the west end, and the other ports on the west edge
+(section 2.1).
 ``scan_in[TOP_CHAINS + j * TILE_CHAINS +: TILE_CHAINS]`` and the same slice of
 ``scan_out`` belong to the chains of ``u_tile<j>``, and the lowest
 ``TOP_CHAINS`` bits to the top's own chains. In functional mode ``scan_en``
 and ``test_mode`` are low.
+
+2.1 Pin Order
+-------------
+
+The stream pins are on M5 along the south edge, in the lane order of section
+3.2. The checkpoint lanes come first at the west end, and the fwd, rev and
+grad lanes 4i to 4i + 3 lie under column i, lane by lane, so channel 0 of
+every half enters at the west end of its stream. The fwd, rev and grad
+handshakes enter in the channel between columns 1 and 2, near the middle of the
+edge, because each of them reaches all four columns in the same cycle. The
+clock, reset, APB, interrupt and test pins are on M4 along the west edge,
+below the checkpoint SRAMs, with the scan pins last in chain order.
+
+The pins are placed in the order of the following table, from the west end of
+the south edge and from the south end of the west edge. A row with an entry
+under "Repeated for" is repeated for each value of its index in ascending
+order, and its pins follow one another within each repetition. The supply
+pins are straps of the power grid and are not listed. Every other port
+appears exactly once. The pin table of the hand-off views is written from the
+final layout and checked against this order.
+
+.. list-table::
+   :header-rows: 1
+   :name: pin-order-tmb_top
+   :widths: 8 7 13 38 11 23
+
+   * - Edge
+     - Layer
+     - Repeated for
+     - Pins
+     - Bit order
+     - Placement
+   * - south
+     - M5
+     - l = 0 to 1
+     - ``ckpt_tdata[64l+63:64l]``
+     - lowest first
+     - checkpoint lanes, pass channels 2m and 2m + 1
+   * - south
+     - M5
+     -
+     - ``ckpt_tlast``, ``ckpt_tready``, ``ckpt_tuser``, ``ckpt_tvalid``
+     -
+     - checkpoint handshake
+   * - south
+     - M5
+     - l = 0 to 3
+     - ``fwd_tdata[32l+31:32l]``, ``rev_tdata[48l+47:48l]``,
+       ``grad_tdata[32l+31:32l]``
+     - lowest first
+     - under column 0
+   * - south
+     - M5
+     - l = 4 to 7
+     - ``fwd_tdata[32l+31:32l]``, ``rev_tdata[48l+47:48l]``,
+       ``grad_tdata[32l+31:32l]``
+     - lowest first
+     - under column 1
+   * - south
+     - M5
+     -
+     - ``fwd_tlast``, ``fwd_tready``, ``fwd_tvalid``, ``rev_tlast``,
+       ``rev_tready``, ``rev_tvalid``, ``grad_tlast``, ``grad_tready``,
+       ``grad_tuser``, ``grad_tvalid``
+     -
+     - channel between columns 1 and 2
+   * - south
+     - M5
+     - l = 8 to 11
+     - ``fwd_tdata[32l+31:32l]``, ``rev_tdata[48l+47:48l]``,
+       ``grad_tdata[32l+31:32l]``
+     - lowest first
+     - under column 2
+   * - south
+     - M5
+     - l = 12 to 15
+     - ``fwd_tdata[32l+31:32l]``, ``rev_tdata[48l+47:48l]``,
+       ``grad_tdata[32l+31:32l]``
+     - lowest first
+     - under column 3
+   * - west
+     - M4
+     -
+     - ``core_rst_n``, ``core_clk``, ``apb_presetn``, ``apb_pclk``
+     -
+     - clocks and resets, at the south end
+   * - west
+     - M4
+     -
+     - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     -
+     - APB controls
+   * - west
+     - M4
+     -
+     - ``apb_paddr[11:0]``, ``apb_pwdata[31:0]``, ``apb_prdata[31:0]``
+     - lowest first
+     - APB address and data
+   * - west
+     - M4
+     -
+     - ``apb_pready``, ``apb_pslverr``, ``irq``, ``test_mode``, ``scan_en``
+     -
+     - APB response, interrupt and test controls
+   * - west
+     - M4
+     - k = 0 to 170
+     - ``scan_in[k]``, ``scan_out[k]``
+     -
+     - scan chain k, for ``SCAN_PORTS`` = 171
 
 3 Streams
 =========
@@ -874,3 +985,76 @@ a pass's last gradient token, ``out_par_valid`` and ``out_par_data`` carry
 channels 0 to 3 in four consecutive tile cycles, channel n
 ``TILE_PAR_LATENCY`` tile cycles after the input register captured channel n
 of that token. The latencies are set in ``rtl/tmb_pkg.sv``.
+
+7.1 Tile Pin Order
+------------------
+
+The tile's pins are on M5 along its south edge, which faces the top's
+streams, and on M4 along its east edge, which faces its two banks. On the
+south edge the scan, control and recompute pins lie west of ``core_clk``,
+which is at the middle of the edge, and the gradient input and the results
+east of it. Each bank pin on the east edge is level with the SRAM pin that it
+drives or receives, bank 0 below bank 1.
+
+The pins are placed in the order of the following table, from the west end of
+the south edge and from the south end of the east edge. The columns are read
+as in section 2.1, and ``TILE_CHAINS`` is 16.
+
+.. list-table::
+   :header-rows: 1
+   :name: pin-order-tmb_tile
+   :widths: 8 7 13 38 11 23
+
+   * - Edge
+     - Layer
+     - Repeated for
+     - Pins
+     - Bit order
+     - Placement
+   * - south
+     - M5
+     - k = 0 to 15
+     - ``scan_in[k]``, ``scan_out[k]``
+     -
+     - scan chain k, at the west end
+   * - south
+     - M5
+     -
+     - ``scan_en``, ``test_mode``, ``core_rst_n``
+     -
+     - test controls and reset
+   * - south
+     - M5
+     -
+     - ``ctl_channel[1:0]``, ``ctl_gr_chunk_first``, ``ctl_gr_pass``,
+       ``ctl_gr_pass_first``, ``ctl_gr_pass_last``, ``ctl_gr_valid``,
+       ``ctl_rc_chunk_first``, ``ctl_rc_pass``, ``ctl_rc_pass_first``,
+       ``ctl_rc_valid``, ``ctl_slot_start``
+     - lowest first
+     - token controls
+   * - south
+     - M5
+     -
+     - ``in_param[63:0]``, ``in_rc_ckpt[63:0]``, ``in_rc_data[31:0]``
+     - lowest first
+     - recompute inputs
+   * - south
+     - M5
+     -
+     - ``core_clk``
+     -
+     - middle of the edge
+   * - south
+     - M5
+     -
+     - ``in_gr_data[47:0]``, ``out_gr_data[31:0]``, ``out_gr_valid``,
+       ``out_par_data[63:0]``, ``out_par_valid``
+     - lowest first
+     - gradient input and results
+   * - east
+     - M4
+     - j = 0 to 1
+     - ``bank<j>_rdata[63:0]``, ``bank<j>_wdata[63:0]``,
+       ``bank<j>_addr[7:0]``, ``bank<j>_we``, ``bank<j>_ce``
+     - lowest first
+     - bank j, level with its SRAM pins
