@@ -81,21 +81,43 @@ proofs:
 
 VIEWS_DIR := build/views
 MODE_SDCS := $(foreach level,tmb_tile tmb_top,$(foreach mode,func shift,constraints/$(level)_$(mode).sdc))
+VIEW_REPORTS = $(SIGNOFF_OUT)/tmb_tile/report.json $(SIGNOFF_OUT)/tmb_top/report.json
 
-# Each level's GDS, netlist and SPEF, the tile's LEF and Liberty for the top, the top's for the chip
-views: tile-final tile-views top-final top-views
-	@test -n "$(TOP_ABSTRACT_FILES)" || { echo "views: the layout names no LEF or Liberty of the top"; exit 1; }
+# Each level's GDS, netlist and SPEF, the tile's LEF and Liberty for the top, the top's for the chip, the pin order
+# and the power reports. The power reports need a full sign-off and the own power check, which run here when
+# their reports are missing or older than the layout. The constraints go as written, which read the sign-off's
+# procedures, and as resolved against the routed levels.
+.PHONY: views views-inputs
+views-inputs: tile-final tile-views top-final top-views mode-sdcs
+	@test $(SIGNOFF_OUT)/tmb_tile/report.json -nt $(TILE_FINAL_GDS) || $(MAKE) --no-print-directory signoff-tile
+	@test $(SIGNOFF_OUT)/tmb_top/report.json -nt $(TOP_FINAL_GDS) || $(MAKE) --no-print-directory signoff-top
+	@for window in $(POWER_WINDOWS); do \
+	  test $(POWER_DIR)/$$window.rpt -nt $(SIGNOFF_OUT)/tmb_top/report.json || { $(MAKE) --no-print-directory own-power; break; }; \
+	done
+
+views: views-inputs
 	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)/sdc
 	cp $(TILE_FINAL_GDS) $(VIEWS_DIR)/tmb_tile.gds
 	cp $(TILE_FINAL_V) $(VIEWS_DIR)/tmb_tile.v
-	cp $(TILE_RESULTS)/6_final.spef $(VIEWS_DIR)/tmb_tile.spef
 	cp $(TILE_VIEW_FILES) $(VIEWS_DIR)/
 	cp $(TOP_FINAL_GDS) $(VIEWS_DIR)/tmb_top.gds
 	cp $(TOP_FINAL_V) $(VIEWS_DIR)/tmb_top.v
-	cp $(TOP_RESULTS)/6_final.spef $(VIEWS_DIR)/tmb_top.spef
 	cp $(TOP_ABSTRACT_FILES) $(VIEWS_DIR)/
+	@# The kit's extraction rules hold one process corner, so both corners carry the same extraction
+	for corner in slow fast; do \
+	  cp $(TILE_RESULTS)/6_final.spef $(VIEWS_DIR)/tmb_tile_$$corner.spef && \
+	  cp $(TOP_RESULTS)/6_final.spef $(VIEWS_DIR)/tmb_top_$$corner.spef || exit 1; \
+	done
 	cp $(MODE_SDCS) $(VIEWS_DIR)/sdc/
-	ls -l $(VIEWS_DIR) $(VIEWS_DIR)/sdc
+	mkdir -p $(VIEWS_DIR)/sdc/written && cp $(MODE_SDC_FILES) $(VIEWS_DIR)/sdc/written/
+	python3 scripts/pin_order.py --level tmb_tile --def $(TILE_FINAL_DEF) --doc doc/interface.rst \
+	  --table $(VIEWS_DIR)/tmb_tile_pins.csv
+	python3 scripts/pin_order.py --level tmb_top --def $(TOP_FINAL_DEF) --doc doc/interface.rst \
+	  --table $(VIEWS_DIR)/tmb_top_pins.csv
+	python3 scripts/views_power.py --reports $(VIEW_REPORTS) --gds $(TILE_FINAL_GDS) $(TOP_FINAL_GDS) \
+	  --power $(POWER_DIR) --out $(VIEWS_DIR)/power
+	python3 scripts/views_manifest.py --views $(VIEWS_DIR)
+	cat $(VIEWS_DIR)/MANIFEST.txt
 
 # ----------------------------------------------------------------------------
 # CI
@@ -130,6 +152,7 @@ ci-layout: tile-gpl
 	$(call run_equivalence,tmb_tile,$(TILE_PLACED_V),tmb_tile_placed)
 	@test -n "$(FLOORPLAN_CHECK)" || { echo "ci: no floorplan check is defined"; exit 1; }
 	$(FLOORPLAN_CHECK)
+	tests/views/pin_order_swap.sh $(TILE_PLACED_DEF)
 
 # The committed bump points must follow the outline in the floorplan settings
 ci-bumps: bumps

@@ -41,8 +41,12 @@ set_max_transition 250 [current_design]
 # Port drivers and loads
 # ----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {core_clk apb_pclk}]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+# The top's timing views are written with top_views set and no drivers, because a driver would be counted into
+# every arc that the chip reads
+if {![info exists ::top_views]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {core_clk apb_pclk}]
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+}
 set_load 4.0 [all_outputs]
 
 source /opt/signoff/sdc.tcl
@@ -140,12 +144,15 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_pclk]
 # ----------------------------------------------------------------------------
 
 # Sign-off holds the scan ports constant in functional mode and moves them only in shift, at 10 ns, so layout
-# times their setup over nine core periods and repairs their hold at the launching edge
-set_multicycle_path -setup 9 -from [get_ports {scan_en test_mode scan_in[*]}]
-# Hold stays at the launching edge of the nine-period setup above
-set_multicycle_path -hold  8 -from [get_ports {scan_en test_mode scan_in[*]}]
+# times their setup over nine core periods and repairs their hold at the launching edge. The timing views leave
+# these out, so that the chip times the scan pins by their real arcs.
+if {![info exists ::top_views]} {
+  set_multicycle_path -setup 9 -from [get_ports {scan_en test_mode scan_in[*]}]
+  # Hold stays at the launching edge of the nine-period setup above
+  set_multicycle_path -hold  8 -from [get_ports {scan_en test_mode scan_in[*]}]
 
-# Scan outputs are observed only in shift, at 10 ns
-set_multicycle_path -setup 9 -to [get_ports scan_out[*]]
-# Hold stays at the launching edge of the nine-period setup above
-set_multicycle_path -hold  8 -to [get_ports scan_out[*]]
+  # Scan outputs are observed only in shift, at 10 ns
+  set_multicycle_path -setup 9 -to [get_ports scan_out[*]]
+  # Hold stays at the launching edge of the nine-period setup above
+  set_multicycle_path -hold  8 -to [get_ports scan_out[*]]
+}

@@ -178,6 +178,26 @@ top-final: top-route
 	$(call layout_make,tmb_top) finish
 	$(call fix_gds_dates,tmb_top)
 
+# One session a corner, from the routed top
+TOP_VIEWS          := $(LAYOUT_ROOT)/tmb_top/views
+TOP_LEF            := $(TOP_VIEWS)/tmb_top.lef
+TOP_ABSTRACT_FILES := $(TOP_LEF) $(foreach corner,slow typical fast,$(TOP_VIEWS)/tmb_top_$(corner).lib)
+
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(TILE_VIEW_FILES)
+	$(call layout_make,tmb_top) finish
+	$(call fix_gds_dates,tmb_top)
+
+$(TOP_VIEWS)/inputs.sha256: FORCE
+	$(call content_stamp,flow/scripts/top_views.tcl $(TOP_SDC),threads $(LAYOUT_THREADS))
+
+$(TOP_VIEWS)/tmb_top_%.lib: $(TOP_RESULTS)/6_final.odb $(TOP_VIEWS)/inputs.sha256
+	$(call layout_run,tmb_top,top_views.tcl,views_$*,CORNERS=$* VIEW_DIR=$(TOP_VIEWS))
+
+$(TOP_LEF): $(TOP_VIEWS)/tmb_top_slow.lib
+
+.PHONY: top-views
+top-views: $(TOP_ABSTRACT_FILES)
+
 top-clean-%:
 	$(call layout_make,tmb_top) clean_$*
 
@@ -210,3 +230,20 @@ pictures:
 	mkdir -p $(LAYOUT_ROOT)/pictures
 	$(call layout_picture,tmb_tile_place,$(LAYOUT_ROOT)/tmb_tile/tmb_tile_place.def,$(SRAM_LEFS))
 	$(call layout_picture,tmb_top_place,$(LAYOUT_ROOT)/tmb_top/tmb_top_place.def,$(SRAM_LEFS) $(TILE_LEF))
+
+# ----------------------------------------------------------------------------
+# Constraints of each mode, written out against the routed levels
+# ----------------------------------------------------------------------------
+MODE_SDC_FILES = $(foreach level,tmb_tile tmb_top,$(foreach mode,func shift,$(LAYOUT_ROOT)/$(level)/sdc/$(level)_$(mode).sdc))
+
+$(LAYOUT_ROOT)/%/sdc/inputs.sha256: FORCE
+	$(call content_stamp,flow/scripts/mode_sdc.tcl constraints/$*_func.sdc constraints/$*_shift.sdc,slow)
+
+$(LAYOUT_ROOT)/tmb_tile/sdc/tmb_tile_%.sdc: $(TILE_RESULTS)/6_final.odb $(LAYOUT_ROOT)/tmb_tile/sdc/inputs.sha256
+	$(call layout_run,tmb_tile,mode_sdc.tcl,sdc_$*,CORNERS=slow MODE_SDC=$(CURDIR)/constraints/tmb_tile_$*.sdc MODE_SDC_OUT=$@)
+
+$(LAYOUT_ROOT)/tmb_top/sdc/tmb_top_%.sdc: $(TOP_RESULTS)/6_final.odb $(LAYOUT_ROOT)/tmb_top/sdc/inputs.sha256
+	$(call layout_run,tmb_top,mode_sdc.tcl,sdc_$*,CORNERS=slow MODE_SDC=$(CURDIR)/constraints/tmb_top_$*.sdc MODE_SDC_OUT=$@)
+
+.PHONY: mode-sdcs
+mode-sdcs: $(MODE_SDC_FILES)
