@@ -39,7 +39,18 @@ Idle, two-tile power   15% and 35% of full load          ``own-power``          
 Scan chains            at most 500 flops, within 10%     ``own-scan-chains``        ``scan chains``
 Layout report          none, report only                 ``own-layout-report``      ``layout report``
 Worst paths            none, report only                 ``own-worst-paths``        ``worst paths``
+Pin order              the interface's pin order         ``views``                  ``pin order LEVEL``
+Power views            reports of the GDS handed off     ``views``                  ``power views``
 =====================  ================================  =========================  ======================
+
+The last two run when the hand-off views are built. ``scripts/pin_order.py`` reads the
+final DEF of a level and writes every port's edge, layer, position and order along its edge
+to the views, and it fails on any port that differs from the pin order of the Engine
+Interface Specification, sections 2.1 and 7.1. ``tests/views/pin_order_swap.sh`` swaps two
+neighbouring pins in a copy of a DEF and expects that failure, and CI runs it on the placed
+tile. ``scripts/views_power.py`` gathers the window power reports and each level's rail
+drops, and fails unless both sign-off reports passed on the very GDS that the views carry
+and the window reports are newer than the top's sign-off.
 
 The inputs are taken from the build as the table below shows. The netlist checks read the
 flow's final netlists (``TILE_FINAL_V`` and ``TOP_FINAL_V`` of ``flow/flow.mk``). Timing,
@@ -221,11 +232,19 @@ Memory, BIST           ``MEMORY_ARGS=+sram_fault=5`` (a stuck bit in   ``FAIL, 0
                        the model of u_bank2_1), ``MEMORY_RUNS=bist``   BIST_FAIL reads 00000020
 Scan chains            tile netlist cut after 3,000,000 characters     ``FAIL, ... the file ends inside a statement``
 SLVT share             no tile netlist                                 ``FAIL, missing input: ...``
+Pin order              final top DEF with rev_tdata[354] and [355]     ``pin order tmb_top: FAIL, south edge place 967
+                       swapped (``tests/views/pin_order_swap.sh``)     holds rev_tdata[355], expected rev_tdata[354]``
+Pin order              placed tile DEF with in_rc_data[1] and [2]      ``pin order tmb_tile: FAIL, south edge place 177
+                       swapped                                         holds in_rc_data[2], expected in_rc_data[1]``
+Power views            the top's GDS given as the tile's               ``power views: FAIL, .../tmb_tile/report.json was
+                                                                       not run on the GDS ...``
+Views manifest         an empty views folder                           ``views manifest: FAIL, ... holds no files``
 =====================  ==============================================  ================================================
 
-The last four rows were run with the scripts of commit 029e74d on the final netlists of run
-04, and each can be repeated by giving the make target the variables shown. The other rows
-were run on earlier netlists and scripts.
+The four rows from ``Memory, BIST`` to the second ``SLVT share`` were run with the scripts of
+commit 029e74d on the final netlists of run 04, and each can be repeated by giving the make
+target the variables shown. The last four rows were run on the layouts of make-signoff-2 with
+the scripts of commit 0998087. The other rows were run on earlier netlists and scripts.
 
 12 Results
 ==========
