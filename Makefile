@@ -204,10 +204,10 @@ define own_session
 endef
 
 .PHONY: own-checks own-scan-shift own-xcheck own-xcheck-rtl own-xcheck-netlist own-flat-timing own-slvt own-power
-.PHONY: own-power-windows own-scan-chains own-layout-report own-memory own-worst-paths
+.PHONY: own-power-windows own-scan-chains own-layout-report own-memory own-worst-paths own-lockup-timing
 
 own-checks: own-scan-shift own-xcheck own-memory own-flat-timing own-slvt own-power own-scan-chains own-layout-report \
-  own-worst-paths
+  own-worst-paths own-lockup-timing
 
 # Cell models in four states: the kit's RVT models, a copy for each other Vt,
 # and empty physical cells, which a flow netlist may still hold
@@ -327,6 +327,16 @@ own-worst-paths-%:
 	  REPORT_DEF=$(call signoff_def,$(level)) REPORT_SPEF=$(call signoff_spef,$(level),$(corner)) \
 	  REPORT_SDC=constraints/$(level)_$(mode).sdc REPORT_FILE=$(OWN_DIR)/worst_paths/$*.rpt \
 	  $(TIMING_RUN) scripts/worst_paths.tcl)
+
+# Scan chains from core_clk to apb_pclk flops in shift, with the crossing timed
+own-lockup-timing: $(foreach corner,$(OWN_CORNERS),own-lockup-timing-$(corner))
+
+own-lockup-timing-%:
+	$(call own_session,lockup timing $*,$(OWN_DIR)/lockup_timing/$*.log, \
+	  REPORT_CORNER=$* REPORT_LEFS="$(call worst_lefs,tmb_top)" REPORT_LIBS="$(call worst_libs,tmb_top,$*)" \
+	  REPORT_DEF=$(call signoff_def,tmb_top) REPORT_SPEF=$(call signoff_spef,tmb_top,$*) \
+	  REPORT_SDC=constraints/tmb_top_shift.sdc REPORT_FILE=$(OWN_DIR)/lockup_timing/$*.rpt \
+	  $(TIMING_RUN) scripts/lockup_timing.tcl)
 
 # Idle and two-tile power against full load. The windows' times come from RTL
 # runs of the top's bench, and a sample of each is dumped from the routed

@@ -97,8 +97,9 @@ set_false_path -hold -from [get_ports apb_presetn]
 # Crossings between apb_pclk and core_clk
 # ----------------------------------------------------------------------------
 
-# The two clock trees are not balanced against each other and no scan chain joins them, so the clocks stay
-# asynchronous in shift too. Request data is held while its toggle crosses, so one period bounds it.
+# The two clock trees are not balanced against each other, so the clocks stay asynchronous in shift too.
+# Request data is held while its toggle crosses, so one period bounds it. Two scan chains pass from core_clk
+# to apb_pclk flops through a lockup latch, and scripts/lockup_timing.tcl times those two paths.
 set_max_delay $shift_period -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks core_clk]
 # The clocks are asynchronous, so the crossing has no hold relation
 set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks core_clk]

@@ -625,8 +625,12 @@ inverted at ``scan_out``.
      - inverted
 
 In shift mode both clocks run at 100 MHz and must come from one tester
-clock, because the few ``apb_pclk`` flops sit in ``core_clk`` chains behind
-lockup latches. Both resets are held released while the tester shifts.
+clock, because the few ``apb_pclk`` flops end top chains 0 and 1, each behind
+a lockup latch. The shift constraints keep the two clocks asynchronous, so
+sign-off leaves these two latch paths untimed, and the project's lockup
+timing script times them with the crossing's exceptions taken off. On the
+layout of run make-signoff-2 they had at least 4.2 ns of setup and 5.3 ns of
+hold slack at SS and FF. Both resets are held released while the tester shifts.
 ``scan_in`` and ``scan_out`` are timed on ``core_clk`` with 50% of the 10 ns
 period outside. Functional mode requires ``test_mode`` and ``scan_en`` low.
 
@@ -686,6 +690,9 @@ Nothing there is committed. The views are listed in the following table.
        routed database and its extraction. The layout constraints are read
        without port driving cells, because a driving cell would be counted
        into every arc. The clock tree's delay is counted from the clock pin.
+       The model leaves out exceptions given with ``-to``, which in these
+       constraints are only those of the crossings between the two clocks
+       inside the level.
    * - Pin order
      - ``tmb_tile_pins.csv``, ``tmb_top_pins.csv``
      - every port's edge, layer, position and order, written from the final
@@ -715,6 +722,13 @@ runs signoff-tile-6 and signoff-top-7.
 - The SRAM macros have typical-only Liberty, so SRAM paths and SRAM power
   are estimates. Sign-off applies a derate of 10% to the SRAM cells in place
   of the 5% of the other cells.
+- The kit's SRAM macros have an abstract and no layout, so ``tmb_top.gds``
+  holds empty cells ``fakeram_256x64`` and ``fakeram_256x128`` at the SRAMs'
+  places. The chip's GDS merge must replace them with the SRAM layouts.
+- The resolved constraints in ``sdc/written/`` were written with the slow
+  corner loaded, so their reference pin for the port budgets is the register
+  nearest the mean arrival at that corner, which may differ from the pin
+  that sign-off takes with every corner loaded.
 - The design holds 608,768 placed cells without tap, fill and decap cells,
   61,995 in each tile and 112,808 in the top, against the first plan of about
   225,000. A one-lane tile synthesizes to 55,428 cells, because its FP32

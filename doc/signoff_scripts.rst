@@ -39,11 +39,19 @@ Idle, two-tile power   15% and 35% of full load          ``own-power``          
 Scan chains            at most 500 flops, within 10%     ``own-scan-chains``        ``scan chains``
 Layout report          none, report only                 ``own-layout-report``      ``layout report``
 Worst paths            none, report only                 ``own-worst-paths``        ``worst paths``
+Lockup timing          setup and hold slack >= 0         ``own-lockup-timing``      ``lockup timing CORNER``
 Pin order              the interface's pin order         ``views``                  ``pin order LEVEL``
 Power views            reports of the GDS handed off     ``views``                  ``power views``
 =====================  ================================  =========================  ======================
 
-The last two run when the hand-off views are built. ``scripts/pin_order.py`` reads the
+The shift constraints keep ``core_clk`` and ``apb_pclk`` asynchronous, so sign-off leaves
+untimed the two scan chains that pass from ``core_clk`` flops through a lockup latch to
+``apb_pclk`` flops. ``scripts/lockup_timing.tcl`` reads the routed top with the shift
+constraints at SS and FF, takes the crossing's exceptions off, as one tester clock drives
+both clocks in shift, and times every path through each ``scan_lockup_*`` latch. It fails
+when the layout has no lockup latch or a path is untimed or negative.
+
+The last two rows of the table run when the hand-off views are built. ``scripts/pin_order.py`` reads the
 final DEF of a level and writes every port's edge, layer, position and order along its edge
 to the views, and it fails on any port that differs from the pin order of the Engine
 Interface Specification, sections 2.1 and 7.1. ``tests/views/pin_order_swap.sh`` swaps two
@@ -239,12 +247,15 @@ Pin order              placed tile DEF with in_rc_data[1] and [2]      ``pin ord
 Power views            the top's GDS given as the tile's               ``power views: FAIL, .../tmb_tile/report.json was
                                                                        not run on the GDS ...``
 Views manifest         an empty views folder                           ``views manifest: FAIL, ... holds no files``
+Lockup timing          the tile's sign-off layout in place of the      ``lockup timing FF: FAIL, no lockup latch in the
+                       top's                                           layout``
 =====================  ==============================================  ================================================
 
 The four rows from ``Memory, BIST`` to the second ``SLVT share`` were run with the scripts of
 commit 029e74d on the final netlists of run 04, and each can be repeated by giving the make
-target the variables shown. The last four rows were run on the layouts of make-signoff-2 with
-the scripts of commit 0998087. The other rows were run on earlier netlists and scripts.
+target the variables shown. The last five rows were run on the layouts of make-signoff-2, with
+the view scripts of commit 0998087 and the lockup timing script as first committed. The
+other rows were run on earlier netlists and scripts.
 
 12 Results
 ==========

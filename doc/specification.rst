@@ -597,6 +597,7 @@ of each level is held by a limit on its die area, set at RTL freeze.
    * - SRAMs
      - 16,850 um2
      - 4 of 16.72 x 84 um and 16 of 16.72 x 42 um
+     - inside the top's die area
 
 The first synthesis counts the cells, and ``LANES`` is set within 1 to 2 to
 come nearest the planned tile. If a one-lane tile is still off the plan, the
@@ -740,7 +741,11 @@ stage, before the 30 ps setup uncertainty.
      - 40%, 444 ps
      - 667 ps
      - 1.111 ns
-   * - APB, irq
+   * - irq
+     - 50%, 556 ps
+     - 556 ps
+     - 1.111 ns
+   * - APB
      - 50%, 5 ns
      - 5 ns
      - 10 ns
@@ -776,8 +781,10 @@ synchronizer's first stage.
 The tile has 7,124 flops in 16 chains of 445 or 446, and the top 19,141 flops
 in 43 chains of 445 or 446, so the scan ports carry 43 + 8 x 16 = 171 chains
 and every chain lies within 2% of the others. The few registers clocked by
-``apb_pclk`` share a top chain behind a lockup latch, because a chain of
-their own would break the balance.
+``apb_pclk`` end two top chains, each behind a lockup latch, because a chain
+of their own would break the balance. The shift constraints keep the two
+clocks asynchronous, so the two latch paths are timed by a script of the
+project's own with the crossing's exceptions taken off.
 
 10 RTL Freeze
 =============

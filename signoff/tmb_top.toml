@@ -55,8 +55,8 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops, chains and the clock gates' test enables are joined in layout, and the RTL ties scan_out low"
 
-# The stitch joins the few apb_pclk flops to a core_clk chain through one lockup latch, so that the chain
-# shifts whatever the skew between the two clocks
+# The stitch puts the few apb_pclk flops at the ends of two core_clk chains, each behind one lockup latch, so
+# that the chains shift whatever the skew between the two clocks
 [[allow]]
 what   = "latch"
 names  = ["scan_lockup_*"]
