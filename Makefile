@@ -85,12 +85,14 @@ VIEW_REPORTS = $(SIGNOFF_OUT)/tmb_tile/report.json $(SIGNOFF_OUT)/tmb_top/report
 
 # Each level's GDS, netlist and SPEF, the tile's LEF and Liberty for the top, the top's for the chip, the pin order
 # and the power reports. The power reports need a full sign-off and the own power check, which run here when
-# their reports are missing or older than the layout. The constraints go as written, which read the sign-off's
+# the sign-off reports are missing or were run on other GDS, or the power reports are older than them. The constraints go as written, which read the sign-off's
 # procedures, and as resolved against the routed levels.
 .PHONY: views views-inputs
 views-inputs: tile-final tile-views top-final top-views mode-sdcs
-	@test $(SIGNOFF_OUT)/tmb_tile/report.json -nt $(TILE_FINAL_GDS) || $(MAKE) --no-print-directory signoff-tile
-	@test $(SIGNOFF_OUT)/tmb_top/report.json -nt $(TOP_FINAL_GDS) || $(MAKE) --no-print-directory signoff-top
+	@python3 scripts/views_power.py current --report $(SIGNOFF_OUT)/tmb_tile/report.json --gds $(TILE_FINAL_GDS) || \
+	  $(MAKE) --no-print-directory signoff-tile
+	@python3 scripts/views_power.py current --report $(SIGNOFF_OUT)/tmb_top/report.json --gds $(TOP_FINAL_GDS) || \
+	  $(MAKE) --no-print-directory signoff-top
 	@for window in $(POWER_WINDOWS); do \
 	  test $(POWER_DIR)/$$window.rpt -nt $(SIGNOFF_OUT)/tmb_top/report.json || { $(MAKE) --no-print-directory own-power; break; }; \
 	done
@@ -114,7 +116,7 @@ views: views-inputs
 	  --table $(VIEWS_DIR)/tmb_tile_pins.csv
 	python3 scripts/pin_order.py --level tmb_top --def $(TOP_FINAL_DEF) --doc doc/interface.rst \
 	  --table $(VIEWS_DIR)/tmb_top_pins.csv
-	python3 scripts/views_power.py --reports $(VIEW_REPORTS) --gds $(TILE_FINAL_GDS) $(TOP_FINAL_GDS) \
+	python3 scripts/views_power.py write --reports $(VIEW_REPORTS) --gds $(TILE_FINAL_GDS) $(TOP_FINAL_GDS) \
 	  --power $(POWER_DIR) --out $(VIEWS_DIR)/power
 	python3 scripts/views_manifest.py --views $(VIEWS_DIR)
 	cat $(VIEWS_DIR)/MANIFEST.txt

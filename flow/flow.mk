@@ -115,7 +115,9 @@ $(TILE_RESULTS)/$(VIEW_STAGE).odb: $(TILE_RESULTS)/1_2_yosys.v $(TILE_RESULTS)/1
 $(TILE_VIEWS)/tmb_tile_%.lib: $(TILE_RESULTS)/$(VIEW_STAGE).odb
 	$(call layout_run,tmb_tile,tile_views.tcl,views_$*,CORNERS=$* VIEW_STAGE=$(VIEW_STAGE) VIEW_DIR=$(TILE_VIEWS))
 
-$(TILE_LEF): $(TILE_VIEWS)/tmb_tile_slow.lib
+# The slow corner's session writes the LEF too. The empty recipe makes make read
+# the LEF's own date, since a target without one counts as newer than anything.
+$(TILE_LEF): $(TILE_VIEWS)/tmb_tile_slow.lib ;
 
 tile-views: $(TILE_VIEW_FILES)
 
@@ -178,25 +180,24 @@ top-final: top-route
 	$(call layout_make,tmb_top) finish
 	$(call fix_gds_dates,tmb_top)
 
-# One session a corner, from the routed top
+# One session a corner, from the routed top. The flow's finish stage merges the
+# GDS again at every call, so the views go by the content of the routed top,
+# not by its dates.
 TOP_VIEWS          := $(LAYOUT_ROOT)/tmb_top/views
 TOP_LEF            := $(TOP_VIEWS)/tmb_top.lef
 TOP_ABSTRACT_FILES := $(TOP_LEF) $(foreach corner,slow typical fast,$(TOP_VIEWS)/tmb_top_$(corner).lib)
 
-$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(TILE_VIEW_FILES)
-	$(call layout_make,tmb_top) finish
-	$(call fix_gds_dates,tmb_top)
-
 $(TOP_VIEWS)/inputs.sha256: FORCE
-	$(call content_stamp,flow/scripts/top_views.tcl $(TOP_SDC),threads $(LAYOUT_THREADS))
+	$(call content_stamp,flow/scripts/top_views.tcl $(TOP_SDC) $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef \
+	  $(TILE_VIEW_FILES),threads $(LAYOUT_THREADS))
 
-$(TOP_VIEWS)/tmb_top_%.lib: $(TOP_RESULTS)/6_final.odb $(TOP_VIEWS)/inputs.sha256
+$(TOP_VIEWS)/tmb_top_%.lib: $(TOP_VIEWS)/inputs.sha256
 	$(call layout_run,tmb_top,top_views.tcl,views_$*,CORNERS=$* VIEW_DIR=$(TOP_VIEWS))
 
-$(TOP_LEF): $(TOP_VIEWS)/tmb_top_slow.lib
+$(TOP_LEF): $(TOP_VIEWS)/tmb_top_slow.lib ;
 
 .PHONY: top-views
-top-views: $(TOP_ABSTRACT_FILES)
+top-views: top-final $(TOP_ABSTRACT_FILES)
 
 top-clean-%:
 	$(call layout_make,tmb_top) clean_$*
@@ -237,13 +238,14 @@ pictures:
 MODE_SDC_FILES = $(foreach level,tmb_tile tmb_top,$(foreach mode,func shift,$(LAYOUT_ROOT)/$(level)/sdc/$(level)_$(mode).sdc))
 
 $(LAYOUT_ROOT)/%/sdc/inputs.sha256: FORCE
-	$(call content_stamp,flow/scripts/mode_sdc.tcl constraints/$*_func.sdc constraints/$*_shift.sdc,slow)
+	$(call content_stamp,flow/scripts/mode_sdc.tcl constraints/$*_func.sdc constraints/$*_shift.sdc \
+	  $(call layout_results,$*)/6_final.odb $(call layout_results,$*)/6_final.spef,slow)
 
-$(LAYOUT_ROOT)/tmb_tile/sdc/tmb_tile_%.sdc: $(TILE_RESULTS)/6_final.odb $(LAYOUT_ROOT)/tmb_tile/sdc/inputs.sha256
+$(LAYOUT_ROOT)/tmb_tile/sdc/tmb_tile_%.sdc: $(LAYOUT_ROOT)/tmb_tile/sdc/inputs.sha256
 	$(call layout_run,tmb_tile,mode_sdc.tcl,sdc_$*,CORNERS=slow MODE_SDC=$(CURDIR)/constraints/tmb_tile_$*.sdc MODE_SDC_OUT=$@)
 
-$(LAYOUT_ROOT)/tmb_top/sdc/tmb_top_%.sdc: $(TOP_RESULTS)/6_final.odb $(LAYOUT_ROOT)/tmb_top/sdc/inputs.sha256
+$(LAYOUT_ROOT)/tmb_top/sdc/tmb_top_%.sdc: $(LAYOUT_ROOT)/tmb_top/sdc/inputs.sha256
 	$(call layout_run,tmb_top,mode_sdc.tcl,sdc_$*,CORNERS=slow MODE_SDC=$(CURDIR)/constraints/tmb_top_$*.sdc MODE_SDC_OUT=$@)
 
 .PHONY: mode-sdcs
-mode-sdcs: $(MODE_SDC_FILES)
+mode-sdcs: tile-final top-final $(MODE_SDC_FILES)

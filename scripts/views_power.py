@@ -69,13 +69,37 @@ def signoff_report(path, gds):
     return report, drops
 
 
+# Whether a level's sign-off report passed on the GDS that the build holds now
+def current(arguments):
+    level = "tmb_tile" if "tmb_tile" in arguments.report else "tmb_top"
+    try:
+        report = json.load(open(arguments.report))
+    except (OSError, ValueError):
+        print(f"power views: {arguments.report} is missing or unreadable, so {level} is signed off first")
+        sys.exit(1)
+    recorded = [digest for name, digest in report.get("inputs", {}).items()
+                if name.endswith(f"/{level}/base/6_final.gds")]
+    if report.get("verdict") != "PASS" or recorded != [sha256(arguments.gds[0])]:
+        print(f"power views: {arguments.report} did not pass on the GDS {arguments.gds[0]}, so {level} is signed off first")
+        sys.exit(1)
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--reports", nargs=2, required=True, help="sign-off reports of the tile and the top")
-    parser.add_argument("--gds", nargs=2, required=True, help="the tile's and the top's GDS")
-    parser.add_argument("--power", required=True, help="folder of the window power reports")
-    parser.add_argument("--out", required=True)
+    parser.add_argument("step", choices=["current", "write"])
+    parser.add_argument("--report", help="one level's sign-off report, for the step current")
+    parser.add_argument("--reports", nargs=2, help="sign-off reports of the tile and the top")
+    parser.add_argument("--gds", nargs="+", required=True, help="the tile's and the top's GDS, or one level's")
+    parser.add_argument("--power", help="folder of the window power reports")
+    parser.add_argument("--out")
     arguments = parser.parse_args()
+    if arguments.step == "current":
+        if not arguments.report or len(arguments.gds) != 1:
+            parser.error("current takes --report and one --gds")
+        current(arguments)
+        return
+    if not arguments.reports or len(arguments.gds) != 2 or not arguments.power or not arguments.out:
+        parser.error("write takes --reports, two --gds, --power and --out")
 
     gds = {"tmb_tile": arguments.gds[0], "tmb_top": arguments.gds[1]}
     levels = [signoff_report(path, gds) for path in arguments.reports]
