@@ -442,7 +442,7 @@ effects given in Interface of the Engine, section 4. A core reset alone
 discards the sequence in progress and every result not yet delivered, and
 keeps CTRL. The network interface must then:
 
-1. Restart all four input streams at the first beat of pass 0 of a new
+1. Restart the three input streams at the first beat of pass 0 of a new
    sequence, which on the checkpoint stream is the first parameter beat.
 2. Discard the partial grad output of the interrupted sequence, because the
    next grad beat is the first beat of the new sequence.
