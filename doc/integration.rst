@@ -199,8 +199,8 @@ pass over the SRAMs' M4 rails.
 The IR limit is 3% per rail at 1.25 times full-load power, which is 2.4% at
 full-load power. The drops of the two levels add, so the budget is shared as
 1.8% for the top and 0.6% for the tile. The chip's own drop to the bumps is
-outside this budget. The static drop at full load in run make-signoff-2 at
-8d30be8 (sign-off runs signoff-tile-6 and signoff-top-7, typical corner,
+outside this budget. The static drop at full load in run release-2 at cbdee82
+(sign-off runs signoff-tile-8 and signoff-top-9, typical corner,
 0.70 V) is given in the following table.
 
 .. list-table::
@@ -268,7 +268,7 @@ runs on another clock.
 4.2 Insertion delay
 -------------------
 
-The clock arrival in run make-signoff-2 at 8d30be8 is given in the following
+The clock arrival in run release-2 at cbdee82 is given in the following
 table, from the layout reports of that run's own scripts. Each figure is the
 late arrival from the level's clock port to the clock pins of its own
 registers, so the top's figures leave out the tiles' registers, which the
@@ -388,8 +388,8 @@ Every budget counts from the mean arrival of the clock at the engine's own
 registers, not from its clock pin. The network interface's registers
 must therefore see each ``core_clk`` edge at the same time as the engine's
 registers, so the chip's tree must reach the engine's ``core_clk`` pin
-earlier by that mean arrival. The mean arrival in run make-signoff-2 at
-8d30be8 (sign-off runs signoff-tile-6 and signoff-top-7), midway between
+earlier by that mean arrival. The mean arrival in run release-2 at
+cbdee82 (sign-off runs signoff-tile-8 and signoff-top-9), midway between
 early and late, is given in the following table with the largest distance of
 a port register from it at SS.
 
@@ -517,7 +517,7 @@ enabled, and the figures are given in section 10.
 10 Power
 ========
 
-The power of run make-signoff-2 at 8d30be8 is given in the following table.
+The power of run release-2 at cbdee82 is given in the following table.
 It comes from that run's own power script, on the flat routed netlists of
 both levels with their extracted wires at the typical corner. Each window is
 256 core cycles of a netlist run of the top's testbench, ``test=workload`` at
@@ -566,10 +566,10 @@ window above.
      - Sign-off run
      - Power
    * - ``tmb_tile``
-     - signoff-tile-6
+     - signoff-tile-8
      - 34.6 mW
    * - ``tmb_top`` with its tiles
-     - signoff-top-7
+     - signoff-top-9
      - 362.3 mW
 
 The SRAM figures are estimates, because the SRAM Liberty is typical only.
@@ -593,7 +593,7 @@ The test pins are listed in the following table. ``SCAN_PORTS`` is
    * - ``scan_in``, ``scan_out``
      - ``SCAN_PORTS`` chains, bit k of both ports being chain k
 
-The chains of run make-signoff-2 at 8d30be8 are given in the following table,
+The chains of run release-2 at cbdee82 are given in the following table,
 from that run's chain report and its scan shift simulation, in which all 171
 chains return the pattern at their traced length. Every flop shifts from its
 inverted output, so a chain of an odd number of flops returns its pattern
@@ -629,7 +629,7 @@ clock, because the few ``apb_pclk`` flops end top chains 0 and 1, each behind
 a lockup latch. The shift constraints keep the two clocks asynchronous, so
 sign-off leaves these two latch paths untimed, and the project's lockup
 timing script times them with the crossing's exceptions taken off. On the
-layout of run make-signoff-2 they had at least 4.2 ns of setup and 5.3 ns of
+layout of run release-2 they had at least 4.2 ns of setup and 5.3 ns of
 hold slack at SS and FF. Both resets are held released while the tester shifts.
 ``scan_in`` and ``scan_out`` are timed on ``core_clk`` with 50% of the 10 ns
 period outside. Functional mode requires ``test_mode`` and ``scan_en`` low.
@@ -716,8 +716,8 @@ these models. The top's views are for the chip.
 13 Known Limits
 ===============
 
-The figures below are from run make-signoff-2 at 8d30be8, with its sign-off
-runs signoff-tile-6 and signoff-top-7.
+The figures below are from run release-2 at cbdee82, with its sign-off
+runs signoff-tile-8 and signoff-top-9.
 
 - The SRAM macros have typical-only Liberty, so SRAM paths and SRAM power
   are estimates. Sign-off applies a derate of 10% to the SRAM cells in place

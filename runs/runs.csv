@@ -30,3 +30,10 @@ signoff-tile-5,24c23d1,tmb_tile,GDS,+31.2,0,+16.7,0,0,14577,"make-signoff-1 from
 signoff-top-6,24c23d1,tmb_top,GDS,+23.9,0,+11.9,0,0,207914,"make-signoff-1: SIGNOFF PASS, IR 1.43% VDD and 1.58% VSS, 362.3 mW, mutants 28 of 30 and 15 of 20; own scripts all pass, flat setup +19.2 ps"
 signoff-tile-6,8d30be8,tmb_tile,GDS,+31.2,0,+16.7,0,0,14577,"make-signoff-2 from an empty build folder: SIGNOFF PASS, figures and GDS equal to signoff-tile-5"
 signoff-top-7,8d30be8,tmb_top,GDS,+23.9,0,+11.9,0,0,207914,"make-signoff-2: SIGNOFF PASS, figures and GDS equal to signoff-top-6; own scripts all pass"
+signoff-tile-8,cbdee82,tmb_tile,GDS,+31.2,0,+16.7,0,0,14577,"release-2, make signoff views from an empty build folder: SIGNOFF PASS, figures and GDS equal to signoff-tile-6"
+release-tile-2,cbdee82,tmb_tile,GDS,+31.2,0,+16.7,0,0,14577,"release-2: signoff run --release, SIGNOFF PASS, 28 passed"
+signoff-top-9,cbdee82,tmb_top,GDS,+23.9,0,+11.9,0,0,207914,"release-2: SIGNOFF PASS, figures and GDS equal to signoff-top-7; own scripts all pass; 30 views built"
+release-top-1,cbdee82,tmb_top,GDS,+23.9,0,+11.9,0,0,207914,"release-2: signoff run --release, SIGNOFF PASS, 30 passed"
+signoff-tile-7,b7cb907,tmb_tile,GDS,+31.2,0,+16.7,0,0,14577,"release-1, stopped in its views step (runs/08_release.rst, section 5): SIGNOFF PASS before that"
+release-tile-1,b7cb907,tmb_tile,GDS,+31.2,0,+16.7,0,0,14577,"release-1: signoff run --release, SIGNOFF PASS"
+signoff-top-8,b7cb907,tmb_top,GDS,+23.9,0,+11.9,0,0,207914,"release-1: SIGNOFF PASS and own scripts all pass before the views step was stopped"

@@ -12,20 +12,27 @@ is specified in `doc/specification.rst` and its ports and registers in
 
 ![Routed top level with its eight tiles](doc/images/tmb_top.png)
 
-The picture shows the routed top of run make-signoff-1 (commit 24c23d1),
-with supply wires hidden (`flow/scripts/save_picture.tcl`).
+The picture shows the routed top of the release build (run release-2 at
+commit cbdee82), with supply wires hidden (`flow/scripts/save_picture.tcl`).
+
+## Release 1.0
+
+Release 1.0 is commit cbdee82 (tag `v1.0`). One clean checkout of that
+commit, with `build/` linked to an empty cache folder, ran
+`make signoff views` (run release-2): it rebuilt synthesis, both layouts and
+all views from the committed files, gave `SIGNOFF PASS` at the tile
+(`signoff-tile-8`) and at the top (`signoff-top-9`), passed every own script
+and built every hand-off view. `signoff run --release` then passed at both
+levels on that build (`release-tile-2`, `release-top-1`). The record is
+`runs/08_release.rst`, and the views and how each is made are in
+`doc/integration.rst`, section 12.
 
 ## Status
 
-Both levels are signed off. One `make signoff` from an empty build folder
-(run make-signoff-1, commit 24c23d1) rebuilt synthesis, both layouts and the
-tile's views from the committed files, and gave `SIGNOFF PASS` at the tile
-(`signoff-tile-5`) and at the top (`signoff-top-6`), with every own script
-passing (`runs/07_clean_signoff.rst`). `signoff/pending` is empty. The RTL is
-frozen at commit 88b1248 (Specification, RTL Freeze). The same command at
-commit 8d30be8, after which only run records and this README changed (run make-signoff-2, `signoff-tile-6` and
-`signoff-top-7`), again from an empty build folder, passed with the same
-figures and byte-identical GDS at both levels.
+Both levels are signed off and `signoff/pending` is empty. The RTL is frozen
+at commit 88b1248 (Specification, RTL Freeze). The release build gave the
+same figures and byte-identical GDS as the two closure runs before it
+(make-signoff-1 at 24c23d1 and make-signoff-2 at 8d30be8).
 
 Closed:
 
@@ -37,11 +44,14 @@ Closed:
 - Static drop at the top, 1.43% on VDD and 1.58% on VSS against 1.8%, on the
   M8 and M9 mesh (`runs/05_top_closure.rst`).
 - Hold margins: the tile's repair keeps 20 ps, and the top's final stage
-  repairs hold on the extracted routed wires, which took hold from +3.3 to
-  +16.7 ps in the tile and from +4.2 to +11.9 ps at the top.
+  repairs hold on the extracted routed wires.
 - Repeatable builds: each level's stamp counts only its own inputs and every
-  GDS has one fixed header date. Three builds of the tile and two of the top
-  gave byte-identical GDS, DEF and netlists.
+  GDS has one fixed header date. The four full builds from an empty folder
+  since make-signoff-1 gave byte-identical GDS at both levels.
+- Hand-off views of both levels from one build: GDS, netlists, SPEF,
+  constraints of both modes, LEF and Liberty at three corners (one session a
+  corner, without port driving cells), pin order tables checked against the
+  interface, power and drop reports, and a manifest (`make views`).
 - Every mutant survivor of the sign-off command has a unit bench that fails
   on it, a March C- order check in the top bench, an induction proof
   (`make proofs`), or an argument with the check that shows its premise
@@ -50,7 +60,8 @@ Closed:
 Open or thin:
 
 - The SRAM timing and power views are typical only, so paths and power that
-  touch the SRAMs are estimates.
+  touch the SRAMs are estimates. The kit's SRAMs have no layout, so the top's
+  GDS holds empty SRAM cells that the chip's merge must fill.
 - The design holds 608,768 placed cells with its eight tiles (61,995 a tile
   and 112,808 in the top, without tap, fill and decap cells), against the
   first plan of about 225,000 placed cells (26,000 a tile), because a
@@ -61,30 +72,35 @@ Open or thin:
 - The tightest class is the top's handshake fanout, `fwd_tvalid` and
   `rev_tvalid` to the column slices, at +23.8 ps at SS
   (`runs/07_worst_paths.txt`).
+- The shift constraints keep the two clocks asynchronous, so sign-off leaves
+  the two scan lockup paths from `core_clk` to `apb_pclk` untimed. An own
+  script times them (`make own-lockup-timing`).
 
 ## Targets and measured results
 
 The table gives the specification's targets with the figures of run
-make-signoff-1 at commit 24c23d1. Its sign-off figures are in
-`runs/signoff.csv`, and its record is `runs/07_clean_signoff.rst`.
+release-2 at commit cbdee82. Its sign-off figures are in `runs/signoff.csv`,
+and its record is `runs/08_release.rst`.
 
 | Target | Limit | Tile | Top | Run |
 |---|---|---|---|---|
-| Core clock at SS, setup | 1.111 ns, slack >= 0 | +31.2 ps | +23.9 ps | signoff-tile-5, signoff-top-6 |
-| Hold, all corners | slack >= 0 | +16.7 ps | +11.9 ps | signoff-tile-5, signoff-top-6 |
-| Sequence time | about 17,000 cycles | - | 16,467 cycles | signoff-top-6 bench |
-| Static IR drop | 1.8% (top), 3% with 1.25x load | 0.19% VDD, 0.20% VSS | 1.43% VDD, 1.58% VSS | signoff-tile-5, signoff-top-6 |
-| Router violations, DRC | 0 | 0, passed | 0, passed | signoff-tile-5, signoff-top-6 |
-| Coverage, lines and branches | 90% | 99.7%, 99.5% | 100%, 99.7% | signoff-tile-5, signoff-top-6 |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 28 of 30, 15 of 20 | signoff-tile-5, signoff-top-6 |
-| Synthesized cells | 111,000 tile, 96,000 top (1.5 times in sign-off) | 55,428 | 47,769 | signoff-tile-5, signoff-top-6 |
-| Die area | 14,600 um2 tile, 208,000 um2 top | 14,577 um2 | 207,914 um2 | signoff-tile-5, signoff-top-6 |
+| Core clock at SS, setup | 1.111 ns, slack >= 0 | +31.2 ps | +23.9 ps | signoff-tile-8, signoff-top-9 |
+| Hold, all corners | slack >= 0 | +16.7 ps | +11.9 ps | signoff-tile-8, signoff-top-9 |
+| Sequence time | about 17,000 cycles | - | 16,467 cycles | signoff-top-9 bench |
+| Static IR drop | 1.8% (top), 3% with 1.25x load | 0.19% VDD, 0.20% VSS | 1.43% VDD, 1.58% VSS | signoff-tile-8, signoff-top-9 |
+| Router violations, DRC | 0 | 0, passed | 0, passed | signoff-tile-8, signoff-top-9 |
+| Coverage, lines and branches | 90% | 99.7%, 99.5% | 100%, 99.7% | signoff-tile-8, signoff-top-9 |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 28 of 30, 15 of 20 | signoff-tile-8, signoff-top-9 |
+| Synthesized cells | 111,000 tile, 96,000 top (1.5 times in sign-off) | 55,428 | 47,769 | signoff-tile-8, signoff-top-9 |
+| Die area | 14,600 um2 tile, 208,000 um2 top | 14,577 um2 | 207,914 um2 | signoff-tile-8, signoff-top-9 |
 | Scan chains | 500 flops, within 10% | 16 chains of 445 or 446 | 43 chains of 445 or 446, spread 0.2%; all 171 shift | own-scan-chains, own-scan-shift |
 | Flat timing of both levels | slack >= 0 | - | SS setup +19.2 ps, hold +20.0 ps; FF hold +11.9 ps | own-flat-timing |
+| Scan lockup paths in shift | slack >= 0 | - | setup +4.2 ns, hold +5.3 ns | own-lockup-timing |
 | SLVT share | 28% of cells | 10.5% | 12.1% (10.8% together) | own-slvt |
 | Idle and two-tile power | 15%, 35% of full load | - | 3.6%, 29.6% (estimates, sampled at TT) | own-power |
-| Full-load power (TT) | none | 34.6 mW | 362.3 mW | signoff-tile-5, signoff-top-6 |
-| CI time | about 20 minutes | - | 697 s for `.ci/run` on a clean clone of 24c23d1 | CI measurement |
+| Full-load power (TT) | none | 34.6 mW | 362.3 mW | signoff-tile-8, signoff-top-9 |
+| Release bars | nothing open | passed | passed | release-tile-2, release-top-1 |
+| CI time | about 20 minutes | - | 819 s for `.ci/run` on a clean clone of 4e7f65c | CI measurement |
 
 ## Building and testing
 
@@ -99,10 +115,11 @@ files. `build/` may be a link to a cache folder.
 | `make synth` | netlists of both levels |
 | `make tile-final tile-views` | routed tile, GDS and its LEF and Liberty views, one corner a session |
 | `make top-final` | routed top and its merged GDS |
-| `make signoff` | full sign-off of both levels, then the project's own scripts (`SIGNOFF_FLAGS=--record` records the figures); about 105 minutes |
+| `make signoff` | full sign-off of both levels, then the project's own scripts (`SIGNOFF_FLAGS=--record` records the figures); about 95 minutes |
 | `make units` | the control units' benches in the simulator |
 | `make proofs` | the induction proof of the exp shift mutant (about a minute) |
-| `make views` | the hand-off views of both levels |
+| `make views` | the hand-off views of both levels into `build/views/`, running the sign-off and the power check first where their reports are missing or were made on other GDS |
+| `make own-lockup-timing` | one own script alone (every own script has its target, see `doc/signoff_scripts.rst`) |
 
 `.ci/run` installs what CI needs and calls `make ci`.
 
@@ -114,4 +131,4 @@ files. `build/` may be a link to a cache folder.
 - `doc/verification.rst`: testbenches and test plan
 - `doc/design_review.rst`: review findings and the tests that cover them
 - `doc/signoff_scripts.rst`: the project's own sign-off scripts
-- `runs/`: table and records of the runs
+- `runs/`: table and records of the runs, the release in `runs/08_release.rst`
