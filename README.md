@@ -100,7 +100,7 @@ and its record is `runs/08_release.rst`.
 | Idle and two-tile power | 15%, 35% of full load | - | 3.6%, 29.6% (estimates, sampled at TT) | own-power |
 | Full-load power (TT) | none | 34.6 mW | 362.3 mW | signoff-tile-8, signoff-top-9 |
 | Release bars | nothing open | passed | passed | release-tile-2, release-top-1 |
-| CI time | about 20 minutes | - | 819 s for `.ci/run` on a clean clone of 4e7f65c | CI measurement |
+| CI time | about 20 minutes | - | 786 s for `.ci/run` on a clean clone of e181f6b with an empty HOME | CI measurement |
 
 ## Building and testing
 
