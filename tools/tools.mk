@@ -59,17 +59,19 @@ define content_stamp
 	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
 endef
 
-# run_synthesis: level, black boxes, libraries
+# run_synthesis: level, black boxes, libraries, and the design's name where it
+# is not the level's (a patched copy of the level)
 define run_synthesis
-	rm -rf $(SYNTH_DIR)/$(1)/stages $(SYNTH_DIR)/$(1)/hints
-	SYNTH_TOP=$(1) SYNTH_OUT=$(SYNTH_DIR)/$(1) SYNTH_THREADS=$(SYNTH_THREADS) \
-	SYNTH_FILES="$(call design_files,$(1))" SYNTH_BLACKBOX="$(2)" SYNTH_LIBS="$(3)" \
+	rm -rf $(SYNTH_DIR)/$(or $(4),$(1))/stages $(SYNTH_DIR)/$(or $(4),$(1))/hints
+	SYNTH_TOP=$(1) SYNTH_OUT=$(SYNTH_DIR)/$(or $(4),$(1)) SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_FILES="$(call design_files,$(or $(4),$(1)))" SYNTH_BLACKBOX="$(2)" SYNTH_LIBS="$(3)" \
 	SYNTH_SDC=constraints/$(1)_func.sdc SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) \
-	$(SYNTH) tools/synth.tcl > $(SYNTH_DIR)/$(1)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/$(1)/synth.log; exit 1; }
-	grep -E 'FLOW-040|FLOW-046' $(SYNTH_DIR)/$(1)/synth.log || true
+	$(SYNTH) tools/synth.tcl > $(SYNTH_DIR)/$(or $(4),$(1))/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/$(or $(4),$(1))/synth.log; exit 1; }
+	grep -E 'FLOW-040|FLOW-046' $(SYNTH_DIR)/$(or $(4),$(1))/synth.log || true
 endef
 
-SYNTH_INPUTS = designs/$(1).json $(call design_files,$(1)) constraints/$(1)_func.sdc tools/synth.tcl
+# level, and the design's name where it is not the level's
+SYNTH_INPUTS = designs/$(or $(2),$(1)).json $(call design_files,$(or $(2),$(1))) constraints/$(1)_func.sdc tools/synth.tcl
 
 $(SYNTH_DIR)/tmb_tile/inputs.sha256: FORCE
 	$(call content_stamp,$(call SYNTH_INPUTS,tmb_tile),$(SYNTH_LIBS) $(SYNTH_DONT_USE) $(SYNTH_CLOCK_GATE))
@@ -83,6 +85,15 @@ $(TILE_NETLIST): $(SYNTH_DIR)/tmb_tile/inputs.sha256
 # The tile is a black box here: it is hardened apart and joins the top as a macro
 $(TOP_NETLIST): $(SYNTH_DIR)/tmb_top/inputs.sha256
 	$(call run_synthesis,tmb_top,tmb_tile,$(SYNTH_LIBS) $(SRAM_LIBS))
+
+# The top with the ECO's patches, from the patched copies
+TOP_ECO1_NETLIST := $(SYNTH_DIR)/tmb_top_eco1/tmb_top.v
+
+$(SYNTH_DIR)/tmb_top_eco1/inputs.sha256: FORCE
+	$(call content_stamp,$(call SYNTH_INPUTS,tmb_top,tmb_top_eco1),$(SYNTH_LIBS) $(SRAM_LIBS) $(SYNTH_DONT_USE) $(SYNTH_CLOCK_GATE))
+
+$(TOP_ECO1_NETLIST): $(SYNTH_DIR)/tmb_top_eco1/inputs.sha256
+	$(call run_synthesis,tmb_top,tmb_tile,$(SYNTH_LIBS) $(SRAM_LIBS),tmb_top_eco1)
 
 # ----------------------------------------------------------------------------
 # Equivalence of a tile netlist with the RTL
