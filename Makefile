@@ -16,7 +16,7 @@ TOP_SDC  := constraints/tmb_top_flow.sdc
 SIGNOFF_THREADS := 8
 
 .PHONY: help model vectors synth-tile synth-top synth equiv-tile-synth equiv-tile sim-tile sim-top
-.PHONY: views bumps ci ci-top ci-tile ci-units ci-tile-bench ci-layout ci-early ci-bumps signoff signoff-tile signoff-top
+.PHONY: views bumps ci ci-top ci-top-eco1 ci-tile ci-units ci-tile-bench ci-layout ci-early ci-bumps signoff signoff-tile signoff-top
 
 help:
 	@echo "model vectors synth-tile synth-top equiv-tile-synth equiv-tile sim-tile sim-top"
@@ -74,6 +74,32 @@ units:
 
 proofs:
 	tests/formal/run_proofs.sh
+
+# ----------------------------------------------------------------------------
+# ECO 1: patched copies of the RTL and benches
+# ----------------------------------------------------------------------------
+
+# The release 1.0 sources stay as they are. The ECO's changes are patches that
+# apply to copies, which its synthesis, bench and sign-off read.
+ECO1_DIR     := build/eco1
+ECO1_SRC     := $(ECO1_DIR)/src
+ECO1_PATCHES := eco/eco1_rtl.patch eco/eco1_tb.patch
+
+$(ECO1_SRC)/inputs.sha256: FORCE
+	$(call content_stamp,$(ECO1_PATCHES) $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*)),)
+
+$(ECO1_SRC)/applied: $(ECO1_SRC)/inputs.sha256
+	rm -rf $(ECO1_SRC)/rtl $(ECO1_SRC)/tb
+	cp -r rtl tb $(ECO1_SRC)/
+	for patch in $(ECO1_PATCHES); do patch -s -d $(ECO1_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+
+$(SYNTH_DIR)/tmb_top_eco1/inputs.sha256: $(ECO1_SRC)/applied
+
+.PHONY: eco1-src synth-top-eco1
+eco1-src: $(ECO1_SRC)/applied
+
+synth-top-eco1: $(TOP_ECO1_NETLIST)
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -138,8 +164,14 @@ ci: check-tools
 	test $$tile -eq 0 -a $$top -eq 0
 	@echo "ci: 2 passed, 0 failed"
 
+# The release 1.0 top and the ECO's patched copy side by side, four threads each
 ci-top:
-	signoff run signoff/tmb_top.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/tmb_top_bench
+	@$(MAKE) --no-print-directory ci-top-eco1 > $(CI_DIR)/ci-top-eco1.log 2>&1 & eco=$$!; \
+	signoff run signoff/tmb_top.toml -j 4 --only lock,design,bench,coverage,mutants --out $(CI_DIR)/tmb_top_bench; top=$$?; \
+	wait $$eco; eco=$$?; cat $(CI_DIR)/ci-top-eco1.log; test $$top -eq 0 -a $$eco -eq 0
+
+ci-top-eco1: eco1-src
+	signoff run signoff/tmb_top_eco1.toml -j 4 --only lock,design,bench,coverage,mutants --out $(CI_DIR)/tmb_top_eco1_bench
 
 ci-tile: ci-units ci-tile-bench ci-layout ci-early ci-bumps
 
@@ -174,14 +206,16 @@ ci-early: tile-gpl $(TOP_NETLIST)
 OWN_DIR      := build/own_checks
 SIGNOFF_OUT  := build/signoff
 OWN_TILE_V   ?= $(TILE_FINAL_V)
-OWN_TOP_V    ?= $(TOP_FINAL_V)
+OWN_TOP      ?= tmb_top_eco1
+OWN_TOP_V    ?= $(if $(filter tmb_top,$(OWN_TOP)),$(TOP_FINAL_V),$(ECO1_V))
 OWN_CORNERS  := SS FF
 OWN_LEVELS   := tmb_tile tmb_top
 OWN_TIMEOUT  ?= 3600
 
-signoff_netlist = $(SIGNOFF_OUT)/$(1)/layout/final.v
-signoff_def     = $(SIGNOFF_OUT)/$(1)/layout/final.def
-signoff_spef    = $(SIGNOFF_OUT)/$(1)/parasitics/$(2).spef
+signoff_name    = $(if $(filter tmb_top,$(1)),$(OWN_TOP),$(1))
+signoff_netlist = $(SIGNOFF_OUT)/$(call signoff_name,$(1))/layout/final.v
+signoff_def     = $(SIGNOFF_OUT)/$(call signoff_name,$(1))/layout/final.def
+signoff_spef    = $(SIGNOFF_OUT)/$(call signoff_name,$(1))/parasitics/$(2).spef
 
 KIT_DIR := $(FLOW_HOME)/platforms/asap7
 kit_libs = $(foreach vt,RVT LVT SLVT, \
@@ -206,10 +240,16 @@ define own_session
 endef
 
 .PHONY: own-checks own-scan-shift own-xcheck own-xcheck-rtl own-xcheck-netlist own-flat-timing own-slvt own-power
-.PHONY: own-power-windows own-scan-chains own-layout-report own-memory own-worst-paths own-lockup-timing
+.PHONY: own-power-windows own-scan-chains own-layout-report own-memory own-worst-paths own-lockup-timing own-pin-order
 
 own-checks: own-scan-shift own-xcheck own-memory own-flat-timing own-slvt own-power own-scan-chains own-layout-report \
-  own-worst-paths own-lockup-timing
+  own-worst-paths own-lockup-timing own-pin-order
+
+# Pin order of the top that the sign-off read, against the interface's tables
+own-pin-order:
+	@mkdir -p $(OWN_DIR)
+	python3 scripts/pin_order.py --level tmb_top --def $(call signoff_def,$(OWN_TOP)) --doc doc/interface.rst \
+	  --table $(OWN_DIR)/tmb_top_pins.csv
 
 # Cell models in four states: the kit's RVT models, a copy for each other Vt,
 # and empty physical cells, which a flow netlist may still hold
@@ -249,7 +289,7 @@ own-xcheck: own-xcheck-rtl own-xcheck-netlist
 own-xcheck-rtl:
 	@mkdir -p $(OWN_DIR)/xcheck
 	@python3 scripts/xcheck.py prepare --name "four-state tmb_top RTL" --list $(OWN_DIR)/xcheck/rtl.f \
-	  --files $(call design_files,tmb_top) $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(SRAM_MODEL_FILES) $(XCHECK_BENCH)
+	  --files $(call design_files,$(OWN_TOP)) $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(SRAM_MODEL_FILES) $(XCHECK_BENCH)
 	@timeout $(OWN_TIMEOUT) $(call own_sim,tmb_top_xcheck_tb,$(OWN_DIR)/xcheck/rtl.f) > $(OWN_DIR)/xcheck/rtl.log 2>&1; \
 	  python3 scripts/xcheck.py judge --name "four-state tmb_top RTL" --log $(OWN_DIR)/xcheck/rtl.log --status $$?
 
@@ -269,7 +309,7 @@ own-memory: $(CELL_MODEL_FILES)
 	@mkdir -p $(MEMORY_DIR)
 	@python3 scripts/xcheck.py prepare --name "memory selects and BIST" --list $(MEMORY_DIR)/netlist.f \
 	  --files rtl/tmb_pkg.sv $(CELL_MODEL_FILES) $(OWN_TILE_V) $(OWN_TOP_V) $(SRAM_MODEL_FILES) \
-	    $(filter-out tb/models/%,$(call bench_files,tmb_top))
+	    $(filter-out tb/models/%,$(call bench_files,$(OWN_TOP)))
 	@logs=""; for run in $(MEMORY_RUNS); do \
 	  timeout $(OWN_TIMEOUT) $(call own_sim,tmb_top_tb,$(MEMORY_DIR)/netlist.f,+test=$$run +period_ns=1.111 $(MEMORY_ARGS)) \
 	    > $(MEMORY_DIR)/$$run.log 2>&1; logs="$$logs $$run=$(MEMORY_DIR)/$$run.log=$$?"; \
@@ -281,8 +321,8 @@ own-flat-timing: $(foreach corner,$(OWN_CORNERS),own-flat-timing-$(corner))
 own-flat-timing-%:
 	$(call own_session,flat timing $*,$(OWN_DIR)/flat_timing/$*.log, \
 	  FLAT_CORNER=$* FLAT_LIBS="$(call kit_libs,$*)" FLAT_SDC=constraints/tmb_top_func.sdc \
-	  FLAT_TILE_V=$(call signoff_netlist,tmb_tile) FLAT_TOP_V=$(call signoff_netlist,tmb_top) \
-	  FLAT_TILE_SPEF=$(call signoff_spef,tmb_tile,$*) FLAT_TOP_SPEF=$(call signoff_spef,tmb_top,$*) \
+	  FLAT_TILE_V=$(call signoff_netlist,tmb_tile) FLAT_TOP_V=$(call signoff_netlist,$(OWN_TOP)) \
+	  FLAT_TILE_SPEF=$(call signoff_spef,tmb_tile,$*) FLAT_TOP_SPEF=$(call signoff_spef,$(OWN_TOP),$*) \
 	  FLAT_REPORT=$(OWN_DIR)/flat_timing/$*.rpt $(TIMING_RUN) scripts/flat_timing.tcl)
 
 own-slvt:
@@ -306,7 +346,7 @@ own-layout-report-tmb_top-%:
 	$(call own_session,layout report tmb_top $*,$(OWN_DIR)/layout/tmb_top_$*.log, \
 	  REPORT_LEVEL=tmb_top REPORT_CORNER=$* REPORT_LEFS="$(KIT_LEFS) $(SRAM_LEFS) $(TILE_LEF)" \
 	  REPORT_LIBS="$(call kit_libs,$*) $(TILE_VIEWS)/tmb_tile_$(call view_corner,$*).lib" \
-	  REPORT_DEF=$(call signoff_def,tmb_top) REPORT_SPEF=$(call signoff_spef,tmb_top,$*) \
+	  REPORT_DEF=$(call signoff_def,$(OWN_TOP)) REPORT_SPEF=$(call signoff_spef,$(OWN_TOP),$*) \
 	  REPORT_SDC=constraints/tmb_top_func.sdc REPORT_FILE=$(OWN_DIR)/layout/tmb_top_$*.rpt \
 	  $(TIMING_RUN) scripts/layout_report.tcl)
 
@@ -336,7 +376,7 @@ own-lockup-timing: $(foreach corner,$(OWN_CORNERS),own-lockup-timing-$(corner))
 own-lockup-timing-%:
 	$(call own_session,lockup timing $*,$(OWN_DIR)/lockup_timing/$*.log, \
 	  REPORT_CORNER=$* REPORT_LEFS="$(call worst_lefs,tmb_top)" REPORT_LIBS="$(call worst_libs,tmb_top,$*)" \
-	  REPORT_DEF=$(call signoff_def,tmb_top) REPORT_SPEF=$(call signoff_spef,tmb_top,$*) \
+	  REPORT_DEF=$(call signoff_def,$(OWN_TOP)) REPORT_SPEF=$(call signoff_spef,$(OWN_TOP),$*) \
 	  REPORT_SDC=constraints/tmb_top_shift.sdc REPORT_FILE=$(OWN_DIR)/lockup_timing/$*.rpt \
 	  $(TIMING_RUN) scripts/lockup_timing.tcl)
 
@@ -354,8 +394,8 @@ own-power: $(foreach window,$(POWER_WINDOWS),own-power-$(window))
 own-power-windows:
 	@mkdir -p $(POWER_DIR)
 	@python3 scripts/xcheck.py prepare --name "idle and partial power" --list $(POWER_DIR)/rtl.f \
-	  --files $(call design_files,tmb_top) $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
-	    $(SRAM_MODEL_FILES) $(call bench_files,tmb_top)
+	  --files $(call design_files,$(OWN_TOP)) $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	    $(SRAM_MODEL_FILES) $(call bench_files,$(OWN_TOP))
 	@for run in workload idle_two_tiles; do \
 	  timeout $(OWN_TIMEOUT) $(call own_sim,tmb_top_tb,$(POWER_DIR)/rtl.f,+test=$$run +period_ns=1.111) > $(POWER_DIR)/rtl_$$run.log 2>&1 || \
 	    { echo "idle and partial power: FAIL, the RTL run $$run exits $$? (see $(POWER_DIR)/rtl_$$run.log)"; exit 1; }; \
@@ -363,19 +403,19 @@ own-power-windows:
 	@python3 scripts/power_windows.py windows --out $(POWER_DIR) --cycles $(OWN_POWER_CYCLES) \
 	  --logs $(POWER_DIR)/rtl_workload.log $(POWER_DIR)/rtl_idle_two_tiles.log
 	@python3 scripts/xcheck.py prepare --name "idle and partial power" --list $(POWER_DIR)/netlist.f \
-	  --files rtl/tmb_pkg.sv $(CELL_MODEL_FILES) $(call signoff_netlist,tmb_tile) $(call signoff_netlist,tmb_top) \
-	    $(SRAM_MODEL_FILES) $(filter-out tb/models/%,$(call bench_files,tmb_top)) tests/power/tmb_power_dump.sv
+	  --files rtl/tmb_pkg.sv $(CELL_MODEL_FILES) $(call signoff_netlist,tmb_tile) $(call signoff_netlist,$(OWN_TOP)) \
+	    $(SRAM_MODEL_FILES) $(filter-out tb/models/%,$(call bench_files,$(OWN_TOP))) tests/power/tmb_power_dump.sv
 
 own-power-%: own-power-windows $(CELL_MODEL_FILES)
 	@timeout $(OWN_TIMEOUT) $(call own_sim,tmb_top_tb tmb_power_dump,$(POWER_DIR)/netlist.f,$$(cat $(POWER_DIR)/$*.args)) > $(POWER_DIR)/$*.sim.log 2>&1; \
 	  status=$$?; grep -q '^DUMP window' $(POWER_DIR)/$*.sim.log && [ -s $(POWER_DIR)/$*.vcd ] || \
 	  { echo "power $*: FAIL, the netlist run wrote no dump (exit $$status, see $(POWER_DIR)/$*.sim.log)"; exit 1; }
 	@python3 scripts/vcd_pins.py --vcd $(POWER_DIR)/$*.vcd --out $(POWER_DIR)/$*.pins.vcd --scope tmb_top_tb.dut \
-	  --tile $(call signoff_netlist,tmb_tile) --top $(call signoff_netlist,tmb_top)
+	  --tile $(call signoff_netlist,tmb_tile) --top $(call signoff_netlist,$(OWN_TOP))
 	$(call own_session,power $*,$(POWER_DIR)/$*.log, \
 	  POWER_WINDOW=$* POWER_LIBS="$(call kit_libs,TT)" POWER_SDC=constraints/tmb_top_func.sdc \
-	  POWER_TILE_V=$(call signoff_netlist,tmb_tile) POWER_TOP_V=$(call signoff_netlist,tmb_top) \
-	  POWER_TILE_SPEF=$(call signoff_spef,tmb_tile,TT) POWER_TOP_SPEF=$(call signoff_spef,tmb_top,TT) \
+	  POWER_TILE_V=$(call signoff_netlist,tmb_tile) POWER_TOP_V=$(call signoff_netlist,$(OWN_TOP)) \
+	  POWER_TILE_SPEF=$(call signoff_spef,tmb_tile,TT) POWER_TOP_SPEF=$(call signoff_spef,$(OWN_TOP),TT) \
 	  POWER_VCD=$(POWER_DIR)/$*.pins.vcd POWER_SCOPE=tmb_top_tb/dut POWER_REPORT=$(POWER_DIR)/$*.rpt \
 	  $(TIMING_RUN) scripts/power_window.tcl)
 	@grep -E '^power $*: ' $(POWER_DIR)/$*.log | tail -1 > $(POWER_DIR)/$*.power
@@ -390,7 +430,9 @@ bumps:
 	  --origin $(BUMP_X0) $(BUMP_Y0) --pitch $(BUMP_PITCH) --mesh-pitch $(MESH_PITCH) --strap-offset $(BUMP_STRAP_OFFSET) \
 	  --output signoff/tmb_top_bumps.toml
 
-signoff: signoff-tile signoff-top
+# Release 1.1: the tile and the top after ECO 1, with the own checks on that top.
+# The release 1.0 top keeps its own target, signoff-top (own checks with OWN_TOP=tmb_top).
+signoff: signoff-tile signoff-top-eco1
 	$(MAKE) -k own-checks
 
 # SIGNOFF_FLAGS=--record writes the figures of a full run to runs/signoff.csv
@@ -399,3 +441,14 @@ signoff-tile: tile-final tile-views
 
 signoff-top: signoff-tile top-final bumps
 	signoff run signoff/tmb_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
+
+signoff-top-eco1: signoff-tile eco1-layout bumps eco1-except
+	signoff run signoff/tmb_top_eco1.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
+
+# The [frozen] exceptions follow from the ECO stage's record of its changes,
+# and the committed file must equal them
+.PHONY: eco1-except
+eco1-except: eco1-layout
+	python3 scripts/eco_except.py --changes $(ECO1_LAYOUT)/eco1_changes.txt --output signoff/tmb_top_eco1_except.toml
+	git diff --exit-code signoff/tmb_top_eco1_except.toml
+

@@ -249,3 +249,43 @@ $(LAYOUT_ROOT)/tmb_top/sdc/tmb_top_%.sdc: $(LAYOUT_ROOT)/tmb_top/sdc/inputs.sha2
 
 .PHONY: mode-sdcs
 mode-sdcs: tile-final top-final $(MODE_SDC_FILES)
+
+# ----------------------------------------------------------------------------
+# ECO 1 on the routed top
+# ----------------------------------------------------------------------------
+# The patched RTL's netlist gives the cones of the new registers and of the
+# registers named in ECO1_REBUILT, whose data logic changes. The stage adds
+# them to the routed release 1.0 top without moving a start cell, and routes
+# only the nets whose pins changed.
+ECO1_LAYOUT  := $(CURDIR)/build/eco1/layout
+ECO1_DEF     := $(ECO1_LAYOUT)/6_final.def
+ECO1_GDS     := $(ECO1_LAYOUT)/6_final.gds
+ECO1_V       := $(ECO1_LAYOUT)/6_final.v
+ECO1_REBUILT := u_regs.apb_prdata* u_regs.apb_pready* u_regs.apb_pslverr* u_regs.waiting* u_regs.u_cdc.b_hold*
+ECO1_LEFS     = $(KIT_LEFS) $(SRAM_LEFS) $(TILE_LEF)
+
+# Margins of the new paths' repair, in ps
+ECO1_SETUP_MARGIN := 20
+ECO1_HOLD_MARGIN  := 10
+
+$(ECO1_LAYOUT)/inputs.sha256: $(TOP_ECO1_NETLIST) FORCE | top-final
+	$(call content_stamp,$(TOP_ECO1_NETLIST) $(TOP_RESULTS)/6_final.odb $(TOP_FINAL_V) $(TILE_LEF) $(TILE_FINAL_GDS) \
+	  scripts/eco_edits.py scripts/netlist_graph.py flow/scripts/eco1.tcl,$(ECO1_REBUILT) $(ECO1_SETUP_MARGIN) $(ECO1_HOLD_MARGIN) threads $(LAYOUT_THREADS))
+
+$(ECO1_LAYOUT)/edits.tcl: $(ECO1_LAYOUT)/inputs.sha256
+	python3 scripts/eco_edits.py --new $(TOP_ECO1_NETLIST) --routed $(TOP_FINAL_V) --lefs $(ECO1_LEFS) \
+	  --replace $(ECO1_REBUILT) --tcl $@ --report $(ECO1_LAYOUT)/edits.txt
+
+$(ECO1_DEF): $(ECO1_LAYOUT)/edits.tcl
+	rm -f $(ECO1_LAYOUT)/6_final.*
+	$(call layout_run,tmb_top,eco1.tcl,eco1,ECO_OUT=$(ECO1_LAYOUT) ECO_EDITS=$(ECO1_LAYOUT)/edits.tcl \
+	  ECO1_SETUP_MARGIN=$(ECO1_SETUP_MARGIN) ECO1_HOLD_MARGIN=$(ECO1_HOLD_MARGIN))
+	test -s $@
+
+# The flow's own merge writes the GDS from the ECO's DEF
+$(ECO1_GDS): $(ECO1_DEF)
+	$(call layout_make,tmb_top) do-gds-merged RESULTS_DIR=$(ECO1_LAYOUT) GDS_MERGED_FILE=$@
+	python3 scripts/gds_dates.py $@
+
+.PHONY: eco1-layout
+eco1-layout: top-final $(ECO1_GDS)
