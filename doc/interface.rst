@@ -22,6 +22,10 @@ Each beat is transferred at a rising edge of ``core_clk`` at which both tvalid
 and tready are high. The AXI4-Stream rules apply, and the sections below add
 what is particular to this engine.
 
+This specification describes release 1.1. Release 1.1 adds the register
+``TLAST_INFO`` and a new ``ID`` value (sections 3.6 and 5.2), and its ports are
+those of release 1.0.
+
 2 Top Ports
 ===========
 
@@ -534,6 +538,47 @@ further grad_tlast is guaranteed. The engine stays stopped until a core
 reset, after which the sender must restart every stream at the first beat of
 pass 0 of a new sequence.
 
+As of release 1.1 the first error is recorded in ``TLAST_INFO``. An offending
+transfer is one whose tlast breaks the rule above. ``TLAST_INFO`` is written
+once, for the earliest ``core_clk`` edge at which an offending transfer took
+place on any input stream. Every stream with an offending transfer at that
+edge gets its flag, and ``TLAST_INFO.beat`` is the beat number within its pass
+(section 3.3) of the offending transfer on the first flagged stream in the
+order fwd, rev, ckpt. Offending transfers at later edges change nothing.
+
+The edges at which the error shows in each register are given in the
+following table, counted from the edge E of the offending transfer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Stream
+     - ``STATUS.tlast_error``
+     - ``TLAST_INFO``
+     - ``IRQ_STATUS.tlast_error``
+     - ``irq``, if enabled
+   * - fwd, rev
+     - E
+     - E + 1
+     - E + 1
+     - E + 2
+   * - ckpt
+     - E + 1
+     - E + 1
+     - E + 2
+     - E + 3
+
+For a fwd or rev error there is therefore one core cycle in which
+``STATUS.tlast_error`` is 1 and ``TLAST_INFO`` still reads 0. ``TLAST_INFO``
+is never written later than ``IRQ_STATUS.tlast_error``, so the record is in
+place when ``irq`` rises. A read of ``TLAST_INFO`` that follows a read of
+``STATUS`` showing ``tlast_error`` finds the record, because the two reads
+are answered many core cycles apart (section 5.2).
+
+Only a core reset clears ``TLAST_INFO``. An APB reset, a write to
+``IRQ_STATUS`` and a BIST run leave it unchanged.
+
 4 Resets
 ========
 
@@ -565,8 +610,8 @@ The effect of each reset alone is given in the following table.
        domain, so the next sequence uses every tile.
    * - Registers
      - ``CTRL`` keeps its value and is re-sent to the core domain after the
-       release. ``STATUS``, ``BIST_FAIL``, ``IRQ_STATUS`` and ``SEQ_COUNT``
-       return to their reset values. A running BIST stops.
+       release. ``STATUS``, ``BIST_FAIL``, ``IRQ_STATUS``, ``SEQ_COUNT`` and
+       ``TLAST_INFO`` return to their reset values. A running BIST stops.
      - ``CTRL`` returns to its reset value. The core-domain registers keep
        their values.
    * - APB accesses
@@ -624,8 +669,8 @@ reads as 0).
      - ID
      - 31:0
      - RO
-     - 0x544D4201
-     - engine identifier
+     - 0x544D4202
+     - engine identifier as of release 1.1 (0x544D4201 in release 1.0)
    * - 0x004
      - CTRL
      - 7:0
@@ -727,11 +772,48 @@ reads as 0).
      - 0
      - sequences whose last grad beat has been transferred since the core
        reset, wrapping
+   * - 0x01C
+     - TLAST_INFO
+     - 0
+     - RO
+     - 0
+     - ``fwd``, an offending transfer on fwd at the recorded edge
+       (section 3.6)
+   * -
+     -
+     - 1
+     - RO
+     - 0
+     - ``rev``, an offending transfer on rev at the recorded edge
+   * -
+     -
+     - 2
+     - RO
+     - 0
+     - ``ckpt``, an offending transfer on ckpt at the recorded edge
+   * -
+     -
+     - 27:16
+     - RO
+     - 0
+     - ``beat``, beat number within its pass of the offending transfer on
+       the first flagged stream in the order fwd, rev, ckpt (0 to 4,095 on
+       fwd and rev, 0 to 527 on ckpt)
 
 ``irq`` is high while any ``IRQ_STATUS`` bit and its enable bit in ``CTRL``
 are both set. An ``IRQ_STATUS`` bit set by an event in the same core cycle as
 a write of 1 that clears it stays set. A ``SEQ_COUNT`` read returns the value
 at one core edge during the handshake, before or after a concurrent increment.
+
+``TLAST_INFO`` is at 0x01C as of release 1.1. In release 1.0 that offset is
+unmapped and every access to it completes with PSLVERR. A ``TLAST_INFO`` read
+returns all its fields as they stood before one core edge during the
+handshake, the edge at which the core domain takes its answer. A read whose
+answer is taken at the edge that writes the record therefore returns 0, and
+every later read returns the record. The core domain takes the answer of one
+access at least four ``apb_pclk`` periods before it takes that of the next,
+because the next request leaves the APB end only after the answer has crossed
+back and its transfer has completed.
 
 5.3 Accesses during a core reset
 --------------------------------
@@ -753,7 +835,7 @@ catches during its handshake also completes with PSLVERR.
      - OKAY with the value 0x00000020
    * - CTRL write
      - PSLVERR, CTRL unchanged
-   * - BIST write, BIST_FAIL, IRQ_STATUS and SEQ_COUNT access
+   * - BIST write, BIST_FAIL, IRQ_STATUS, SEQ_COUNT and TLAST_INFO access
      - PSLVERR, no effect
 
 A core-domain access in the first ``apb_pclk`` cycle after
@@ -837,7 +919,27 @@ the following table.
        Tokens already in the tiles drain, so a sequence's results never wait
        for the next sequence's input.
    * - TLAST errors on two streams in one cycle
-     - One error, handled as in section 3.6.
+     - One error, handled as in section 3.6. ``TLAST_INFO`` flags both
+       streams, and its beat is that of fwd, or of rev when fwd is not
+       flagged.
+   * - TLAST errors on all three streams in one cycle
+     - One error. ``TLAST_INFO`` flags fwd, rev and ckpt, and its beat is
+       that of fwd.
+   * - TLAST errors on streams in different cycles
+     - ``TLAST_INFO`` holds the earliest cycle's error alone. Later offending
+       transfers change nothing.
+   * - TLAST error in the cycle in which a core reset asserts
+     - The reset wins. Its clear takes priority over the write of
+       ``TLAST_INFO``, so the error is not recorded, and ``TLAST_INFO`` and
+       ``STATUS.tlast_error`` leave the reset at 0. Only an offending
+       transfer after the reset can set them.
+   * - ``TLAST_INFO`` read whose answer is taken at the edge that writes the
+       record
+     - Returns 0, and the next read returns the record. Every field comes
+       from the same edge, so a read never returns part of a record.
+   * - ``TLAST_INFO`` read after a ``STATUS`` read that showed
+       ``tlast_error``
+     - Returns the record (section 5.2).
    * - IRQ_STATUS event and W1C of the same bit in one core cycle
      - The bit stays set.
 

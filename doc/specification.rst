@@ -277,7 +277,9 @@ TLAST must be on exactly the pass's last beat. A missing or unexpected TLAST
 sets the error status, raises the interrupt if it is enabled, and stops all
 input until the next core reset. Without this rule, the rest of a sequence
 that a core reset interrupted would be paired with the next sequence's
-checkpoints and would give wrong results without any sign.
+checkpoints and would give wrong results without any sign. As of release 1.1
+the register ``TLAST_INFO`` also tells software which stream broke the rule
+first and on which beat (section 11).
 
 .. include:: arithmetic.rst
 
@@ -796,3 +798,130 @@ configuration. From the freeze on, an RTL change needs a reason from a report,
 a review finding or a failing test, and the commit that makes it names that
 reason. Testbenches, constraints and layout scripts can still change.
 
+11 Release 1.1: TLAST Error Record (ECO 1)
+==========================================
+
+Release 1.0 tells software only that a TLAST error stopped the engine.
+Release 1.1 adds the read-only core-domain register ``TLAST_INFO`` at 0x01C,
+which records the streams and the beat of the first offending transfer, and
+raises ``ID`` from 0x544D4201 to 0x544D4202 so that software can tell the two
+releases apart. The register's fields, timing and rules are given in the
+interface specification, sections 3.6, 5.2 and 6. The ports do not change and
+the tile does not change. Release 1.1 is the tile of release 1.0 with the top
+that the ECO makes from the routed top of release 1.0.
+
+11.1 Logic
+----------
+
+The record lives in ``tmb_sequencer``. It is judged one core cycle after the
+offending transfer, from registers only, because the handshake fanout from
+``fwd_tvalid`` and ``rev_tvalid`` to the column slices is the top's tightest
+setup class (+23.8 ps at SS in run release-2) and must gain no load. The
+sequencer's registered transfers ``fwd_edge`` and ``rev_edge`` already exist,
+and two new ungated flops hold ``fwd_tlast`` and ``rev_tlast`` of the previous
+cycle. The fwd and rev positions have then moved past the offending beat, so
+the beat is the position less one. The checkpoint store sets its own error
+flag at the transfer's edge, one edge ahead of the sequencer's
+``tlast_error``, so judging fwd and rev one cycle late lines all three streams
+up on the cycle of the transfer.
+
+The ckpt beat counter lives in ``tmb_ckpt_store``, which now gives its count
+to the sequencer. The ckpt beat is that count less one. One cycle after a
+transfer on beat 527 the counter has wrapped to 0, so a count of 0 is taken
+as beat 527.
+
+The record is 15 flops (three flags and a 12-bit beat). They are written when
+no flag is set yet and an offending transfer is seen, and a core reset clears
+them with priority over that write. No gate of release 1.0 opens on a core
+reset or the capture, so the record has a clock gate of its own,
+``u_sequencer.u_record_gate``, enabled by a core reset or the capture and
+opened by ``test_mode``. ``tmb_apb_regs`` maps word 7 as a read-only
+core-domain register and holds the new ``ID`` value. The logic added to the
+top is given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 56
+
+   * - Item
+     - Count
+     - Clock
+   * - record flags and beat
+     - 15
+     - ``u_sequencer.u_record_gate``
+   * - registers of ``fwd_tlast`` and ``rev_tlast``
+     - 2
+     - ``core_clk``, ungated
+   * - ``u_sequencer.u_record_gate``
+     - 1
+     - an ungated ``core_clk`` leaf beside the sequencer
+
+All 17 new flops are scan flops on the top's ``core_clk`` chains. The
+combinational cells that the capture, the read path and the identifier add
+or replace are counted by the run record of ECO 1.
+
+11.2 ECO method
+---------------
+
+The RTL and scripts of release 1.0 stay as they are, so that make still
+rebuilds the database of release 1.0. The RTL change and the testbench change
+are patches in ``eco/``, which make applies to copies of ``rtl/`` and
+``tb/`` in the build folder. The patched RTL is synthesized on its own, and
+its testbench runs are those of the top's bench on the patched copies.
+
+The ECO is a scripted stage with a make target of its own, and ``make
+signoff`` runs it after both levels are built. The stage takes these steps on
+the routed top of release 1.0:
+
+1. Synthesize the patched RTL.
+2. Take the new registers' cones, and the read-path and identifier gates that
+   change, from that netlist into the routed database, and place the new
+   cells in free sites beside the cells that they connect to. No unchanged
+   cell moves.
+3. Hang ``u_sequencer.u_record_gate`` on an ungated ``core_clk`` leaf net
+   beside the sequencer and drive the 15 record flops from it, and hang the
+   two tlast registers on ungated ``core_clk`` leaf nets.
+4. Stitch the new flops into the top's ``core_clk`` scan chains.
+5. Repair the new paths alone, route incrementally, fill and write the GDS.
+
+The ECO has its own sign-off configuration, ``signoff/tmb_top_eco1.toml``. It
+includes the locked limits of ``tmb_top_eco1``, which are the top's limits
+unchanged. Its ``[frozen]`` table starts from the routed top of release 1.0
+and keeps pins, pin order, outline, placement and clock tree, with every
+added, removed or resized cell, the added clock gate and every new sink on a
+clock net listed as an exception with its reason. The configuration sets the
+ECO's own targets as goals on ``cells_added``, ``cells_removed``,
+``cells_moved`` and ``nets_rerouted``. ``make signoff`` signs off
+``tmb_tile`` and ``tmb_top_eco1`` and runs the project's own scripts on the
+ECO's top.
+
+11.3 Figures to keep
+--------------------
+
+The ECO must keep the figures in the following table. The figures that it
+reaches are given by the run record of ECO 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Limit
+   * - every limit of the top
+     - as for ``tmb_top``, unchanged
+   * - unchanged cells moved (``cells_moved``)
+     - 0
+   * - pins, pin order, outline and clock tree
+     - those of the routed top of release 1.0, apart from the added gate and
+       the new sinks
+   * - scan chain length
+     - at most 500 flops, and every chain of both levels within 10% of the
+       others
+   * - load on the ``fwd_tvalid`` and ``rev_tvalid`` fanout
+     - none added
+
+In run release-2 every chain of both levels held 445 or 446 flops. If all
+17 new flops went into one chain it would hold 463, which is within 500 and
+about 4% longer than the shortest, so both limits hold however the stitch
+spreads them. A chain that takes an odd number of them changes whether it
+returns its pattern true or inverted at ``scan_out``.
