@@ -107,20 +107,22 @@ synth-top-eco1: $(TOP_ECO1_NETLIST)
 
 VIEWS_DIR := build/views
 MODE_SDCS := $(foreach level,tmb_tile tmb_top,$(foreach mode,func shift,constraints/$(level)_$(mode).sdc))
-VIEW_REPORTS = $(SIGNOFF_OUT)/tmb_tile/report.json $(SIGNOFF_OUT)/tmb_top/report.json
+TILE_MODE_SDC_FILES = $(filter $(LAYOUT_ROOT)/tmb_tile/%,$(MODE_SDC_FILES))
+VIEW_REPORTS = $(SIGNOFF_OUT)/tmb_tile/report.json $(SIGNOFF_OUT)/tmb_top_eco1/report.json
 
+# Release 1.1: the release 1.0 tile and the top after ECO 1.
 # Each level's GDS, netlist and SPEF, the tile's LEF and Liberty for the top, the top's for the chip, the pin order
 # and the power reports. The power reports need a full sign-off and the own power check, which run here when
 # the sign-off reports are missing or were run on other GDS, or the power reports are older than them. The constraints go as written, which read the sign-off's
 # procedures, and as resolved against the routed levels.
 .PHONY: views views-inputs
-views-inputs: tile-final tile-views top-final top-views mode-sdcs
+views-inputs: tile-final tile-views eco1-views $(TILE_MODE_SDC_FILES)
 	@python3 scripts/views_power.py current --report $(SIGNOFF_OUT)/tmb_tile/report.json --gds $(TILE_FINAL_GDS) || \
 	  $(MAKE) --no-print-directory signoff-tile
-	@python3 scripts/views_power.py current --report $(SIGNOFF_OUT)/tmb_top/report.json --gds $(TOP_FINAL_GDS) || \
-	  $(MAKE) --no-print-directory signoff-top
+	@python3 scripts/views_power.py current --report $(SIGNOFF_OUT)/tmb_top_eco1/report.json --gds $(ECO1_GDS) || \
+	  $(MAKE) --no-print-directory signoff-top-eco1
 	@for window in $(POWER_WINDOWS); do \
-	  test $(POWER_DIR)/$$window.rpt -nt $(SIGNOFF_OUT)/tmb_top/report.json || { $(MAKE) --no-print-directory own-power; break; }; \
+	  test $(POWER_DIR)/$$window.rpt -nt $(SIGNOFF_OUT)/tmb_top_eco1/report.json || { $(MAKE) --no-print-directory own-power; break; }; \
 	done
 
 views: views-inputs
@@ -128,21 +130,21 @@ views: views-inputs
 	cp $(TILE_FINAL_GDS) $(VIEWS_DIR)/tmb_tile.gds
 	cp $(TILE_FINAL_V) $(VIEWS_DIR)/tmb_tile.v
 	cp $(TILE_VIEW_FILES) $(VIEWS_DIR)/
-	cp $(TOP_FINAL_GDS) $(VIEWS_DIR)/tmb_top.gds
-	cp $(TOP_FINAL_V) $(VIEWS_DIR)/tmb_top.v
-	cp $(TOP_ABSTRACT_FILES) $(VIEWS_DIR)/
+	cp $(ECO1_GDS) $(VIEWS_DIR)/tmb_top.gds
+	cp $(ECO1_V) $(VIEWS_DIR)/tmb_top.v
+	cp $(ECO1_ABSTRACT_FILES) $(VIEWS_DIR)/
 	@# The kit's extraction rules hold one process corner, so both corners carry the same extraction
 	for corner in slow fast; do \
 	  cp $(TILE_RESULTS)/6_final.spef $(VIEWS_DIR)/tmb_tile_$$corner.spef && \
-	  cp $(TOP_RESULTS)/6_final.spef $(VIEWS_DIR)/tmb_top_$$corner.spef || exit 1; \
+	  cp $(ECO1_LAYOUT)/6_final.spef $(VIEWS_DIR)/tmb_top_$$corner.spef || exit 1; \
 	done
 	cp $(MODE_SDCS) $(VIEWS_DIR)/sdc/
-	mkdir -p $(VIEWS_DIR)/sdc/written && cp $(MODE_SDC_FILES) $(VIEWS_DIR)/sdc/written/
+	mkdir -p $(VIEWS_DIR)/sdc/written && cp $(TILE_MODE_SDC_FILES) $(ECO1_SDC_FILES) $(VIEWS_DIR)/sdc/written/
 	python3 scripts/pin_order.py --level tmb_tile --def $(TILE_FINAL_DEF) --doc doc/interface.rst \
 	  --table $(VIEWS_DIR)/tmb_tile_pins.csv
-	python3 scripts/pin_order.py --level tmb_top --def $(TOP_FINAL_DEF) --doc doc/interface.rst \
+	python3 scripts/pin_order.py --level tmb_top --def $(ECO1_DEF) --doc doc/interface.rst \
 	  --table $(VIEWS_DIR)/tmb_top_pins.csv
-	python3 scripts/views_power.py write --reports $(VIEW_REPORTS) --gds $(TILE_FINAL_GDS) $(TOP_FINAL_GDS) \
+	python3 scripts/views_power.py write --reports $(VIEW_REPORTS) --gds $(TILE_FINAL_GDS) $(ECO1_GDS) \
 	  --power $(POWER_DIR) --out $(VIEWS_DIR)/power
 	python3 scripts/views_manifest.py --views $(VIEWS_DIR)
 	cat $(VIEWS_DIR)/MANIFEST.txt

@@ -289,3 +289,26 @@ $(ECO1_GDS): $(ECO1_DEF)
 
 .PHONY: eco1-layout
 eco1-layout: top-final $(ECO1_GDS)
+
+# Views of the ECO's top, one session a corner, and its constraints written
+# against it, from the stage's own database and extraction
+ECO1_VIEWS          := $(CURDIR)/build/eco1/views
+ECO1_LEF            := $(ECO1_VIEWS)/tmb_top.lef
+ECO1_ABSTRACT_FILES := $(ECO1_LEF) $(foreach corner,slow typical fast,$(ECO1_VIEWS)/tmb_top_$(corner).lib)
+ECO1_SDC_FILES       = $(foreach mode,func shift,$(ECO1_VIEWS)/sdc/tmb_top_$(mode).sdc)
+
+$(ECO1_VIEWS)/inputs.sha256: FORCE
+	$(call content_stamp,flow/scripts/top_views.tcl flow/scripts/mode_sdc.tcl $(TOP_SDC) constraints/tmb_top_func.sdc \
+	  constraints/tmb_top_shift.sdc $(ECO1_LAYOUT)/6_final.odb $(ECO1_LAYOUT)/6_final.spef $(TILE_VIEW_FILES),threads $(LAYOUT_THREADS))
+
+$(ECO1_VIEWS)/tmb_top_%.lib: $(ECO1_VIEWS)/inputs.sha256
+	$(call layout_run,tmb_top,top_views.tcl,views_eco1_$*,CORNERS=$* VIEW_DIR=$(ECO1_VIEWS) RESULTS_DIR=$(ECO1_LAYOUT))
+
+$(ECO1_LEF): $(ECO1_VIEWS)/tmb_top_slow.lib ;
+
+$(ECO1_VIEWS)/sdc/tmb_top_%.sdc: $(ECO1_VIEWS)/inputs.sha256
+	$(call layout_run,tmb_top,mode_sdc.tcl,sdc_eco1_$*,CORNERS=slow MODE_SDC=$(CURDIR)/constraints/tmb_top_$*.sdc \
+	  MODE_SDC_OUT=$@ RESULTS_DIR=$(ECO1_LAYOUT))
+
+.PHONY: eco1-views
+eco1-views: eco1-layout $(ECO1_ABSTRACT_FILES) $(ECO1_SDC_FILES)
