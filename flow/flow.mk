@@ -257,7 +257,9 @@ mode-sdcs: tile-final top-final $(MODE_SDC_FILES)
 # registers named in ECO1_REBUILT, whose data logic changes. The stage adds
 # them to the routed release 1.0 top without moving a start cell, and routes
 # only the nets whose pins changed.
-ECO1_LAYOUT  := $(CURDIR)/build/eco1/layout
+# The flow's GDS merge reads its LEF files by paths relative to the DEF's
+# folder, so the ECO's results sit beside the top's own
+ECO1_LAYOUT  := $(LAYOUT_ROOT)/tmb_top/results/asap7/tmb_top/eco1
 ECO1_DEF     := $(ECO1_LAYOUT)/6_final.def
 ECO1_GDS     := $(ECO1_LAYOUT)/6_final.gds
 ECO1_V       := $(ECO1_LAYOUT)/6_final.v

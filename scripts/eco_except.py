@@ -5,6 +5,7 @@
 
 import argparse
 import json
+import re
 import sys
 
 START = "build/flow/tmb_top/results/asap7/tmb_top/base/6_final.def"
@@ -17,7 +18,7 @@ def main():
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
-    groups = {"added": [], "removed": [], "resized": [], "moved": []}
+    groups = {"added": [], "removed": [], "resized": [], "moved": [], "added_logic": 0}
     fill_added = 0
     leaf = None
     with open(args.changes) as changes:
@@ -27,10 +28,17 @@ def main():
                 continue
             if words[0] == "clock" and words[1] == "leaf":
                 leaf = words[2]
-            if words[0] not in groups:
+            if words[0] not in groups or words[0] == "added_logic":
                 continue
             if words[0] == "added" and words[1].startswith("eco1_FILLER_"):
                 fill_added += 1
+                continue
+            master = words[2] if len(words) > 2 else ""
+            # Fill cells are not judged, and of the added cells only new clock sinks change the tree
+            if words[0] == "removed" and re.match(r"^(FILLER|DECAP)", master):
+                continue
+            if words[0] == "added" and not re.match(r"^(SDF|DFF|ICG|DLL)", master):
+                groups["added_logic"] += 1
                 continue
             groups[words[0]].append(words[1])
     if leaf is None or not groups["added"]:
@@ -49,28 +57,26 @@ def main():
         "start  = %s" % json.dumps(START),
         "keep   = %s" % json.dumps(KEEP),
         "except = [",
-        "  # Added: the record's flops and their clock gate on %s, their" % leaf,
-        "  # cones, the rebuilt read path and identifier, and the new paths' repair buffers",
+        "  # New sinks of the clock tree: the record's flops, the two tlast flops and the",
+        "  # record's own gate, on %s" % leaf,
     ]
     lines += entries(groups["added"])
-    lines += ["  # Fill cells written where the start's fill gave way (%d)" % fill_added, '  "eco1_FILLER_*",']
-    if groups["removed"]:
-        lines += ["  # Removed: the old read-path cones and fill cells beside the new cells"]
-        lines += entries(groups["removed"])
+    lines += ["  # Removed: the cones of release 1.0 that the rebuilt read path and identifier replace"]
+    lines += entries(groups["removed"])
     if groups["resized"]:
         lines += ["  # Resized by the new paths' repair"]
         lines += entries(groups["resized"])
     lines += [
         "]",
-        'reason = "ECO 1 adds the TLAST_INFO record (17 scan flops, one clock gate on an ungated core_clk leaf beside '
-        'the sequencer, and their cones) and rebuilds the read data, ready, error and wait registers\' cones for the '
-        'new register and identifier; the old cones and the fill cells where the new cells stand are removed, and '
-        'fill cells take the space left"',
+        'reason = "ECO 1 adds the TLAST_INFO record: 17 scan flops and one clock gate that hang on an ungated core_clk '
+        'leaf beside the sequencer, and replaces the cones of the read data, ready, error and wait registers for the '
+        'new register and identifier. Its %d other added cells (cones and repair buffers) and %d fill cells stand '
+        'on free sites and move no start cell"' % (groups["added_logic"], fill_added),
     ]
     with open(args.output, "w") as output:
         output.write("\n".join(lines) + "\n")
-    print("eco_except: %d added, %d removed, %d resized, %d fill cells written" %
-          (len(groups["added"]), len(groups["removed"]), len(groups["resized"]), fill_added))
+    print("eco_except: %d new clock sinks, %d other cells added, %d removed, %d resized, %d fill cells written" %
+          (len(groups["added"]), groups["added_logic"], len(groups["removed"]), len(groups["resized"]), fill_added))
 
 
 if __name__ == "__main__":

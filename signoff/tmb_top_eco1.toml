@@ -9,11 +9,15 @@ design  = "designs/tmb_top_eco1.json"
 # Files
 # ----------------------------------------------------------------------------
 
+# The ECO stage's folder, which a trial run of the stage may name elsewhere
+[vars]
+eco_layout = "build/flow/tmb_top/results/asap7/tmb_top/eco1"
+
 # The patched RTL's own synthesis, and the routed top after the ECO stage
 [files]
 synth = "build/synth/tmb_top_eco1/tmb_top.v"
-def   = "build/eco1/layout/6_final.def"
-gds   = "build/eco1/layout/6_final.gds"
+def   = "$eco_layout/6_final.def"
+gds   = "$eco_layout/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -149,6 +149,8 @@ puts $eco_log "scan enable     [$eco_scan_enable_net getName]"
 # ----------------------------------------------------------------------------
 # Logic of the patched netlist
 # ----------------------------------------------------------------------------
+# The router follows every net that the edits change from here on
+global_route -start_incremental
 source $::env(ECO_EDITS)
 foreach inst $eco_added_cells {
   dict set eco_new_names [$inst getName] 1
@@ -528,7 +530,6 @@ foreach inst $eco_added_cells {
     }
   }
 }
-global_route -start_incremental
 set rerouted {}
 foreach net [$eco_block getNets] {
   set name [$net getName]
@@ -608,12 +609,19 @@ for {set pass 1} {$pass <= 2} {incr pass} {
       lappend keep_nets [sta::db_net_to_sta $net]
     }
   }
-  set_dont_touch $keep_cells
-  set_dont_touch $keep_nets
   set before [dict create]
   foreach inst [$eco_block getInsts] {
     dict set before [$inst getName] 1
   }
+  set pass_nets [dict create]
+  foreach net [$eco_block getNets] {
+    dict set pass_nets [$net getName] [llength [$net getITerms]]
+  }
+
+  # The router follows every net that the repair changes from here on
+  global_route -start_incremental
+  set_dont_touch $keep_cells
+  set_dont_touch $keep_nets
 
   set_case_analysis 0 [get_ports {scan_en test_mode}]
   repair_design
@@ -650,15 +658,15 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     }
   }
 
-  global_route -start_incremental
+  # Nets whose pins changed in this pass, the repair cells' among them
   foreach net [$eco_block getNets] {
     set name [$net getName]
-    if {[dict exists $rerouted_names $name] || [$net getSigType] in {POWER GROUND}} {
+    if {[$net getSigType] in {POWER GROUND}} {
       continue
     }
-    set changed [expr {![dict exists $eco_start_nets $name] || [dict get $eco_start_nets $name] != [llength [$net getITerms]]}]
+    set changed [expr {![dict exists $pass_nets $name] || [dict get $pass_nets $name] != [llength [$net getITerms]]}]
     foreach iterm [$net getITerms] {
-      if {![dict exists $eco_start_insts [[$iterm getInst] getName]]} {
+      if {![dict exists $before [[$iterm getInst] getName]]} {
         set changed 1
       }
     }
@@ -667,22 +675,9 @@ for {set pass 1} {$pass <= 2} {incr pass} {
       if {$wire ne "NULL" && $wire ne ""} {
         odb::dbWire_destroy $wire
       }
-      lappend rerouted $name
-      dict set rerouted_names $name 1
-    }
-  }
-  foreach inst $repair_cells {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        set wire [$net getWire]
-        if {$wire ne "NULL" && $wire ne ""} {
-          odb::dbWire_destroy $wire
-        }
-        if {![dict exists $rerouted_names [$net getName]]} {
-          lappend rerouted [$net getName]
-          dict set rerouted_names [$net getName] 1
-        }
+      if {![dict exists $rerouted_names $name]} {
+        lappend rerouted $name
+        dict set rerouted_names $name 1
       }
     }
   }
