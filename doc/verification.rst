@@ -492,7 +492,8 @@ The operator benches (``tmb_fp_add_tb`` and the others) read the vectors that
 The following are not checked by these testbenches:
 
 - A missing TLAST at the end of a fwd or rev pass, and any TLAST error on
-  rev, because the first needs half a sequence of traffic.
+  rev, because the first needs half a sequence of traffic. The testbench of
+  release 1.1 covers both (section 9.1).
 - An APB reset that catches a BIST start or an ``IRQ_STATUS`` write, for
   which the interface specification allows either outcome.
 - Tile enables other than every tile and tiles 0 and 5 with traffic, for
@@ -501,3 +502,272 @@ The following are not checked by these testbenches:
 - Random gaps and back-pressure with more than one seed.
 - Scan shift, the four-state check of control outputs after reset, and the
   power figures, which other scripts make.
+
+9 Release 1.1 (ECO 1)
+=====================
+
+Release 1.1 adds the read-only register ``TLAST_INFO`` at 0x01C and the
+``ID`` value 0x544D4202 (specification, section 11). Its top-level testbench
+is that of release 1.0 with the patch ``eco/eco1_tb.patch``, which
+``make eco1-src`` applies together with the RTL patch to copies in
+``build/eco1/src``. The patched bench keeps the twelve runs of release 1.0
+with the same plusargs, listed in ``designs/tmb_top_eco1.json``. The tile and
+its bench do not change. The bench and mutants of release 1.0 still run
+unchanged on the release 1.0 sources, and CI runs both configurations side
+by side (target ``ci-top``).
+
+All twelve runs of the patched bench end in ``BENCH PASS`` in the project's
+simulator. On the release 1.0 RTL the patched bench fails as it should,
+because ``ID`` reads 0x544D4201 and ``TLAST_INFO`` answers PSLVERR.
+
+9.1 TLAST errors
+----------------
+
+A monitor in the bench numbers every transfer on fwd, rev and ckpt within its
+pass, counting from the last core reset, and judges its tlast by the rule of
+the interface specification (section 3.6). The first edge with an offending
+transfer gives the expected ``TLAST_INFO``, with a flag for each stream that
+offends at that edge and the beat of the first flagged stream in the order
+fwd, rev, ckpt. Every ``TLAST_INFO`` read in ``test=tlast_error`` is compared
+with this record, and each case also checks that the record has the flags and
+beat that the case sets up.
+
+The checks made in every case of ``test=tlast_error`` are given in the
+following table. E is the core_clk edge of the first offending transfer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Check
+     - Rule
+   * - record read
+     - ``STATUS`` is polled from before the offending transfer, and
+       ``TLAST_INFO`` is read in the first APB transfer after the first
+       ``STATUS`` read that shows ``tlast_error``. It must equal the
+       expected record.
+   * - interrupt
+     - ``irq`` rises at E + 2 for a fwd or rev transfer and at E + 3 for a
+       ckpt one
+   * - stop
+     - every tready is low from the fourth edge after E
+   * - record kept
+     - ``TLAST_INFO`` still holds the record just before the core reset
+   * - during the core reset
+     - ``STATUS`` reads 0x00000020, and a ``TLAST_INFO`` read and a
+       ``TLAST_INFO`` write answer PSLVERR
+   * - release
+     - ``TLAST_INFO`` is read back to back across the release. Reads started
+       while ``STATUS.core_in_reset`` is 1 get PSLVERR, and the first read
+       after it falls is served with 0. The release phase alternates from
+       case to case, so that this read falls in the first ``apb_pclk`` cycle
+       after the fall in half the cases.
+   * - after the reset
+     - ``STATUS.tlast_error`` and ``IRQ_STATUS`` read 0, and ``irq`` is
+       low
+
+The cases of ``test=tlast_error`` are given in the following table, in the
+order in which they run. The flags are written as ckpt, rev and fwd (bits 2
+to 0 of ``TLAST_INFO``). In the cases marked mid-traffic the senders keep
+offering through the core reset, and in the others they stop before it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 26 10 34
+
+   * - Case
+     - Offending transfers
+     - Record
+     - Also checked
+   * - unexpected ckpt tlast
+     - ckpt beat 20
+     - 100, 20
+     - an ``IRQ_STATUS`` write and a ``TLAST_INFO`` write (PSLVERR) leave
+       the record
+   * - missing ckpt tlast
+     - ckpt beat 527, with no fwd or rev data
+     - 100, 527
+     - an APB reset alone keeps the record and ``STATUS.tlast_error``,
+       returns ``CTRL`` to its reset value and leaves ``irq`` low
+   * - unexpected fwd tlast
+     - fwd beat 300 at full rate
+     - 001, 300
+     - no fwd beat after the offending one, mid-traffic
+   * - fwd tlast on beat 0
+     - fwd beat 0
+     - 001, 0
+     -
+   * - fwd tlast in back-to-back transfers
+     - fwd beat 1
+     - 001, 1
+     - fwd transfers one edge before and one edge after the offending one
+   * - missing fwd tlast
+     - fwd beat 4,095
+     - 001, 4095
+     -
+   * - unexpected rev tlast
+     - rev beat 77
+     - 010, 77
+     - mid-traffic
+   * - missing rev tlast
+     - rev beat 4,095
+     - 010, 4095
+     -
+   * - fwd and rev tlast at one edge
+     - fwd beat 10 and rev beat 3, then both at a later edge
+     - 011, 10
+     - the beat is fwd's, and the later error changes nothing
+   * - ckpt and fwd tlast at one edge
+     - fwd beat 2 and ckpt beat 20, then ckpt at a later edge
+     - 101, 2
+     - the later error changes nothing, mid-traffic
+   * - rev and ckpt tlast at one edge
+     - rev beat 2 and ckpt beat 30
+     - 110, 2
+     -
+
+A whole sequence follows the last case, after which ``TLAST_INFO`` reads 0
+and the monitor has seen no offending transfer. The watchdog of the run is
+raised from 35,000 to 60,000 core cycles for the added cases.
+
+9.2 Other runs
+--------------
+
+The checks of ``TLAST_INFO`` added to the other runs are given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - Added checks
+   * - ``test=core_reset``
+     - ``TLAST_INFO`` reads 0 in mid-traffic before the reset, a
+       ``TLAST_INFO`` read and write during the reset answer PSLVERR, and
+       the back-to-back read across the release is made in the phase that
+       puts its first served read in the first ``apb_pclk`` cycle after
+       ``STATUS.core_in_reset`` falls
+   * - ``test=apb_reset``
+     - ``TLAST_INFO`` reads 0 after the APB reset
+   * - ``test=idle_two_tiles``
+     - ``ID`` reads 0x544D4202, ``TLAST_INFO`` reads 0 and a write to it
+       answers PSLVERR, and 0x020 takes the place of 0x01C as the unmapped
+       address read
+   * - ``test=workload``, ``test=stress``
+     - ``TLAST_INFO`` reads 0 at the end
+
+9.3 Sign-off
+------------
+
+The patched copies are judged by the sign-off configuration of the ECO:
+
+.. code-block:: text
+
+   make eco1-src
+   signoff run signoff/tmb_top_eco1.toml --only lock,design,bench,coverage,mutants
+
+The results of run eco1-bench-check are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 62
+
+   * - Check
+     - Result
+     - Figures
+   * - ``lock``, ``design``
+     - PASS
+     -
+   * - ``bench``
+     - PASS
+     - 16 of 16
+   * - ``coverage``
+     - PASS
+     - lines 100% (1,409 of 1,409), branches 99.738% (762 of 764)
+   * - ``mutants``
+     - PASS
+     - 28 of 30 over all modules, 15 of 20 in control logic (two others
+       equivalent)
+
+The two branches left are ``tmb_apb_regs.sv:220`` (``cond_then``) and
+``tmb_fp_recip.sv:41``, the same as in release 1.0. The survivors are the
+seven of release 1.0, answered in section 6, and are listed in the following
+table by the command's mutant number.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Mutant
+     - Place
+   * - 9
+     - ``tmb_fp_exp.sv:61``
+   * - 12
+     - ``tmb_column.sv:210``
+   * - 93
+     - ``tmb_tile_ctrl.sv:219``
+   * - 96
+     - ``tmb_column.sv:210``
+   * - 100
+     - ``tmb_grad_out.sv:121``
+   * - 107
+     - ``tmb_fp_mul.sv:69``
+   * - 108
+     - ``tmb_tile_ctrl.sv:201``
+
+No mutant that the command drew fell in the new logic, so its mutant figures
+say nothing about it.
+
+9.4 Mutants of the new logic
+----------------------------
+
+The new logic is therefore checked with mutants of its own. Each was applied
+to a copy of the patched RTL and run with ``test=tlast_error`` or
+``test=idle_two_tiles``. The mutants and their outcomes are given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Mutant
+     - Outcome
+   * - fwd beat taken without the minus one
+     - caught
+   * - capture not gated by the empty flags
+     - caught
+   * - ckpt beat 527 taken as 0
+     - caught
+   * - ckpt beat taken without the minus one
+     - caught
+   * - priority of fwd and rev swapped, and rev's beat taken from fwd
+     - caught
+   * - ``fwd_tlast`` used without its register
+     - caught
+   * - record not cleared by a core reset
+     - caught
+   * - ``TLAST_INFO`` not read-only
+     - caught
+   * - ``core_access`` = 1 for ``TLAST_INFO``
+     - equivalent, because a write is refused as read-only before
+       ``core_access`` is used
+
+9.5 Not covered
+---------------
+
+The following are not checked by the patched testbench:
+
+- A core reset in real traffic while a record is set. After an error the
+  engine takes no input, so the mid-traffic cases only keep the senders
+  offering through a reset a few hundred cycles after the error.
+  ``test=core_reset`` covers a reset in real traffic with ``TLAST_INFO`` at
+  0.
+- The exact edge E + 1 at which ``TLAST_INFO`` is written, which is not
+  seen at the ports. It is checked only through the read right after
+  ``STATUS`` and through the edge of ``irq``, so a record written fewer than
+  about 36 core cycles late would pass.
+- A BIST run that leaves the record unchanged, which the interface
+  specification states (section 3.6).
+- The record against the reference model, which does not model the
+  registers. The record is checked against the bench's own monitor only.
