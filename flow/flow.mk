@@ -314,3 +314,11 @@ $(ECO1_VIEWS)/sdc/tmb_top_%.sdc: $(ECO1_VIEWS)/inputs.sha256
 
 .PHONY: eco1-views
 eco1-views: eco1-layout $(ECO1_ABSTRACT_FILES) $(ECO1_SDC_FILES)
+
+# The ECO's added cells in the routed top, fill cells aside
+.PHONY: eco1-picture
+eco1-picture: $(ECO1_DEF)
+	mkdir -p $(LAYOUT_ROOT)/pictures
+	grep '^added' $(ECO1_LAYOUT)/eco1_changes.txt | grep -v eco1_FILLER_ | awk '{print $$2}' > $(LAYOUT_ROOT)/pictures/eco1_cells.txt
+	PICTURE_DEF=$(ECO1_DEF) PICTURE_PNG=$(LAYOUT_ROOT)/pictures/tmb_top_eco1.png PICTURE_CELLS=$(LAYOUT_ROOT)/pictures/eco1_cells.txt \
+	  PICTURE_LEFS="$(SRAM_LEFS) $(TILE_LEF)" QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/scripts/eco_picture.tcl
