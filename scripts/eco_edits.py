@@ -108,6 +108,11 @@ def main():
     lines.append("set eco_rebuilt {}")
     lines.append("set eco_old_nets {}")
 
+    # The layout database keeps bus indexes of flattened names escaped, as the
+    # start's registers have them, so that netlists and parasitics name them alike
+    def layout_name(name):
+        return name.replace("[", "\\[").replace("]", "\\]")
+
     def net_expression(net):
         if net in net_of:
             return net_of[net]
@@ -127,11 +132,11 @@ def main():
         flop = PLAIN_FLOP.match(cell)
         if flop:
             master = "SDFHx%s_ASAP7_75t_%s" % (flop.group("drive"), flop.group("vt"))
-            lines.append("set inst [eco_cell %s %s]" % (tcl_word(master), tcl_word(instance)))
+            lines.append("set inst [eco_cell %s %s]" % (tcl_word(master), tcl_word(layout_name(instance))))
             lines.append("lappend eco_new_flops $inst")
             lines.append("[$inst findITerm SE] connect $eco_scan_enable_net")
         elif cell.startswith("ICG"):
-            lines.append("set inst [eco_cell %s %s]" % (tcl_word(cell), tcl_word(instance)))
+            lines.append("set inst [eco_cell %s %s]" % (tcl_word(cell), tcl_word(layout_name(instance))))
             lines.append("set eco_gate $inst")
         else:
             sys.exit("eco_edits: no plan for the added %s %s" % (cell, instance))
