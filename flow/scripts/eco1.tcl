@@ -152,6 +152,11 @@ puts $eco_log "scan enable     [$eco_scan_enable_net getName]"
 # The router follows every net that the edits change from here on
 global_route -start_incremental
 source $::env(ECO_EDITS)
+
+# The wrapper's gate gave a 65.6 ps clock slew at the 15 record flops, over
+# the 60 ps limit (run eco1-full-3), so the record's gate takes the kit's
+# stronger gate, which the top's other inferred gates use
+$eco_gate swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
 foreach inst $eco_added_cells {
   dict set eco_new_names [$inst getName] 1
 }
