@@ -19,7 +19,8 @@ contains eight copies of the hardened, logic-only tile ``tmb_tile``.
 
 The function is specified in Time-Mixing Recurrence Backward Engine, and the
 ports, streams and registers in Interface of the Engine. These notes give
-what chip integration needs of release 1.0. The macro has one supply pair,
+what chip integration needs of release 1.0, and section 14 gives what release
+1.1 changes. The macro has one supply pair,
 two clocks, two resets and no power switches.
 
 2 Outline and Pins
@@ -756,3 +757,61 @@ runs signoff-tile-8 and signoff-top-9.
   survivor is caught by a unit testbench, proved equivalent or shown
   equivalent by an argument with a check of its premise (Verification,
   section 6), so none of them is a limit of the design.
+
+14 Release 1.1
+==============
+
+Release 1.1 adds the register ``TLAST_INFO`` and the identifier 0x544D4202
+(Interface of the Engine, sections 3.6 and 5.2). It is the tile of release
+1.0 with a top that ECO 1 makes from the routed top of release 1.0
+(Time-Mixing Recurrence Backward Engine, section 11). The ports, pin shapes
+and pin order, the outline, the bumps and supply mesh, the clocks, resets and
+modes, the port budgets and both modes' constraints are those of release 1.0.
+The sign-off configuration of the new top holds the frozen table that checks
+this.
+
+The ECO adds 17 scan flops to the top's ``core_clk`` chains, one in each of
+chains 11 to 27. The top's chains after the ECO are given in the following
+table, from the own scan chain check and the scan shift simulation on the
+ECO's top, in which all 171 chains return the pattern at their traced length.
+The tile's chains are unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 16 24
+
+   * - Chains
+     - Port bits
+     - Flops
+     - At ``scan_out``
+   * - top chains 0 to 5
+     - 0 to 5
+     - 446
+     - true
+   * - top chains 6 to 10
+     - 6 to 10
+     - 445
+     - inverted
+   * - top chains 11 to 27
+     - 11 to 27
+     - 446
+     - true
+   * - top chains 28 to 42
+     - 28 to 42
+     - 445
+     - inverted
+
+The shift constraints name no chain length, so they are unchanged. The new
+record's clock gate ``u_sequencer.u_record_gate`` opens on ``test_mode`` like
+every other gate. The hand-off views of release 1.1 (``make views``) are the
+tile's views of release 1.0 with the top's GDS, netlist, SPEF, LEF, Liberty
+and resolved constraints made from the ECO's database.
+
+Release 1.1 is not signed off yet. In its one whole sign-off run
+(eco1-full-3 at commit 87d26b3) the ECO's top had +23.3 ps of setup slack at
+SS and +11.9 ps of hold slack at FF, a static drop of 1.58% and 362.3 mW at
+full load at TT, with DRC and LVS passed, and the 15 record flops saw a
+65.6 ps clock slew at TT against 60 ps, which the stage has since mended
+with a stronger gate (runs/09_eco1.rst, section 3). The handshake fanout
+gained no load; its worst path at SS read +23.2 ps.
+

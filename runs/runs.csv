@@ -37,3 +37,7 @@ release-top-1,cbdee82,tmb_top,GDS,+23.9,0,+11.9,0,0,207914,"release-2: signoff r
 signoff-tile-7,b7cb907,tmb_tile,GDS,+31.2,0,+16.7,0,0,14577,"release-1, stopped in its views step (runs/08_release.rst, section 5): SIGNOFF PASS before that"
 release-tile-1,b7cb907,tmb_tile,GDS,+31.2,0,+16.7,0,0,14577,"release-1: signoff run --release, SIGNOFF PASS"
 signoff-top-8,b7cb907,tmb_top,GDS,+23.9,0,+11.9,0,0,207914,"release-1: SIGNOFF PASS and own scripts all pass before the views step was stopped"
+eco1-13,17adc77,tmb_top_eco1,ECO GDS,+21.9,0,+19.7,0,0,207914,"ECO 1 stage on the routed 1.0 top: 437 patch cells and 328 repair cells added, 257 removed, no start cell moved; new paths only (runs/09_eco1.rst)"
+eco1-full-1,b67e1cb,tmb_top_eco1,GDS,,,,0,,207914,"SIGNOFF FAIL: frozen (exceptions that match no change), parasitics (47 nets), lvs (GDS merged from another folder depth); stopped after lvs"
+eco1-full-2,17adc77,tmb_top_eco1,GDS,,,,0,,207914,"stopped after parasitics failed on 47 nets at the new flops (names without escaped bus index)"
+eco1-full-3,87d26b3,tmb_top_eco1,GDS,+23.3,0,+11.9,0,0,207910,"SIGNOFF FAIL: clocks (65.6 ps slew at 15 record flops, TT), goals (nets_rerouted 2489 > 1748); 28 passed; own scripts all pass"

@@ -1,0 +1,257 @@
+================================================================================
+09 ECO 1: TLAST error record on the routed top
+================================================================================
+
+ECO 1 adds the TLAST_INFO record of release 1.1 (Specification, section 11)
+to the routed top of release 1.0 without moving a start cell. The RTL and the
+bench stay at release 1.0, and the change is the pair of patches in ``eco/``.
+This record covers the ECO stage (``make eco1-layout``), its runs on the
+database that the frozen scripts build (the top of run release-2 rebuilt at
+commit 4309507, GDS 39adb595... as in release 1.0), and its sign-off.
+
+1 Stage
+=======
+
+The stage takes these steps, all in ``flow/scripts/eco1.tcl`` with the
+edits that ``scripts/eco_edits.py`` writes:
+
+1. The patched copies are synthesized with the top's script and settings
+   (20 s). The new netlist has 47,840 cells and 19,158 registers.
+2. The new registers (17 flops and the record's clock gate) and the
+   registers whose data logic changes are taken with their cones back to
+   registers, macros and ports. The rebuilt registers are named in the
+   stage's settings (``ECO1_REBUILT``): ``apb_prdata``, ``apb_pready``,
+   ``apb_pslverr``, ``waiting`` and the crossing's answer word ``b_hold``,
+   68 registers, which select 7 and the new ID value reach. The cones hold
+   419 gates with 296 boundary nets, which map to the routed top's nets
+   through the drivers' instance and pin names (a port through its input
+   buffer).
+3. The cones' gates are created, the old cones that drive nothing any more
+   are removed (257 cells, buffers of release 1.0 among them), and the new
+   flops become scan flops on the nearest scan enable net.
+4. Every new cell goes to the mean place of the cells that it connects to,
+   then to the nearest stretch of its width in a row that holds only fill
+   and decap cells, which give way (546 cells). Every start cell is locked
+   while the new cells are legalized.
+5. The record's gate and the two tlast flops hang on
+   ``clknet_leaf_453_core_clk``, the leaf of the sequencer's stream edge
+   flops, which the stage traces to ``core_clk`` without a gate on the way.
+   The gate's test enable is the test_mode net of the nearest gate.
+6. Each new flop is put ahead of the nearest old ``core_clk`` flop whose scan
+   input comes from another ``core_clk`` flop, one new flop in each of 17
+   chains (11 to 27).
+7. The changed nets are routed in the router's incremental session. Then, on
+   the extracted wires and the built tree, only new cells and nets may change
+   (every start cell and untouched net is held by ``set_dont_touch``), and
+   slew, setup (20 ps margin) and hold (10 ps margin) are repaired. The repair
+   cells take free stretches beside their nets, and the changed nets are
+   routed again. A second pass runs while setup at SS on the new paths ends
+   under zero.
+8. Fill and decap cells take the space left, and the DEF, netlist, SPEF and
+   database are written. The flow's own merge writes the GDS, whose header
+   dates are then fixed.
+
+The figures of the stage (run eco1-13) are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Item
+     - Count
+   * - cells of the patch (cones, flops and gate)
+     - 437
+   * - repair cells, pass 1 (228 slew and length buffers, 72 hold buffers)
+     - 300
+   * - repair cells, pass 2
+     - 28
+   * - fill and decap cells written
+     - 1,212
+   * - cells removed: old cones
+     - 257
+   * - cells removed: fill and decap
+     - 899
+   * - start cells moved or resized
+     - 0
+   * - nets routed again
+     - 1,211
+   * - router violations after the last route
+     - 0
+
+Timing of the new paths in the stage, on its own extraction and the flow's
+constraints, is given in the following table (``eco1_timing.txt`` in the
+stage's folder lists every new and rebuilt register).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Check
+     - SS
+     - FF
+   * - setup, worst new path
+     - +21.9 ps
+     - +351.6 ps
+   * - hold, worst new path
+     - +50.8 ps
+     - +19.7 ps
+
+After the first pass the worst setup slack was -9.1 ps at
+``u_sequencer.tlast_beat[4]``, whose cone runs from the position counters
+and the checkpoint count to the record. Pass 2 added 27 buffers and one hold
+buffer and resized 43 of the new cells.
+
+Two runs of the stage from one database, in different folders, gave the same
+DEF and netlist (sha256 ded9f822... and ec7ecc14...), and two earlier runs
+gave the same DEF, netlist and GDS. The stage takes about 2 minutes on 8
+threads and the merge 30 s.
+
+2 What Failed on the Way
+========================
+
+- Synthesis restructures the whole flat netlist after a local change, so a
+  structural comparison of the two netlists' cones found 6,748 of 42,664
+  endpoints changed. The registers whose data logic changes are named
+  instead, and sign-off's equivalence proves that no other changed.
+- Legalization of cells placed at their mean place failed for 10 cells with
+  fill removed in a 3 um window, and removed 7,019 fill cells. The stage now
+  looks for a free stretch first. Legalization still moved 249 of the 437
+  cells from the stretches found for them, 150 by up to 50.4 um (DPL-9537,
+  "no place was free nearer"). The cause was not found, and the repair that
+  follows works on the legal places.
+- The first scan stitch found only chains whose flops have no bus index,
+  because the clock's register list gives escaped names. It now maps them
+  through the database.
+- A repair over the whole design before routing changed 1,301 start cells and
+  saw -1.9 ns of false setup slack, because the database's do-not-touch flag
+  did not hold the start cells and the tree was timed as not built. The
+  repair now runs on the extracted routed wires, with the start cells and
+  untouched nets under ``set_dont_touch``.
+- Without repair the record's beat missed setup by up to 732 ps at SS, and
+  after one pass it missed by 5.4 ps once the nets were routed again, which
+  led to the second pass.
+- The first sign-off of the ECO's top (eco1-full-1) failed three checks:
+  frozen (1,653 exceptions matched no change, because the frozen check does
+  not judge added cells other than new clock sinks, nor fill cells),
+  parasitics (47 new nets partly routed, because the repair changed them
+  before the router's incremental session opened) and lvs (2,376,104 wires
+  missing from the GDS, because the flow's merge reads its LEF files relative
+  to the DEF's folder, and the stage's first folder lay at another depth).
+  The run was stopped after lvs. All three were mended in the stage, and the
+  frozen exceptions are generated from the stage's change record
+  (``scripts/eco_except.py``).
+
+3 Sign-off
+==========
+
+The ECO's top was signed off in a whole run on the build of commit 87d26b3
+(run eco1-full-3, ``signoff run signoff/tmb_top_eco1.toml --record``, 64
+minutes on 8 threads, beside the own scripts in its second half). The tile is
+that of release 1.0, whose run signoff-tile-8 the levels check took. The
+verdict was ``SIGNOFF FAIL tmb_top_eco1 (not signed off): 28 passed; failed:
+clocks, goals``.
+
+Its figures against the release 1.0 top (signoff-top-9) are given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Figure
+     - Release 1.0 top
+     - ECO 1 top
+   * - setup slack at SS, func
+     - +23.9 ps
+     - +23.3 ps
+   * - hold slack at FF
+     - +11.9 ps
+     - +11.9 ps
+   * - static drop
+     - 1.58%
+     - 1.58%
+   * - power at full load (TT)
+     - 362.3 mW
+     - 362.3 mW
+   * - router violations, DRC
+     - 0, passed
+     - 0, passed
+   * - LVS, equivalence, frozen
+     - passed, passed, -
+     - passed, passed, passed
+   * - coverage, lines and branches
+     - 100%, 99.7%
+     - 100%, 99.7%
+   * - mutants, all and control
+     - 28 of 30, 15 of 20
+     - 28 of 30, 15 of 20
+   * - sequence time
+     - 16,467 cycles
+     - 16,467 cycles
+   * - cells added, removed, resized, moved
+     - -
+     - 765, 257, 0, 0
+   * - nets routed again
+     - -
+     - 2,489
+
+The two misses:
+
+- clocks: the 15 record flops behind the new gate see a 65.6 ps clock slew
+  at TT, against 60 ps (``slew/func/TT`` and ``slew/shift/TT``, 15 of 19,160
+  pins). The wrapper's ICGx2 drives them. The stage now takes the kit's
+  ICGx4 for the record's gate (commit 1361a62). A run of the stage with it
+  ended with setup +20.7 ps at SS and hold +19.6 ps at FF on the new paths,
+  and a sign-off run of the clocks, slack and parasitics checks on that
+  layout (eco1b-clocks) is given below. A whole sign-off run on it has not
+  been made.
+- goals: ``nets_rerouted`` is 2,489 against the goal of 1,748. The stage
+  destroyed the wires of 1,211 nets, and sign-off counts every net whose wires
+  differ from the start, so the detailed router's changes to neighbouring
+  nets count as well. The goal was derived from the nets that the stage
+  reroutes and did not allow for them. It stays as set, and the miss stands
+  in ``signoff/pending``.
+
+The own scripts on the ECO's top (``make -k own-checks`` with the outputs of
+eco1-full-3) all passed:
+
+.. code-block:: text
+
+   scan shift tmb_top: PASS, 171 of 171 chains return the pattern at the traced length
+   four-state tmb_top netlist: PASS, 0 unknown control outputs in 397 core and 44 APB cycles
+   memory selects and BIST: PASS, 2 of 2 runs pass on both final netlists (bist, enables)
+   flat timing SS: PASS, setup WNS 18.9 ps (TNS 0.0), hold WNS 20.7 ps (TNS 0.0), 0 unannotated drivers
+   flat timing FF: PASS, setup WNS 266.1 ps (TNS 0.0), hold WNS 11.9 ps (TNS 0.0), 0 unannotated drivers
+   SLVT share: PASS, tmb_tile 10.5%, tmb_top 12.1%, together 10.8% of cells (limit 28%)
+   idle and partial power: PASS, idle 3.6% (limit 15%) and two tiles 29.6% (limit 35%) of full load
+   scan chains: PASS, 16 tile chains and 43 top chains, 445 to 446 flops, spread 0.2% of the longest
+   lockup timing SS: PASS, 2 lockup latches, setup +4230.1 ps, hold +5586.3 ps
+   lockup timing FF: PASS, 2 lockup latches, setup +4536.7 ps, hold +5341.1 ps
+   pin order tmb_top: PASS, 2364 ports on 2 edges
+
+The handshake fanout adds no load: no net of the ``fwd_tvalid`` or
+``rev_tvalid`` fanout is among the rerouted nets. Its worst path at SS
+(``rev_tvalid`` to ``g_column[2].u_column.u_rev_slice.edge_data[173]``) reads
++23.2 ps, against +23.8 ps in run make-signoff-1, 0.6 ps less, which is
+taken to come from the coupling of rerouted nets beside it. Its worst
+``fwd_tvalid`` path reads +23.8 ps.
+
+Earlier runs of the sign-off on the ECO's top: eco1-full-1 (stage of commit
+b67e1cb) failed frozen, parasitics and lvs, and was stopped after lvs;
+eco1-full-2 (commit 17adc77) failed parasitics on 47 nets at the new flops,
+whose names the stage had written without the escaped bus index that the
+start's registers have, and was stopped after that check.
+
+ECO1B_CLOCKS
+
+4 Not Done
+==========
+
+- The release run of 1.1 (``make signoff views`` from a clean checkout and
+  ``signoff run --release`` at both levels) has not been made, and release
+  1.1 is not tagged.
+- ``make views`` for release 1.1 has not been run.
+- ``make signoff`` as one command has not been run on this state: the tile's
+  sign-off of release 1.0 (signoff-tile-8, the same GDS) stood in for its own
+  step, and the ECO's sign-off and the own scripts were started by hand.
+- The shift constraints name no chain length, so they were not changed.

@@ -15,6 +15,44 @@ is specified in `doc/specification.rst` and its ports and registers in
 The picture shows the routed top of the release build (run release-2 at
 commit cbdee82), with supply wires hidden (`flow/scripts/save_picture.tcl`).
 
+## Release 1.1 (ECO 1), not yet released
+
+Release 1.1 adds the read-only register `TLAST_INFO` at 0x01C, which records
+the streams and the beat of the first transfer that breaks the TLAST rule,
+and raises `ID` to 0x544D4202 (`doc/interface.rst`, sections 3.6 and 5.2).
+It is made as an ECO on the routed top of release 1.0: the 1.0 RTL, bench,
+scripts and tile stay as they are, the RTL and bench changes are patches in
+`eco/` that make applies to copies, and the scripted stage
+`make eco1-layout` (`flow/scripts/eco1.tcl`) puts the patched synthesis's
+new cones into the routed top without moving a start cell
+(`doc/specification.rst`, section 11; record `runs/09_eco1.rst`).
+
+![ECO 1's added cells in the routed top](doc/images/tmb_top_eco1.png)
+
+The picture shows the cells that the ECO added (highlighted) in the lower
+left of the routed top, from the stage at commit 17adc77
+(`make eco1-picture`).
+
+Release 1.1 is not signed off. The ECO's top had one whole sign-off run
+(eco1-full-3 at commit 87d26b3, `signoff/tmb_top_eco1.toml` with its frozen
+table from the routed 1.0 top): 28 checks passed, frozen among them (no start
+cell moved, 765 cells added, 257 removed), equivalence with the patched
+synthesis, slack (+23.3 ps setup at SS, +11.9 ps hold at FF), DRC, LVS, IR
+and the patched bench's coverage and mutants. It failed two:
+
+- clocks: 65.6 ps clock slew at the 15 record flops at TT against 60 ps. The
+  stage now gives the record's gate the kit's ICGx4 (commit 1361a62), which
+  has had no whole sign-off run yet.
+- goals: `nets_rerouted` 2,489 against the ECO's own goal of 1,748, because
+  the goal did not allow for neighbouring nets that the detailed router
+  changes.
+
+Every own script passed on the ECO's top of that run. Both misses stand in
+`signoff/pending`. The release run of 1.1 from a clean checkout, its views
+and `--release` have not been made, so there is no tag `v1.1`.
+`make signoff` now builds both levels, applies the ECO and signs off
+`tmb_tile` and `tmb_top_eco1`; `make signoff-top` signs off the 1.0 top.
+
 ## Release 1.0
 
 Release 1.0 is commit cbdee82 (tag `v1.0`). One clean checkout of that
@@ -29,7 +67,8 @@ levels on that build (`release-tile-2`, `release-top-1`). The record is
 
 ## Status
 
-Both levels are signed off and `signoff/pending` is empty. The RTL is frozen
+Release 1.0: both levels are signed off. Release 1.1: see above; its open
+items stand in `signoff/pending`. The RTL is frozen
 at commit 88b1248 (Specification, RTL Freeze). The release build gave the
 same figures and byte-identical GDS as the two closure runs before it
 (make-signoff-1 at 24c23d1 and make-signoff-2 at 8d30be8).
@@ -100,7 +139,7 @@ and its record is `runs/08_release.rst`.
 | Idle and two-tile power | 15%, 35% of full load | - | 3.6%, 29.6% (estimates, sampled at TT) | own-power |
 | Full-load power (TT) | none | 34.6 mW | 362.3 mW | signoff-tile-8, signoff-top-9 |
 | Release bars | nothing open | passed | passed | release-tile-2, release-top-1 |
-| CI time | about 20 minutes | - | 786 s for `.ci/run` on a clean clone of e181f6b with an empty HOME | CI measurement |
+| CI time | about 20 minutes | - | 786 s for `.ci/run` on a clean clone of e181f6b with an empty HOME; 1,274 s at 1361a62, with the patched bench added and another sign-off running beside it | CI measurement |
 
 ## Building and testing
 
@@ -115,7 +154,8 @@ files. `build/` may be a link to a cache folder.
 | `make synth` | netlists of both levels |
 | `make tile-final tile-views` | routed tile, GDS and its LEF and Liberty views, one corner a session |
 | `make top-final` | routed top and its merged GDS |
-| `make signoff` | full sign-off of both levels, then the project's own scripts (`SIGNOFF_FLAGS=--record` records the figures); about 95 minutes |
+| `make signoff` | full sign-off of the tile and of the top after ECO 1, then the project's own scripts on that top (`SIGNOFF_FLAGS=--record` records the figures); about 95 minutes |
+| `make eco1-layout` | the ECO 1 stage on the routed 1.0 top, from the patched copies' synthesis |
 | `make units` | the control units' benches in the simulator |
 | `make proofs` | the induction proof of the exp shift mutant (about a minute) |
 | `make views` | the hand-off views of both levels into `build/views/`, running the sign-off and the power check first where their reports are missing or were made on other GDS |
@@ -131,4 +171,4 @@ files. `build/` may be a link to a cache folder.
 - `doc/verification.rst`: testbenches and test plan
 - `doc/design_review.rst`: review findings and the tests that cover them
 - `doc/signoff_scripts.rst`: the project's own sign-off scripts
-- `runs/`: table and records of the runs, the release in `runs/08_release.rst`
+- `runs/`: table and records of the runs, the release in `runs/08_release.rst`, ECO 1 in `runs/09_eco1.rst`
