@@ -203,7 +203,7 @@ The two misses:
   ICGx4 for the record's gate (commit 1361a62). A run of the stage with it
   ended with setup +20.7 ps at SS and hold +19.6 ps at FF on the new paths,
   and a sign-off run of the clocks, slack and parasitics checks on that
-  layout (eco1b-clocks) is given below. A whole sign-off run on it has not
+  layout (eco1b-clocks) is described below. A whole sign-off run on it has not
   been made.
 - goals: ``nets_rerouted`` is 2,489 against the goal of 1,748. The stage
   destroyed the wires of 1,211 nets, and sign-off counts every net whose wires
@@ -242,7 +242,11 @@ eco1-full-2 (commit 17adc77) failed parasitics on 47 nets at the new flops,
 whose names the stage had written without the escaped bus index that the
 start's registers have, and was stopped after that check.
 
-ECO1B_CLOCKS
+Run eco1b-clocks (``--only clocks,slack,parasitics`` on the stage's layout
+with the stronger gate, commit 1361a62, in its own ``--out``) passed
+parasitics and slack. Its clocks check had not finished when this record was
+written, so whether the stronger gate meets the slew limit is not known
+from a sign-off run.
 
 4 Not Done
 ==========

@@ -41,3 +41,4 @@ eco1-13,17adc77,tmb_top_eco1,ECO GDS,+21.9,0,+19.7,0,0,207914,"ECO 1 stage on th
 eco1-full-1,b67e1cb,tmb_top_eco1,GDS,,,,0,,207914,"SIGNOFF FAIL: frozen (exceptions that match no change), parasitics (47 nets), lvs (GDS merged from another folder depth); stopped after lvs"
 eco1-full-2,17adc77,tmb_top_eco1,GDS,,,,0,,207914,"stopped after parasitics failed on 47 nets at the new flops (names without escaped bus index)"
 eco1-full-3,87d26b3,tmb_top_eco1,GDS,+23.3,0,+11.9,0,0,207910,"SIGNOFF FAIL: clocks (65.6 ps slew at 15 record flops, TT), goals (nets_rerouted 2489 > 1748); 28 passed; own scripts all pass"
+eco1b-clocks,1361a62,tmb_top_eco1,GDS,,,,0,,207910,"--only clocks,slack,parasitics on the stage with the ICGx4 record gate: parasitics and slack passed; clocks not finished when recorded"
