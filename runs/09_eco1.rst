@@ -248,7 +248,88 @@ parasitics and slack. Its clocks check had not finished when this record was
 written, so whether the stronger gate meets the slew limit is not known
 from a sign-off run.
 
-4 Not Done
+4 Neighbouring Nets
+===================
+
+The ``nets_rerouted`` miss was looked into on the stage of commit 8557b13,
+on the top rebuilt from the committed files on this machine. Sign-off counts
+a net as rerouted where its wires differ from the start, and also each net
+that is new or gone. The frozen and goals checks (run eco1-goals-1,
+``--only frozen,goals``) gave 2,615 on the layout of the trial
+eco1-trial-dt below. For the diagnosis the nets of each trial's layout were
+compared with those of the start's DEF by a short script (not committed, and
+not a check), which gave 2,616 on that layout. They split into:
+
+- 747 new nets and 257 nets gone with the removed cones;
+- 446 start nets whose pins changed, which the stage routes again;
+- 1,166 start nets that the stage left alone and that the detailed router
+  changed, 141 of them within 1 um of a new cell and 125 more than 20 um
+  from one; their changed wire lies on M2 to M6 nearly evenly.
+
+The first three alone make 1,450 nets, 298 under the goal. The last part
+comes from the router's repair of its first pass: that pass leaves 467
+violations (shorts and spacing, most on M2, at places where the log reads
+"more nets than tracks" beside the new cells), and each repair pass rips up
+the sound wires in the windows round them.
+
+Trials on copies of the stage, each in a folder of its own and counted the
+same way (``unlisted`` is the last part above, ``left`` the router's
+violations at the end):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Trial (script change, not committed)
+     - Unlisted
+     - Total
+     - Left
+   * - stage as committed (eco1-trial-a)
+     - 1,168
+     - 2,618
+     - 0
+   * - the untouched nets under ``set_dont_touch`` while routing (eco1-trial-dt)
+     - 1,166
+     - 2,616
+     - 0
+   * - the untouched nets as ``-first_nets`` of the router (eco1-trial-t)
+     - 1,179
+     - 2,629
+     - 0
+   * - new cells spread, at most 150 sites a 5.4 um bin (eco1-trial-b150)
+     - 1,205
+     - 2,644
+     - 0
+   * - global route ``-allow_congestion`` (eco1-trial-g1)
+     - 1,168
+     - 2,618
+     - 0
+   * - the same with ``-congestion_iterations 0`` (eco1-trial-g2)
+     - 1,196
+     - 2,640
+     - 0
+   * - ``-droute_end_iter 1`` (eco1-trial-tb)
+     - 610
+     - 2,056
+     - 71
+   * - ``-droute_end_iter 0`` (eco1-trial-e3)
+     - 740
+     - 2,248
+     - 175
+   * - ``-droute_end_iter 0`` and the router's mending step (eco1-trial-e1)
+     - 763
+     - 2,271
+     - 81
+
+Neither holding the sound wires (``set_dont_touch`` or ``-first_nets``) nor
+spreading the new cells nor keeping the global router from moving the
+neighbours' routes took the count down. Stopping the repair early does, but
+leaves violations, so none of the trials was taken into the stage, and the
+goal's miss stands. A placement of the new cells clear of the start's M2
+wires, or an ECO that edits the old read path instead of rebuilding its
+cones (fewer new and gone nets), was not tried.
+
+5 Not Done
 ==========
 
 - The release run of 1.1 (``make signoff views`` from a clean checkout and
