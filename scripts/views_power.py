@@ -13,6 +13,7 @@ import sys
 
 WINDOWS = {"load": "full load", "idle": "idle, streams empty", "partial": "two tiles enabled"}
 GROUPS = ["Sequential", "Combinational", "Clock", "Macro", "Pad"]
+VERDICTS = ("PASS", "OPEN")
 
 
 def fail(message):
@@ -51,16 +52,31 @@ def groups(path):
     return found
 
 
-# A level's sign-off report, which must have passed on the GDS that the views carry
+# A sign-off input as the report names it, relative to the project's root
+def relative(path):
+    return os.path.relpath(os.path.abspath(path))
+
+
+# Items that a report holds open, as check/item and the reason
+def open_items(report):
+    found = []
+    for check, result in report["checks"].items():
+        for item in result.get("items", []):
+            if item.get("status") not in ("pass", "n/a", "na"):
+                found.append(f"{check}/{item['name']}: {item.get('text', '')}")
+    return found
+
+
+# A level's sign-off report, which must have passed on the GDS that the views carry,
+# or ended OPEN with all that failed on the pending list
 def signoff_report(path, gds):
     report = json.loads(read(path))
-    if report.get("verdict") != "PASS":
-        fail(f"{path} has the verdict {report.get('verdict')}, not PASS")
+    if report.get("verdict") not in VERDICTS:
+        fail(f"{path} has the verdict {report.get('verdict')}, not PASS or OPEN")
     level = report.get("top")
     if level not in gds:
         fail(f"{path} is a report of {level}, which the views don't carry")
-    recorded = [digest for name, digest in report.get("inputs", {}).items()
-                if name.endswith(f"/{level}/base/6_final.gds")]
+    recorded = [digest for name, digest in report.get("inputs", {}).items() if name == relative(gds[level])]
     if recorded != [sha256(gds[level])]:
         fail(f"{path} was not run on the GDS {gds[level]}")
     drops = [item for item in report["checks"].get("ir", {}).get("items", []) if item["name"].startswith("drop/")]
@@ -77,9 +93,8 @@ def current(arguments):
     except (OSError, ValueError):
         print(f"power views: {arguments.report} is missing or unreadable, so {level} is signed off first")
         sys.exit(1)
-    recorded = [digest for name, digest in report.get("inputs", {}).items()
-                if name.endswith(f"/{level}/base/6_final.gds")]
-    if report.get("verdict") != "PASS" or recorded != [sha256(arguments.gds[0])]:
+    recorded = [digest for name, digest in report.get("inputs", {}).items() if name == relative(arguments.gds[0])]
+    if report.get("verdict") not in VERDICTS or recorded != [sha256(arguments.gds[0])]:
         print(f"power views: {arguments.report} did not pass on the GDS {arguments.gds[0]}, so {level} is signed off first")
         sys.exit(1)
 
@@ -135,6 +150,11 @@ def main():
         lines.append(f"{report['top']:10s} {report['verdict']:8s} {figures['power_mw']:9.2f} "
                      f"{figures['macro_power_mw']:10.2f} {rails}")
     lines += ["", "The sign-off figure of the top counts the tiles among its macros."]
+    for report, _ in levels:
+        if report["verdict"] != "PASS":
+            lines += ["", f"{report['name']} is not signed off: its sign-off run ended {report['verdict']}, "
+                          "with these items on the pending list:"]
+            lines += [f"  {item}" for item in open_items(report)]
 
     with open(os.path.join(arguments.out, "summary.txt"), "w") as text:
         text.write("\n".join(lines) + "\n")
