@@ -40,43 +40,72 @@ edits that ``scripts/eco_edits.py`` writes:
 6. Each new flop is put ahead of the nearest old ``core_clk`` flop whose scan
    input comes from another ``core_clk`` flop, one new flop in each of 17
    chains (11 to 27).
-7. The changed nets are routed in the router's incremental session. Then, on
-   the extracted wires and the built tree, only new cells and nets may change
+7. The changed nets are routed in the router's incremental session. While
+   the router runs, every start net that the stage left alone has its wires
+   fixed, but for those whose pins span one of the cells being wired
+   (``ECO1_ROUTE_HALO``, 0 um), so that the router cannot move sound
+   neighbours to make way (section 4). Where violations are left, the held
+   nets named in them or spanning their places are freed and the route runs
+   again, up to four rounds, and then with every net free. Then, on the
+   extracted wires and the built tree, only new cells and nets may change
    (every start cell and untouched net is held by ``set_dont_touch``), and
    slew, setup (20 ps margin) and hold (10 ps margin) are repaired. The repair
    cells take free stretches beside their nets, and the changed nets are
-   routed again. A second pass runs while setup at SS on the new paths ends
-   under zero.
+   routed again in the same way. A second pass runs while setup at SS on the
+   new paths ends under zero.
 8. Fill and decap cells take the space left, and the DEF, netlist, SPEF and
    database are written. The flow's own merge writes the GDS, whose header
    dates are then fixed.
 
-The figures of the stage (run eco1-13) are given in the following table.
+The figures of the stage (run eco1-20, the stage as committed with the
+routing of step 7, built on this machine from the committed files) are given
+in the following table. The stage before that routing (run eco1-13) is given
+beside it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20
+   :widths: 52 16 16
 
    * - Item
-     - Count
+     - eco1-20
+     - eco1-13
    * - cells of the patch (cones, flops and gate)
      - 437
-   * - repair cells, pass 1 (228 slew and length buffers, 72 hold buffers)
+     - 437
+   * - repair cells, pass 1
+     - 396
      - 300
    * - repair cells, pass 2
+     - none run
      - 28
    * - fill and decap cells written
+     - 1,241
      - 1,212
    * - cells removed: old cones
      - 257
+     - 257
    * - cells removed: fill and decap
+     - 958
      - 899
    * - start cells moved or resized
      - 0
-   * - nets routed again
+     - 0
+   * - nets that the stage routes again
+     - 1,279
      - 1,211
+   * - start nets that the router changed besides
+     - 563
+     - about 1,170
    * - router violations after the last route
      - 0
+     - 0
+
+In eco1-20 pass 1 inserted 237 slew, capacitance and length buffers (89 slew
+and 48 length violations, most on new nets that run over the tiles), 102
+buffers for setup (worst -238.7 ps at ``u_regs.u_cdc.b_hold[0]`` before
+repair) and 57 hold buffers (worst -59.2 ps at ``u_sequencer.rev_last_q``),
+and resized 130 new cells. With the neighbours fixed the new nets take longer
+ways, so the repair spent about 100 cells more than in eco1-13.
 
 Timing of the new paths in the stage, on its own extraction and the flow's
 constraints, is given in the following table (``eco1_timing.txt`` in the
@@ -84,26 +113,24 @@ stage's folder lists every new and rebuilt register).
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20
+   :widths: 40 20 20 20
 
    * - Check
-     - SS
-     - FF
+     - SS, eco1-20
+     - FF, eco1-20
+     - SS and FF, eco1-13
    * - setup, worst new path
-     - +21.9 ps
-     - +351.6 ps
+     - +142.7 ps
+     - +360.5 ps
+     - +21.9 ps, +351.6 ps
    * - hold, worst new path
-     - +50.8 ps
-     - +19.7 ps
+     - +50.6 ps
+     - +19.6 ps
+     - +50.8 ps, +19.7 ps
 
-After the first pass the worst setup slack was -9.1 ps at
-``u_sequencer.tlast_beat[4]``, whose cone runs from the position counters
-and the checkpoint count to the record. Pass 2 added 27 buffers and one hold
-buffer and resized 43 of the new cells.
-
-Two runs of the stage from one database, in different folders, gave the same
-DEF and netlist (sha256 ded9f822... and ec7ecc14...), and two earlier runs
-gave the same DEF, netlist and GDS. The stage takes about 2 minutes on 8
+Two runs of the stage from one database, in different folders (eco1-20 and
+the trial eco1-trial-f1 of the same script), gave the same DEF and netlist
+(sha256 cdc5d3a4... and 3aed58b7...). The stage takes 2 minutes 50 s on 8
 threads and the merge 30 s.
 
 2 What Failed on the Way
@@ -324,10 +351,56 @@ violations at the end):
 Neither holding the sound wires (``set_dont_touch`` or ``-first_nets``) nor
 spreading the new cells nor keeping the global router from moving the
 neighbours' routes took the count down. Stopping the repair early does, but
-leaves violations, so none of the trials was taken into the stage, and the
-goal's miss stands. A placement of the new cells clear of the start's M2
-wires, or an ECO that edits the old read path instead of rebuilding its
-cones (fewer new and gone nets), was not tried.
+leaves violations.
+
+The router keeps wires whose net is marked fixed. With every held net fixed
+(eco1-trial-fx) the first route left 152 violations, mostly shorts on M2
+where the log reads "more nets than tracks", and the second route stopped
+because pins of repair buffers under fixed wires could not be reached. The
+stage therefore frees the held nets whose pins span a cell that the route
+wires, and frees more, round by round, only where violations are left (step
+7 of section 1). Trials of that routing:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Trial (free held nets)
+     - Unlisted
+     - Total
+     - Repair cells
+   * - pins spanning all new cells grown by 1 um (eco1-trial-h1)
+     - 889
+     - 2,409
+     - 380
+   * - the same grown by 0.3 um (eco1-trial-h03)
+     - 1,031
+     - 2,571
+     - 400
+   * - pins spanning every cell on a net to wire, grown by 0.3 um
+       (eco1-trial-h03b)
+     - 1,697
+     - 3,124
+     - 287
+   * - pins spanning the cells that the route places, grown by 0.3 um
+       (eco1-trial-h03c)
+     - 716
+     - 2,256
+     - 400
+   * - the same, not grown (eco1-trial-h0, taken into the stage)
+     - 563
+     - 2,099
+     - 396
+
+The first route of the stage now changes 239 held nets (1,029 before) and
+the route after the repair 324 more. The count of the stage as committed is
+2,099 by the script, against 1,748: still a miss, by 351 nets, of which 396
+are the nets of the repair buffers, which grew by about 100 with the longer
+ways. Sign-off's own count on this layout is given in section 3 and in the
+release record. A placement of the new cells clear of the start's M2 wires,
+cones placed so that fewer new nets cross the tiles, or an ECO that edits the
+old read path instead of rebuilding its cones (fewer new and gone nets), was
+not tried.
 
 5 Not Done
 ==========

@@ -75,6 +75,171 @@ proc eco_center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Detailed routing of the changed nets. The router moves sound wires to make
+# way, and each net so moved counts as rerouted (2,615 nets in run
+# eco1-goals-1, 1,166 of them neighbours that the stage left alone). Held
+# nets are therefore fixed, but for those whose pins span the new cells or,
+# round by round, the places that the router could not clear.
+proc eco_term_box {net} {
+  set box [$net getTermBBox]
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc eco_boxes_meet {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr {$ax0 <= $bx1 && $bx0 <= $ax1 && $ay0 <= $by1 && $by0 <= $ay1}]
+}
+
+# Held nets whose pins span one of the boxes, found through bins of 5.4 um
+proc eco_nets_over {nets boxes} {
+  set bin 5400
+  set bins [dict create]
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+      for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+        dict lappend bins "$bx,$by" $box
+      }
+    }
+  }
+  set found {}
+  foreach net $nets {
+    set term [eco_term_box $net]
+    lassign $term x0 y0 x1 y1
+    set hit 0
+    for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin && !$hit} {incr bx} {
+      for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin && !$hit} {incr by} {
+        if {[dict exists $bins "$bx,$by"]} {
+          foreach box [dict get $bins "$bx,$by"] {
+            if {[eco_boxes_meet $term $box]} {
+              set hit 1
+              break
+            }
+          }
+        }
+      }
+    }
+    if {$hit} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+
+# Places and nets of the router's violation report
+proc eco_violations {path} {
+  set boxes {}
+  set nets {}
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set file [open $path]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {srcs:(.*)} $line -> sources]} {
+      foreach source $sources {
+        if {[string match net:* $source]} {
+          lappend nets [string range $source 4 end]
+        }
+      }
+    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+      set grow [expr {$units * $::env(ECO1_ROUTE_HALO)}]
+      lappend boxes [list [expr {round($x0 * $units - $grow)}] [expr {round($y0 * $units - $grow)}] \
+                          [expr {round($x1 * $units + $grow)}] [expr {round($y1 * $units + $grow)}]]
+    }
+  }
+  close $file
+  return [list $boxes $nets]
+}
+
+proc eco_detailed_route {rerouted out cells} {
+  set block [ord::get_db_block]
+  set names [dict create]
+  foreach name $rerouted {
+    dict set names $name 1
+  }
+  set held {}
+  foreach net [$block getNets] {
+    if {![dict exists $names [$net getName]] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      lappend held $net
+    }
+  }
+  set grow [expr {[$block getDbUnitsPerMicron] * $::env(ECO1_ROUTE_HALO)}]
+  # The cells that this route places wires to
+  set boxes {}
+  foreach inst $cells {
+    set box [$inst getBBox]
+    lappend boxes [list [expr {round([$box xMin] - $grow)}] [expr {round([$box yMin] - $grow)}] \
+                        [expr {round([$box xMax] + $grow)}] [expr {round([$box yMax] + $grow)}]]
+  }
+  set free [dict create]
+  foreach net [eco_nets_over $held $boxes] {
+    dict set free [$net getName] 1
+  }
+  set types [dict create]
+  foreach net $held {
+    dict set types [$net getName] [$net getWireType]
+    if {![dict exists $free [$net getName]]} {
+      $net setWireType FIXED
+    }
+  }
+  for {set round 1} {1} {incr round} {
+    set fixed [expr {[llength $held] - [dict size $free]}]
+    puts "eco1: routing round $round, [llength $rerouted] nets routed, [llength $boxes] new cells, [dict size $free] held nets free to move, $fixed fixed"
+    set failed [catch {
+      detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+        -output_drc $out
+    } message]
+    if {$failed} {
+      puts "eco1: routing round $round stopped: $message"
+    }
+    set left [expr {[file exists $out] ? [llength [lindex [eco_violations $out] 0]] : -1}]
+    if {!$failed && $left == 0} {
+      break
+    }
+    if {$fixed == 0} {
+      error "eco1: the route leaves violations with every held net free to move"
+    }
+    # Free the held nets of the violations and those whose pins span them,
+    # or after a pin that the router could not reach, those whose pins span
+    # the new cells grown by 1 um; after the last round, or where that frees
+    # nothing, free them all
+    set before [dict size $free]
+    if {$round < $::env(ECO1_ROUTE_ROUNDS) && $failed} {
+      set wide [lmap box $boxes {
+        lassign $box x0 y0 x1 y1
+        set um [$block getDbUnitsPerMicron]
+        list [expr {$x0 - $um}] [expr {$y0 - $um}] [expr {$x1 + $um}] [expr {$y1 + $um}]
+      }]
+      foreach net [eco_nets_over $held $wide] {
+        dict set free [$net getName] 1
+      }
+    }
+    if {$round < $::env(ECO1_ROUTE_ROUNDS) && !$failed} {
+      lassign [eco_violations $out] places sources
+      foreach name $sources {
+        if {[dict exists $types $name]} {
+          dict set free $name 1
+        }
+      }
+      foreach net [eco_nets_over $held $places] {
+        dict set free [$net getName] 1
+      }
+    }
+    if {[dict size $free] == $before} {
+      foreach net $held {
+        dict set free [$net getName] 1
+      }
+    }
+    foreach net $held {
+      if {[dict exists $free [$net getName]]} {
+        $net setWireType [dict get $types [$net getName]]
+      }
+    }
+  }
+  foreach net $held {
+    $net setWireType [dict get $types [$net getName]]
+  }
+}
+
 proc eco_distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
@@ -561,8 +726,7 @@ foreach net [$eco_block getNets] {
 }
 puts "eco1: [llength $rerouted] nets routed again"
 global_route -end_incremental
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -output_drc $eco_out/eco1_drc.rpt
+eco_detailed_route $rerouted $eco_out/eco1_drc.rpt $eco_added_cells
 
 # ----------------------------------------------------------------------------
 # Repair of the new paths
@@ -687,8 +851,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     }
   }
   global_route -end_incremental
-  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -output_drc $eco_out/eco1_drc.rpt
+  eco_detailed_route $rerouted $eco_out/eco1_drc.rpt $repair_cells
 }
 
 filler_placement -prefix eco1_FILLER_ $::env(FILL_CELLS)
