@@ -807,11 +807,13 @@ every other gate. The hand-off views of release 1.1 (``make views``) are the
 tile's views of release 1.0 with the top's GDS, netlist, SPEF, LEF, Liberty
 and resolved constraints made from the ECO's database.
 
-Release 1.1 is not signed off yet. In its one whole sign-off run
-(eco1-full-3 at commit 87d26b3) the ECO's top had +23.3 ps of setup slack at
-SS and +11.9 ps of hold slack at FF, a static drop of 1.58% and 362.3 mW at
-full load at TT, with DRC and LVS passed, and the 15 record flops saw a
-65.6 ps clock slew at TT against 60 ps, which the stage has since mended
-with a stronger gate (runs/09_eco1.rst, section 3). The handshake fanout
-gained no load; its worst path at SS read +23.2 ps.
+Release 1.1 is not signed off. In its release run (release-3 at commit
+fbed839, runs/10_release_1_1.rst) the tile passed, and the ECO's top passed
+every check but one of its own ECO goals, the count of nets routed again
+(2,099 against 1,748): +23.0 ps of setup slack at SS and +11.9 ps of hold
+slack at FF, a static drop of 1.43% and 1.58%, 362.3 mW at full load at TT,
+clocks, DRC and LVS passed. Every own script passed on the ECO's top. The
+handshake fanout gained no load; its worst path at SS reads +23.0 ps, against
++23.8 ps in release 1.0. The views of release 1.1 carry the top's verdict,
+OPEN, and its open item in their power summary.
 

@@ -882,7 +882,8 @@ the routed top of release 1.0:
    beside the sequencer and drive the 15 record flops from it, and hang the
    two tlast registers on ungated ``core_clk`` leaf nets.
 4. Stitch the new flops into the top's ``core_clk`` scan chains.
-5. Repair the new paths alone, route incrementally, fill and write the GDS.
+5. Repair the new paths alone, route incrementally with the start's other
+   nets fixed except near the cells being wired, fill and write the GDS.
 
 The ECO has its own sign-off configuration, ``signoff/tmb_top_eco1.toml``. It
 includes the locked limits of ``tmb_top_eco1``, which are the top's limits

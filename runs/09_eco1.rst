@@ -171,6 +171,18 @@ threads and the merge 30 s.
 3 Sign-off
 ==========
 
+The stage as committed (fixed-neighbour routing, commit fbed839) was signed
+off in the release run of 1.1 (eco1-full-4, ``runs/10_release_1_1.rst``):
+``SIGNOFF OPEN tmb_top_eco1 (not signed off): 29 passed; open: goals``, with
+``nets_rerouted`` at 2,099 the only open item, clocks passed (worst clock
+slew 46.0 ps), setup +23.0 ps at SS, hold +11.9 ps at FF, 833 cells added and
+257 removed. Two partial runs before it: eco1-clocks-1 (``--only clocks`` on
+the layout of the trial eco1-trial-dt, which has the ICGx4 gate) and
+eco1-clocks-2 (``--only clocks`` on eco1-20) passed every clocks item and
+failed only on the pending row of the slew miss, which was then removed.
+
+The earlier whole run on the stage of commit 87d26b3 is described below.
+
 The ECO's top was signed off in a whole run on the build of commit 87d26b3
 (run eco1-full-3, ``signoff run signoff/tmb_top_eco1.toml --record``, 64
 minutes on 8 threads, beside the own scripts in its second half). The tile is
@@ -230,8 +242,8 @@ The two misses:
   ICGx4 for the record's gate (commit 1361a62). A run of the stage with it
   ended with setup +20.7 ps at SS and hold +19.6 ps at FF on the new paths,
   and a sign-off run of the clocks, slack and parasitics checks on that
-  layout (eco1b-clocks) is described below. A whole sign-off run on it has not
-  been made.
+  layout (eco1b-clocks) is described below. The stronger gate passed the
+  clocks check in eco1-clocks-1, eco1-clocks-2 and eco1-full-4 (above).
 - goals: ``nets_rerouted`` is 2,489 against the goal of 1,748. The stage
   destroyed the wires of 1,211 nets, and sign-off counts every net whose wires
   differ from the start, so the detailed router's changes to neighbouring
@@ -271,9 +283,8 @@ start's registers have, and was stopped after that check.
 
 Run eco1b-clocks (``--only clocks,slack,parasitics`` on the stage's layout
 with the stronger gate, commit 1361a62, in its own ``--out``) passed
-parasitics and slack. Its clocks check had not finished when this record was
-written, so whether the stronger gate meets the slew limit is not known
-from a sign-off run.
+parasitics and slack. Its clocks check had not finished when the session
+that ran it ended, and its result was lost with that machine.
 
 4 Neighbouring Nets
 ===================
@@ -405,11 +416,6 @@ not tried.
 5 Not Done
 ==========
 
-- The release run of 1.1 (``make signoff views`` from a clean checkout and
-  ``signoff run --release`` at both levels) has not been made, and release
-  1.1 is not tagged.
-- ``make views`` for release 1.1 has not been run.
-- ``make signoff`` as one command has not been run on this state: the tile's
-  sign-off of release 1.0 (signoff-tile-8, the same GDS) stood in for its own
-  step, and the ECO's sign-off and the own scripts were started by hand.
+- ``nets_rerouted`` misses its goal (2,099 against 1,748), so the ECO's top
+  ends OPEN and release 1.1 is not released or tagged.
 - The shift constraints name no chain length, so they were not changed.

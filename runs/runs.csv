@@ -42,3 +42,13 @@ eco1-full-1,b67e1cb,tmb_top_eco1,GDS,,,,0,,207914,"SIGNOFF FAIL: frozen (excepti
 eco1-full-2,17adc77,tmb_top_eco1,GDS,,,,0,,207914,"stopped after parasitics failed on 47 nets at the new flops (names without escaped bus index)"
 eco1-full-3,87d26b3,tmb_top_eco1,GDS,+23.3,0,+11.9,0,0,207910,"SIGNOFF FAIL: clocks (65.6 ps slew at 15 record flops, TT), goals (nets_rerouted 2489 > 1748); 28 passed; own scripts all pass"
 eco1b-clocks,1361a62,tmb_top_eco1,GDS,,,,0,,207910,"--only clocks,slack,parasitics on the stage with the ICGx4 record gate: parasitics and slack passed; clocks not finished when recorded"
+eco1-trial-dt,8557b13,tmb_top_eco1,ECO GDS,+23.0,0,+19.7,0,0,207914,"trial, not committed: untouched nets under set_dont_touch while routing; the router still changed 1,166 of them (runs/09_eco1.rst, section 4)"
+eco1-goals-1,8557b13,tmb_top_eco1,GDS,,,,,,207914,"--only frozen,goals on eco1-trial-dt: frozen passed, nets_rerouted 2615 > 1748"
+eco1-clocks-1,8557b13,tmb_top_eco1,GDS,,,,,,207914,"--only clocks on eco1-trial-dt (ICGx4 record gate): every clocks item passed; failed only on the stale pending row of the slew miss"
+eco1-trials,8557b13,tmb_top_eco1,ECO GDS,,,,0,,207914,"trials of -first_nets, spread new cells, milder global route, fewer router iterations, fixed neighbours: 2,056 to 3,124 nets rerouted, see runs/09_eco1.rst section 4"
+eco1-20,fbed839,tmb_top_eco1,ECO GDS,+142.7,0,+19.6,0,0,207914,"stage with fixed-neighbour routing: 437 patch and 396 repair cells, 1,279 nets routed, 0 router violations; new paths only"
+eco1-goals-2,fbed839,tmb_top_eco1,GDS,,,,,,207914,"--only frozen,goals on eco1-20: frozen passed, cells added 833, removed 257, moved 0, nets_rerouted 2099 > 1748"
+eco1-clocks-2,fbed839,tmb_top_eco1,GDS,,,,,,207914,"--only clocks on eco1-20: every clocks item passed; failed only on the stale pending row of the slew miss"
+signoff-tile-9,fbed839,tmb_tile,GDS,+31.2,0,+16.7,0,0,14577,"release-3 (release run of 1.1): SIGNOFF PASS, GDS equal to release 1.0"
+release-tile-3,fbed839,tmb_tile,GDS,+31.2,0,+16.7,0,0,14577,"release-3: signoff run --release, SIGNOFF PASS"
+eco1-full-4,fbed839,tmb_top_eco1,GDS,+23.0,0,+11.9,0,0,207914,"release-3: SIGNOFF OPEN, 29 passed, open goals (nets_rerouted 2099 > 1748); own scripts all pass; views built"

@@ -15,7 +15,7 @@ is specified in `doc/specification.rst` and its ports and registers in
 The picture shows the routed top of the release build (run release-2 at
 commit cbdee82), with supply wires hidden (`flow/scripts/save_picture.tcl`).
 
-## Release 1.1 (ECO 1), not yet released
+## Release 1.1 (ECO 1), not signed off
 
 Release 1.1 adds the read-only register `TLAST_INFO` at 0x01C, which records
 the streams and the beat of the first transfer that breaks the TLAST rule,
@@ -24,34 +24,38 @@ It is made as an ECO on the routed top of release 1.0: the 1.0 RTL, bench,
 scripts and tile stay as they are, the RTL and bench changes are patches in
 `eco/` that make applies to copies, and the scripted stage
 `make eco1-layout` (`flow/scripts/eco1.tcl`) puts the patched synthesis's
-new cones into the routed top without moving a start cell
-(`doc/specification.rst`, section 11; record `runs/09_eco1.rst`).
+new cones into the routed top without moving a start cell, and routes them
+with the start's other nets fixed but near the cells it wires
+(`doc/specification.rst`, section 11; records `runs/09_eco1.rst` and
+`runs/10_release_1_1.rst`).
 
 ![ECO 1's added cells in the routed top](doc/images/tmb_top_eco1.png)
 
 The picture shows the cells that the ECO added (highlighted) in the lower
-left of the routed top, from the stage at commit 17adc77
-(`make eco1-picture`).
+left of the routed top, from the stage at commit fbed839 (run eco1-20, the
+same layout as the release run; `make eco1-picture`).
 
-Release 1.1 is not signed off. The ECO's top had one whole sign-off run
-(eco1-full-3 at commit 87d26b3, `signoff/tmb_top_eco1.toml` with its frozen
-table from the routed 1.0 top): 28 checks passed, frozen among them (no start
-cell moved, 765 cells added, 257 removed), equivalence with the patched
-synthesis, slack (+23.3 ps setup at SS, +11.9 ps hold at FF), DRC, LVS, IR
-and the patched bench's coverage and mutants. It failed two:
+The release run of 1.1 (run release-3) is one clean checkout of commit
+fbed839 with `build/` linked to an empty cache folder, running
+`make signoff views SIGNOFF_FLAGS=--record`, then `signoff run --release` at
+both levels. It rebuilt both 1.0 layouts to the bytes of release 1.0 and the
+ECO's top to the bytes of the stage's earlier run, and gave:
 
-- clocks: 65.6 ps clock slew at the 15 record flops at TT against 60 ps. The
-  stage now gives the record's gate the kit's ICGx4 (commit 1361a62), which
-  has had no whole sign-off run yet.
-- goals: `nets_rerouted` 2,489 against the ECO's own goal of 1,748, because
-  the goal did not allow for neighbouring nets that the detailed router
-  changes.
+- `tmb_tile`: `SIGNOFF PASS` (signoff-tile-9) and `--release` PASS
+  (release-tile-3).
+- `tmb_top_eco1`: `SIGNOFF OPEN` (eco1-full-4), 29 checks passed, among them
+  frozen (no start cell moved or resized, 833 cells added, 257 removed),
+  equivalence with the patched synthesis, clocks, slack (+23.0 ps setup at
+  SS, +11.9 ps hold at FF), DRC, LVS, IR and the patched bench's coverage and
+  mutants. `--release` (release-eco1-1) had not ended when this was written.
+- Every own script passed on the ECO's top, and `make views` built the
+  views of release 1.1 with the manifest.
 
-Every own script passed on the ECO's top of that run. Both misses stand in
-`signoff/pending`. The release run of 1.1 from a clean checkout, its views
-and `--release` have not been made, so there is no tag `v1.1`.
-`make signoff` now builds both levels, applies the ECO and signs off
-`tmb_tile` and `tmb_top_eco1`; `make signoff-top` signs off the 1.0 top.
+Release 1.1 is not signed off, and there is no tag `v1.1`: the ECO's own goal
+`nets_rerouted` reads 2,099 against 1,748. The stage routes 1,279 nets again
+and removes 257, and the router changed 563 more start nets beside the new
+cells; the goal allowed two nets a new cell (`runs/09_eco1.rst`, section 4).
+The miss stands in `signoff/pending`.
 
 ## Release 1.0
 
@@ -67,8 +71,9 @@ levels on that build (`release-tile-2`, `release-top-1`). The record is
 
 ## Status
 
-Release 1.0: both levels are signed off. Release 1.1: see above; its open
-items stand in `signoff/pending`. The RTL is frozen
+Release 1.0: both levels are signed off. Release 1.1: the tile is signed off
+and the ECO's top is open on its `nets_rerouted` goal alone (see above); the
+open item stands in `signoff/pending`. The RTL is frozen
 at commit 88b1248 (Specification, RTL Freeze). The release build gave the
 same figures and byte-identical GDS as the two closure runs before it
 (make-signoff-1 at 24c23d1 and make-signoff-2 at 8d30be8).
@@ -98,6 +103,8 @@ Closed:
 
 Open or thin:
 
+- ECO 1 misses its own goal on nets routed again (2,099 against 1,748), so
+  release 1.1 is not signed off (`runs/09_eco1.rst`, section 4).
 - The SRAM timing and power views are typical only, so paths and power that
   touch the SRAMs are estimates. The kit's SRAMs have no layout, so the top's
   GDS holds empty SRAM cells that the chip's merge must fill.
@@ -141,6 +148,31 @@ and its record is `runs/08_release.rst`.
 | Release bars | nothing open | passed | passed | release-tile-2, release-top-1 |
 | CI time | about 20 minutes | - | 786 s for `.ci/run` on a clean clone of e181f6b with an empty HOME; 1,274 s at 1361a62, with the patched bench added and another sign-off running beside it | CI measurement |
 
+### Release 1.1
+
+The table gives the targets with the figures of run release-3 at commit
+fbed839 (`runs/10_release_1_1.rst`). The tile is that of release 1.0, with
+the same figures as above (signoff-tile-9, release-tile-3); the top is the
+ECO's (eco1-full-4).
+
+| Target | Limit | Top after ECO 1 | Run |
+|---|---|---|---|
+| Core clock at SS, setup | 1.111 ns, slack >= 0 | +23.0 ps (new paths +152.9 ps) | eco1-full-4 |
+| Hold, all corners | slack >= 0 | +11.9 ps (new paths +28.1 ps at FF) | eco1-full-4 |
+| Sequence time | about 17,000 cycles | 16,467 cycles | eco1-full-4 bench |
+| Static IR drop | 1.8% | 1.43% VDD, 1.58% VSS | eco1-full-4 |
+| Router violations, DRC, LVS | 0 | 0, passed, passed | eco1-full-4 |
+| Coverage, lines and branches | 90% | 100%, 99.7% | eco1-full-4 |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 15 of 20 | eco1-full-4 |
+| Frozen start (pins, pin order, outline, placement, clock tree) | unchanged but for listed exceptions | passed; 0 cells moved or resized | eco1-full-4 |
+| ECO goals: cells added, removed, moved | 2,622, 1,748, 0 | 833, 257, 0 | eco1-full-4 |
+| ECO goal: nets routed again | 1,748 | 2,099 (missed) | eco1-full-4 |
+| Scan chains | 500 flops, within 10% | 43 chains of 445 or 446; all 171 shift | own-scan-chains, own-scan-shift |
+| Flat timing of both levels | slack >= 0 | SS setup +19.2 ps, hold +21.7 ps; FF hold +11.9 ps | own-flat-timing |
+| Idle and two-tile power | 15%, 35% of full load | 3.6%, 29.6% (estimates, sampled at TT) | own-power |
+| Full-load power (TT) | none | 362.3 mW | eco1-full-4 |
+| Release bars | nothing open | not passable while the goal is open; run not ended when this was written | release-eco1-1 |
+
 ## Building and testing
 
 The build needs the installed tools listed in `tools/README.rst`, which also
@@ -154,7 +186,7 @@ files. `build/` may be a link to a cache folder.
 | `make synth` | netlists of both levels |
 | `make tile-final tile-views` | routed tile, GDS and its LEF and Liberty views, one corner a session |
 | `make top-final` | routed top and its merged GDS |
-| `make signoff` | full sign-off of the tile and of the top after ECO 1, then the project's own scripts on that top (`SIGNOFF_FLAGS=--record` records the figures); about 95 minutes |
+| `make signoff` | full sign-off of the tile and of the top after ECO 1, then the project's own scripts on that top (`SIGNOFF_FLAGS=--record` records the figures); about 2 hours (run release-3) |
 | `make eco1-layout` | the ECO 1 stage on the routed 1.0 top, from the patched copies' synthesis |
 | `make units` | the control units' benches in the simulator |
 | `make proofs` | the induction proof of the exp shift mutant (about a minute) |
@@ -171,4 +203,4 @@ files. `build/` may be a link to a cache folder.
 - `doc/verification.rst`: testbenches and test plan
 - `doc/design_review.rst`: review findings and the tests that cover them
 - `doc/signoff_scripts.rst`: the project's own sign-off scripts
-- `runs/`: table and records of the runs, the release in `runs/08_release.rst`, ECO 1 in `runs/09_eco1.rst`
+- `runs/`: table and records of the runs, release 1.0 in `runs/08_release.rst`, ECO 1 in `runs/09_eco1.rst`, the release run of 1.1 in `runs/10_release_1_1.rst`
