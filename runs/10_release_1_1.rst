@@ -22,11 +22,19 @@ report was written. The run's verdicts:
    01:17:23 power views: DONE, cells 306.0 mW at full load, idle 3.6%, two tiles 29.6%
    01:17:24 views manifest: DONE, 30 files at fbed839 (with local changes to tracked files)
    01:17:24 make-end 2026-12-24T01:17:24Z rc=0
+   02:18:30 SIGNOFF FAIL tmb_top_eco1 (not signed off): 30 passed; failed: goals; not applicable: antenna, rebuilt, faults
 
 The tile's sign-off run is signoff-tile-9 and its release run release-tile-3.
 The ECO top's are eco1-full-4 and release-eco1-1. The local change that the
 manifest names is ``runs/signoff.csv``, which the recording runs rewrote with
 this run's figures; those rows are committed after the run.
+
+The release run of the ECO's top (release-eco1-1) failed only on the goal,
+since the release bars allow nothing open; every other check passed, the
+record check among them (22 of 22 figures within 2% of ``runs/signoff.csv``
+as this run rewrote it). Its exit status was 0 although the verdict was
+``SIGNOFF FAIL``, which the sign-off command's help gives as exit 1; the
+verdict line is what this record takes.
 
 Release 1.1 is therefore not signed off. The ECO top's one open item is its
 own goal ``nets_rerouted``: 2,099 against 1,748 (``runs/09_eco1.rst``,
@@ -96,7 +104,7 @@ release run.
      - 134 min 25 s
    * - release-eco1-1, beside the own scripts and views
      - 00:44:21
-     - not ended when this record was written
+     - 94 min 22 s
 
 3 Figures
 =========

@@ -47,7 +47,7 @@ ECO's top to the bytes of the stage's earlier run, and gave:
   frozen (no start cell moved or resized, 833 cells added, 257 removed),
   equivalence with the patched synthesis, clocks, slack (+23.0 ps setup at
   SS, +11.9 ps hold at FF), DRC, LVS, IR and the patched bench's coverage and
-  mutants. `--release` (release-eco1-1) had not ended when this was written.
+  mutants. `--release` (release-eco1-1): `SIGNOFF FAIL`, 30 passed, failed only goals, since the release bars allow nothing open.
 - Every own script passed on the ECO's top, and `make views` built the
   views of release 1.1 with the manifest.
 
@@ -171,7 +171,7 @@ ECO's (eco1-full-4).
 | Flat timing of both levels | slack >= 0 | SS setup +19.2 ps, hold +21.7 ps; FF hold +11.9 ps | own-flat-timing |
 | Idle and two-tile power | 15%, 35% of full load | 3.6%, 29.6% (estimates, sampled at TT) | own-power |
 | Full-load power (TT) | none | 362.3 mW | eco1-full-4 |
-| Release bars | nothing open | not passable while the goal is open; run not ended when this was written | release-eco1-1 |
+| Release bars | nothing open | failed on the open goal alone (30 passed) | release-eco1-1 |
 
 ## Building and testing
 
