@@ -32,9 +32,11 @@ this run's figures; those rows are committed after the run.
 The release run of the ECO's top (release-eco1-1) failed only on the goal,
 since the release bars allow nothing open; every other check passed, the
 record check among them (22 of 22 figures within 2% of ``runs/signoff.csv``
-as this run rewrote it). Its exit status was 0 although the verdict was
-``SIGNOFF FAIL``, which the sign-off command's help gives as exit 1; the
-verdict line is what this record takes.
+as this run rewrote it). The exit statuses of the commands were not recorded: the ``rc=`` fields
+of the run's driver lines report the status of the ``date`` call on the same
+line, not that of make or the sign-off command, so this record takes the
+verdict lines. ``make signoff views`` reached its last step, the views
+manifest, which it reaches only after every earlier step succeeded.
 
 Release 1.1 is therefore not signed off. The ECO top's one open item is its
 own goal ``nets_rerouted``: 2,099 against 1,748 (``runs/09_eco1.rst``,

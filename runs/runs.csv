@@ -52,4 +52,4 @@ eco1-clocks-2,fbed839,tmb_top_eco1,GDS,,,,,,207914,"--only clocks on eco1-20: ev
 signoff-tile-9,fbed839,tmb_tile,GDS,+31.2,0,+16.7,0,0,14577,"release-3 (release run of 1.1): SIGNOFF PASS, GDS equal to release 1.0"
 release-tile-3,fbed839,tmb_tile,GDS,+31.2,0,+16.7,0,0,14577,"release-3: signoff run --release, SIGNOFF PASS"
 eco1-full-4,fbed839,tmb_top_eco1,GDS,+23.0,0,+11.9,0,0,207914,"release-3: SIGNOFF OPEN, 29 passed, open goals (nets_rerouted 2099 > 1748); own scripts all pass; views built"
-release-eco1-1,fbed839,tmb_top_eco1,GDS,+23.0,0,+11.9,0,0,207914,"release-3: signoff run --release, SIGNOFF FAIL: 30 passed, goals failed (nets_rerouted 2099 > 1748, open items fail the release bars); exit status 0"
+release-eco1-1,fbed839,tmb_top_eco1,GDS,+23.0,0,+11.9,0,0,207914,"release-3: signoff run --release, SIGNOFF FAIL: 30 passed, goals failed (nets_rerouted 2099 > 1748, open items fail the release bars)"
