@@ -247,10 +247,21 @@ The entries of the top's GDS, netlist and timing views in the manifest:
         6418603  d4ccd219d20631888eea5fea15ac8a9563fbd9810c14ddf8f6b56d28d2c14278  tmb_top_slow.lib
         6441275  d6ebeebdd504cd8e21fa927036148cdaabeb15e985c9721e7f966c2b72aaad02  tmb_top_typical.lib
 
-5 Not Done or Open
+5 CI
+====
+
+``.ci/run`` on a clean clone of commit 1542192 with an empty ``HOME``, with
+nothing else running on the machine, passed in 1,241 s (20 min 41 s), against
+the aim of about 20 minutes. Its longest branch is the mutant runs of the
+1.0 top and of the ECO's patched copies, side by side with 4 threads each.
+Two earlier runs with other work beside them took 1,274 s (1361a62) and
+1,347 s (8557b13).
+
+6 Not Done or Open
 ==================
 
 - ``nets_rerouted`` of the ECO's top is 2,099 against its goal of 1,748, so
   ``make signoff`` ends OPEN at ``tmb_top_eco1`` and its release run fails;
   the row stands in ``signoff/pending``.
 - Release 1.1 is not tagged.
+- CI takes 41 s over the aim of about 20 minutes.
