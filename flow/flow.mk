@@ -270,15 +270,19 @@ ECO1_LEFS     = $(KIT_LEFS) $(SRAM_LEFS) $(TILE_LEF)
 ECO1_SETUP_MARGIN := 20
 ECO1_HOLD_MARGIN  := 10
 
-# Routing: the nets that the stage leaves alone stay fixed, but for those whose
-# pins span a new cell grown by the halo (um) or, in later rounds, a place that
-# the router could not clear; after the last round all may move
+# Routing: the nets that the stage leaves alone stay fixed, but for those with
+# wires on the free layers over a new cell grown by the halo (um) or, in later
+# rounds, at a place that the router could not clear; after the last round all
+# may move. The new cones take over the start's buffer chains of the signals
+# that they read (ECO1_TAKE_TREES = 1).
 ECO1_ROUTE_HALO   := 0.0
 ECO1_ROUTE_ROUNDS := 4
+ECO1_FREE_LAYERS  := M1 M2 M3
+ECO1_TAKE_TREES   := 1
 
 $(ECO1_LAYOUT)/inputs.sha256: $(TOP_ECO1_NETLIST) FORCE | top-final
 	$(call content_stamp,$(TOP_ECO1_NETLIST) $(TOP_RESULTS)/6_final.odb $(TOP_FINAL_V) $(TILE_LEF) $(TILE_FINAL_GDS) \
-	  scripts/eco_edits.py scripts/netlist_graph.py flow/scripts/eco1.tcl,$(ECO1_REBUILT) $(ECO1_SETUP_MARGIN) $(ECO1_HOLD_MARGIN) $(ECO1_ROUTE_HALO) $(ECO1_ROUTE_ROUNDS) threads $(LAYOUT_THREADS))
+	  scripts/eco_edits.py scripts/netlist_graph.py flow/scripts/eco1.tcl,$(ECO1_REBUILT) $(ECO1_SETUP_MARGIN) $(ECO1_HOLD_MARGIN) $(ECO1_ROUTE_HALO) $(ECO1_ROUTE_ROUNDS) $(ECO1_FREE_LAYERS) $(ECO1_TAKE_TREES) threads $(LAYOUT_THREADS))
 
 $(ECO1_LAYOUT)/edits.tcl: $(ECO1_LAYOUT)/inputs.sha256
 	python3 scripts/eco_edits.py --new $(TOP_ECO1_NETLIST) --routed $(TOP_FINAL_V) --lefs $(ECO1_LEFS) \
@@ -288,7 +292,8 @@ $(ECO1_DEF): $(ECO1_LAYOUT)/edits.tcl
 	rm -f $(ECO1_LAYOUT)/6_final.*
 	$(call layout_run,tmb_top,eco1.tcl,eco1,ECO_OUT=$(ECO1_LAYOUT) ECO_EDITS=$(ECO1_LAYOUT)/edits.tcl \
 	  ECO1_SETUP_MARGIN=$(ECO1_SETUP_MARGIN) ECO1_HOLD_MARGIN=$(ECO1_HOLD_MARGIN) \
-	  ECO1_ROUTE_HALO=$(ECO1_ROUTE_HALO) ECO1_ROUTE_ROUNDS=$(ECO1_ROUTE_ROUNDS))
+	  ECO1_ROUTE_HALO=$(ECO1_ROUTE_HALO) ECO1_ROUTE_ROUNDS=$(ECO1_ROUTE_ROUNDS) \
+	  ECO1_FREE_LAYERS="$(ECO1_FREE_LAYERS)" ECO1_TAKE_TREES=$(ECO1_TAKE_TREES))
 	test -s $@
 
 # The flow's own merge writes the GDS from the ECO's DEF

@@ -78,21 +78,19 @@ proc eco_center {inst} {
 # Detailed routing of the changed nets. The router moves sound wires to make
 # way, and each net so moved counts as rerouted (2,615 nets in run
 # eco1-goals-1, 1,166 of them neighbours that the stage left alone). Held
-# nets are therefore fixed, but for those whose pins span the new cells or,
-# round by round, the places that the router could not clear.
-proc eco_term_box {net} {
-  set box [$net getTermBBox]
-  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-
+# nets are therefore fixed, but for those with wires on the new cells or,
+# round by round, at the places that the router could not clear.
 proc eco_boxes_meet {a b} {
   lassign $a ax0 ay0 ax1 ay1
   lassign $b bx0 by0 bx1 by1
   return [expr {$ax0 <= $bx1 && $bx0 <= $ax1 && $ay0 <= $by1 && $by0 <= $ay1}]
 }
 
-# Held nets whose pins span one of the boxes, found through bins of 5.4 um
-proc eco_nets_over {nets boxes} {
+# Held nets with wires on the given layers (vias by their lower layer) in
+# one of the boxes. A net whose pins merely span a box may route elsewhere,
+# and freed, the router rips it up wherever it works, so only the wires that
+# stand in the way are freed (run eco1r1: 941 held nets changed).
+proc eco_nets_on {nets boxes layers} {
   set bin 5400
   set bins [dict create]
   foreach box $boxes {
@@ -103,20 +101,47 @@ proc eco_nets_over {nets boxes} {
       }
     }
   }
+  set itr   [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
   set found {}
   foreach net $nets {
-    set term [eco_term_box $net]
-    lassign $term x0 y0 x1 y1
-    set hit 0
-    for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin && !$hit} {incr bx} {
-      for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin && !$hit} {incr by} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    # Boxes near the net's wires
+    set rect [$wire getBBox]
+    set near {}
+    for {set bx [expr {[$rect xMin] / $bin}]} {$bx <= [$rect xMax] / $bin} {incr bx} {
+      for {set by [expr {[$rect yMin] / $bin}]} {$by <= [$rect yMax] / $bin} {incr by} {
         if {[dict exists $bins "$bx,$by"]} {
-          foreach box [dict get $bins "$bx,$by"] {
-            if {[eco_boxes_meet $term $box]} {
-              set hit 1
-              break
-            }
-          }
+          lappend near {*}[dict get $bins "$bx,$by"]
+        }
+      }
+    }
+    if {[llength $near] == 0} {
+      continue
+    }
+    set hit 0
+    $itr begin $wire
+    while {!$hit && [$itr next $shape]} {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layer [[$via getBottomLayer] getName]
+      } else {
+        set layer [[$shape getTechLayer] getName]
+      }
+      if {$layers ne "all" && [lsearch -exact $layers $layer] < 0} {
+        continue
+      }
+      set own [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      foreach box $near {
+        if {[eco_boxes_meet $own $box]} {
+          set hit 1
+          break
         }
       }
     }
@@ -171,7 +196,7 @@ proc eco_detailed_route {rerouted out cells} {
                         [expr {round([$box xMax] + $grow)}] [expr {round([$box yMax] + $grow)}]]
   }
   set free [dict create]
-  foreach net [eco_nets_over $held $boxes] {
+  foreach net [eco_nets_on $held $boxes $::env(ECO1_FREE_LAYERS)] {
     dict set free [$net getName] 1
   }
   set types [dict create]
@@ -198,10 +223,10 @@ proc eco_detailed_route {rerouted out cells} {
     if {$fixed == 0} {
       error "eco1: the route leaves violations with every held net free to move"
     }
-    # Free the held nets of the violations and those whose pins span them,
-    # or after a pin that the router could not reach, those whose pins span
-    # the new cells grown by 1 um; after the last round, or where that frees
-    # nothing, free them all
+    # Free the held nets of the violations and those with wires on them, or
+    # after a pin that the router could not reach, those with wires on the
+    # free layers over the new cells grown by 1 um; after the last round, or
+    # where that frees nothing, free them all
     set before [dict size $free]
     if {$round < $::env(ECO1_ROUTE_ROUNDS) && $failed} {
       set wide [lmap box $boxes {
@@ -209,7 +234,7 @@ proc eco_detailed_route {rerouted out cells} {
         set um [$block getDbUnitsPerMicron]
         list [expr {$x0 - $um}] [expr {$y0 - $um}] [expr {$x1 + $um}] [expr {$y1 + $um}]
       }]
-      foreach net [eco_nets_over $held $wide] {
+      foreach net [eco_nets_on $held $wide $::env(ECO1_FREE_LAYERS)] {
         dict set free [$net getName] 1
       }
     }
@@ -220,7 +245,7 @@ proc eco_detailed_route {rerouted out cells} {
           dict set free $name 1
         }
       }
-      foreach net [eco_nets_over $held $places] {
+      foreach net [eco_nets_on $held $places all] {
         dict set free [$net getName] 1
       }
     }
@@ -325,6 +350,130 @@ $eco_gate swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
 foreach inst $eco_added_cells {
   dict set eco_new_names [$inst getName] 1
 }
+
+# ----------------------------------------------------------------------------
+# Buffer chains that the new cones take over
+# ----------------------------------------------------------------------------
+# The edits hang the new cones on the nets at the registers and ports. The
+# old cones read the same signals at the ends of the buffer chains that the
+# start's repair built, often some 200 um away, and those chains would go
+# with the old cones, to be built again by the repair as new cells and nets
+# (run eco1-full-4: 96 start buffers removed, 237 slew and length buffers
+# added). Each new load therefore moves to the net of its signal's buffer
+# tree that most of the old cone's gates read, and the chain stays.
+proc eco_is_buffer {inst} {
+  return [regexp {^(BUFx|HB[0-9])} [[$inst getMaster] getName]]
+}
+
+# The removal below, run dry: the old cones and the chains that feed only them
+proc eco_old_cone {old_nets} {
+  set block   [ord::get_db_block]
+  set removed [dict create]
+  set pending $old_nets
+  while {[llength $pending] > 0} {
+    set name    [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![dict exists $removed [[$iterm getInst] getName]]} {
+        incr loads
+      }
+    }
+    if {$loads > 0} {
+      continue
+    }
+    set driver [eco_driver $net]
+    if {$driver eq ""} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {[dict exists $removed [$inst getName]] || [regexp {^(DFF|SDF|ICG|DLL|DHL|fakeram|tmb_)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    dict set removed [$inst getName] 1
+    foreach iterm [$inst getITerms] {
+      set input [$iterm getNet]
+      if {[$iterm isInputSignal] && $input ne "NULL" && [$input getSigType] ni {POWER GROUND}} {
+        lappend pending [$input getName]
+      }
+    }
+  }
+  return $removed
+}
+
+# A net and the nets behind the start's buffers that it drives
+proc eco_buffer_tree {root} {
+  set tree  [list $root]
+  for {set i 0} {$i < [llength $tree]} {incr i} {
+    foreach iterm [[lindex $tree $i] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && ![dict exists $::eco_new_names [$inst getName]] && [eco_is_buffer $inst]} {
+        set out [[$inst findITerm Y] getNet]
+        if {$out ne "NULL" && [lsearch -exact $tree $out] < 0} {
+          lappend tree $out
+        }
+      }
+    }
+  }
+  return $tree
+}
+
+set old_cone [eco_old_cone $eco_old_nets]
+set roots [dict create]
+foreach inst $eco_added_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set driver [eco_driver $net]
+    if {$driver eq "" || ![dict exists $eco_new_names [[$driver getInst] getName]]} {
+      dict set roots [$net getName] $net
+    }
+  }
+}
+set eco_moved_loads 0
+set eco_taken_trees 0
+dict for {name root} $roots {
+  if {!$::env(ECO1_TAKE_TREES)} {
+    break
+  }
+  set tree [eco_buffer_tree $root]
+  if {[llength $tree] == 1} {
+    continue
+  }
+  set best  ""
+  set most  0
+  foreach net $tree {
+    set count 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [dict exists $old_cone [$inst getName]] && ![eco_is_buffer $inst]} {
+        incr count
+      }
+    }
+    if {$count > $most} {
+      set best $net
+      set most $count
+    }
+  }
+  if {$best eq "" || $best eq $root} {
+    continue
+  }
+  incr eco_taken_trees
+  foreach iterm [$root getITerms] {
+    if {[$iterm isInputSignal] && [dict exists $eco_new_names [[$iterm getInst] getName]]} {
+      $iterm disconnect
+      $iterm connect $best
+      incr eco_moved_loads
+    }
+  }
+}
+puts "eco1: $eco_moved_loads new loads moved to the ends of $eco_taken_trees start buffer trees"
 
 # Old cones that now drive nothing
 set eco_removed {}
