@@ -26,9 +26,12 @@ edits that ``scripts/eco_edits.py`` writes:
    419 gates with 296 boundary nets, which map to the routed top's nets
    through the drivers' instance and pin names (a port through its input
    buffer).
-3. The cones' gates are created, the old cones that drive nothing any more
-   are removed (257 cells, buffers of release 1.0 among them), and the new
-   flops become scan flops on the nearest scan enable net.
+3. The cones' gates are created and the new flops become scan flops on the
+   nearest scan enable net. Each new load of a signal that the old cones read
+   through a buffer chain of release 1.0 moves to the chain's net that most
+   of the old cone's gates read (116 loads on 64 chains), so that the chain
+   stays; the old cones that drive nothing any more are then removed (202
+   cells, 257 before chains were taken over).
 4. Every new cell goes to the mean place of the cells that it connects to,
    then to the nearest stretch of its width in a row that holds only fill
    and decap cells, which give way (546 cells). Every start cell is locked
@@ -42,11 +45,12 @@ edits that ``scripts/eco_edits.py`` writes:
    chains (11 to 27).
 7. The changed nets are routed in the router's incremental session. While
    the router runs, every start net that the stage left alone has its wires
-   fixed, but for those whose pins span one of the cells being wired
-   (``ECO1_ROUTE_HALO``, 0 um), so that the router cannot move sound
-   neighbours to make way (section 4). Where violations are left, the held
-   nets named in them or spanning their places are freed and the route runs
-   again, up to four rounds, and then with every net free. Then, on the
+   fixed, but for those with wires on M1 to M3 (``ECO1_FREE_LAYERS``, vias by
+   their lower layer) over one of the cells being wired (``ECO1_ROUTE_HALO``,
+   0 um), so that the router cannot move sound neighbours to make way
+   (section 4). Where violations are left, the held nets named in them or
+   with wires at their places are freed and the route runs again, up to four
+   rounds, and then with every net free. Then, on the
    extracted wires and the built tree, only new cells and nets may change
    (every start cell and untouched net is held by ``set_dont_touch``), and
    slew, setup (20 ps margin) and hold (10 ps margin) are repaired. The repair
@@ -57,50 +61,67 @@ edits that ``scripts/eco_edits.py`` writes:
    database are written. The flow's own merge writes the GDS, whose header
    dates are then fixed.
 
-The figures of the stage (run eco1-20, the stage as committed with the
-routing of step 7, built on this machine from the committed files) are given
-in the following table. The stage before that routing (run eco1-13) is given
-beside it.
+The figures of the stage (run eco1-21, the stage of commit fa970d8 with the
+chains of step 3 and the routing of step 7, built on this machine from the
+committed files) are given in the following table. The stage of commit
+fbed839, which release run release-3 signed off (run eco1-20), and the stage
+before fixed-neighbour routing (run eco1-13) are given beside it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 52 16 16
+   :widths: 46 18 18 18
 
    * - Item
+     - eco1-21
      - eco1-20
      - eco1-13
    * - cells of the patch (cones, flops and gate)
      - 437
      - 437
+     - 437
    * - repair cells, pass 1
+     - 270
      - 396
      - 300
    * - repair cells, pass 2
+     - 21
      - none run
      - 28
    * - fill and decap cells written
+     - 1,065
      - 1,241
      - 1,212
    * - cells removed: old cones
+     - 202
      - 257
      - 257
    * - cells removed: fill and decap
+     - 848
      - 958
      - 899
    * - start cells moved or resized
      - 0
      - 0
+     - 0
    * - nets that the stage routes again
+     - 1,132
      - 1,279
      - 1,211
    * - start nets that the router changed besides
+     - 270
      - 563
      - about 1,170
    * - router violations after the last route
      - 0
      - 0
+     - 0
 
-In eco1-20 pass 1 inserted 237 slew, capacitance and length buffers (89 slew
+In eco1-21 pass 1 inserted 209 slew, capacitance and length buffers (76 slew
+and 43 length violations) and 61 hold buffers (worst -71.2 ps at
+``u_sequencer.rev_last_q``), and setup (worst -118.8 ps at
+``u_sequencer.tlast_beat[7]`` before repair) was repaired by resizing alone;
+the route after it ended at -20.8 ps at SS on the new paths, so pass 2 ran
+and added 18 buffers and 3 hold buffers. In eco1-20 pass 1 inserted 237 slew, capacitance and length buffers (89 slew
 and 48 length violations, most on new nets that run over the tiles), 102
 buffers for setup (worst -238.7 ps at ``u_regs.u_cdc.b_hold[0]`` before
 repair) and 57 hold buffers (worst -59.2 ps at ``u_sequencer.rev_last_q``),
@@ -116,22 +137,24 @@ stage's folder lists every new and rebuilt register).
    :widths: 40 20 20 20
 
    * - Check
-     - SS, eco1-20
-     - FF, eco1-20
+     - SS and FF, eco1-21
+     - SS and FF, eco1-20
      - SS and FF, eco1-13
    * - setup, worst new path
-     - +142.7 ps
-     - +360.5 ps
+     - +23.2 ps, +352.3 ps
+     - +142.7 ps, +360.5 ps
      - +21.9 ps, +351.6 ps
    * - hold, worst new path
-     - +50.6 ps
-     - +19.6 ps
+     - +50.6 ps, +19.6 ps
+     - +50.6 ps, +19.6 ps
      - +50.8 ps, +19.7 ps
 
-Two runs of the stage from one database, in different folders (eco1-20 and
-the trial eco1-trial-f1 of the same script), gave the same DEF and netlist
-(sha256 cdc5d3a4... and 3aed58b7...). The stage takes 2 minutes 50 s on 8
-threads and the merge 30 s.
+Three runs of the stage of commit fa970d8 from one database, in different
+folders (eco1-21 and the trials eco1-trial-r2 and eco1-trial-r4 of the same
+script), gave the same DEF (sha256 fc66b15d...) and the first two the same
+netlist (5e6d226e...); for the stage of fbed839, eco1-20 and eco1-trial-f1
+gave the same DEF and netlist (cdc5d3a4... and 3aed58b7...). The stage takes
+about 1 minute 20 s on 8 threads and the merge 30 s.
 
 2 What Failed on the Way
 ========================
@@ -403,19 +426,58 @@ wires, and frees more, round by round, only where violations are left (step
      - 2,099
      - 396
 
-The first route of the stage now changes 239 held nets (1,029 before) and
-the route after the repair 324 more. The count of the stage as committed is
-2,099 by the script, against 1,748: still a miss, by 351 nets, of which 396
-are the nets of the repair buffers, which grew by about 100 with the longer
-ways. Sign-off's own count on this layout is given in section 3 and in the
-release record. A placement of the new cells clear of the start's M2 wires,
-cones placed so that fewer new nets cross the tiles, or an ECO that edits the
-old read path instead of rebuilding its cones (fewer new and gone nets), was
-not tried.
+The first route of that stage (commit fbed839) changed 239 held nets (1,029
+before) and the route after the repair 324 more, 2,099 by the script against
+1,748, of which 396 were the nets of the repair buffers. Release run
+release-3 ended OPEN on that miss.
+
+Two causes were then found in the layout of eco1-20. The new cones were hung
+on the nets at the registers and ports, while the old cones had read the
+same signals at the far ends of buffer chains of release 1.0 (the read path
+sits some 200 um from the sequencer): 96 start buffers went with the old
+cones, and the repair built long chains again, 237 slew and length buffers
+in 154 nets, most of them along the same ways. And a held net was freed
+where its pins spanned a new cell, though most such nets have no wire near
+it; freed, a net is ripped up wherever the router works. Trials of the two
+changes (step 3 and step 7 of section 1), counted the same way:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 12 12 12 12
+
+   * - Trial
+     - New
+     - Gone
+     - Changed
+     - Total
+   * - chains taken over, nets freed by pins spanning (eco1-trial-r1)
+     - 697
+     - 202
+     - 1,345
+     - 2,244
+   * - nets freed by wires on M1 to M3 alone (eco1-trial-r3)
+     - 757
+     - 257
+     - 770
+     - 1,784
+   * - both (eco1-trial-r2, taken into the stage as eco1-21)
+     - 728
+     - 202
+     - 674
+     - 1,604
+
+Taking the chains over alone made the count worse, since the new cells then
+sit in the crowded place round the read path and more held nets spanned them;
+with wire-based freeing it took off 180 nets more. Of the 674 changed nets of
+eco1-trial-r2, 404 are the stage's own (start nets whose pins changed) and
+270 neighbours. Sign-off counts 1,600 on the same layout (run q_r2,
+``--only frozen,goals`` on eco1-21, whose DEF is identical), against the goal
+of 1,748, and frozen passes.
 
 5 Not Done
 ==========
 
-- ``nets_rerouted`` misses its goal (2,099 against 1,748), so the ECO's top
-  ends OPEN and release 1.1 is not released or tagged.
+- The new paths' setup at SS in the stage (+23.2 ps) is now about as tight
+  as the handshake fanout (+23.0 ps in release-3); pass 1's longer chains of
+  eco1-20 had left +142.7 ps.
 - The shift constraints name no chain length, so they were not changed.
