@@ -51,11 +51,14 @@ ECO's top to the bytes of the stage's earlier run, and gave:
 - Every own script passed on the ECO's top, and `make views` built the
   views of release 1.1 with the manifest.
 
-Release 1.1 is not signed off, and there is no tag `v1.1`: the ECO's own goal
-`nets_rerouted` reads 2,099 against 1,748. The stage routes 1,279 nets again
-and removes 257, and the router changed 563 more start nets beside the new
-cells; the goal allowed two nets a new cell (`runs/09_eco1.rst`, section 4).
-The miss stands in `signoff/pending`.
+Release 1.1 is not signed off, and there is no tag `v1.1`. In release-3 the
+ECO's own goal `nets_rerouted` read 2,099 against 1,748. The stage of commit
+fa970d8 meets it: its new cones take over the start's buffer chains, and the
+router frees only the held nets with wires on the new cells, so that sign-off
+counts 1,600 nets rerouted (run q_r2, `--only frozen,goals`, frozen passing;
+`runs/09_eco1.rst`, section 4). The release run of that stage (commit
+f7440ca) has not been recorded yet; until it passes, the release stands in
+`signoff/pending`, and the figures above are those of release-3.
 
 ## Release 1.0
 
@@ -71,9 +74,10 @@ levels on that build (`release-tile-2`, `release-top-1`). The record is
 
 ## Status
 
-Release 1.0: both levels are signed off. Release 1.1: the tile is signed off
-and the ECO's top is open on its `nets_rerouted` goal alone (see above); the
-open item stands in `signoff/pending`. The RTL is frozen
+Release 1.0: both levels are signed off. Release 1.1: the tile is signed off;
+the ECO's top was open in release-3 on its `nets_rerouted` goal alone, which
+the stage of fa970d8 meets (1,600 against 1,748, run q_r2), and its release
+run is not recorded yet (see above). The RTL is frozen
 at commit 88b1248 (Specification, RTL Freeze). The release build gave the
 same figures and byte-identical GDS as the two closure runs before it
 (make-signoff-1 at 24c23d1 and make-signoff-2 at 8d30be8).
@@ -103,8 +107,9 @@ Closed:
 
 Open or thin:
 
-- ECO 1 misses its own goal on nets routed again (2,099 against 1,748), so
-  release 1.1 is not signed off (`runs/09_eco1.rst`, section 4).
+- Release 1.1 is not signed off until the release run of commit f7440ca
+  passes; the whole sign-off of the ECO's top on the stage of fa970d8 has not
+  been recorded yet (`runs/09_eco1.rst`, section 4).
 - The SRAM timing and power views are typical only, so paths and power that
   touch the SRAMs are estimates. The kit's SRAMs have no layout, so the top's
   GDS holds empty SRAM cells that the chip's merge must fill.
