@@ -32,8 +32,10 @@ with the start's other nets fixed but near the cells it wires
 ![ECO 1's added cells in the routed top](doc/images/tmb_top_eco1.png)
 
 The picture shows the cells that the ECO added (highlighted) in the lower
-left of the routed top, from the stage at commit fbed839 (run eco1-20, the
-same layout as the release run; `make eco1-picture`).
+left of the routed top, from the stage at commit fa970d8 (run eco1-21;
+`make eco1-picture`): most stand by the read path at the left and by the
+sequencer, with few along the channel between them, since the new cones now
+read the start's buffer chains there.
 
 The release run of 1.1 (run release-3) is one clean checkout of commit
 fbed839 with `build/` linked to an empty cache folder, running
