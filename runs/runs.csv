@@ -53,3 +53,8 @@ signoff-tile-9,fbed839,tmb_tile,GDS,+31.2,0,+16.7,0,0,14577,"release-3 (release 
 release-tile-3,fbed839,tmb_tile,GDS,+31.2,0,+16.7,0,0,14577,"release-3: signoff run --release, SIGNOFF PASS"
 eco1-full-4,fbed839,tmb_top_eco1,GDS,+23.0,0,+11.9,0,0,207914,"release-3: SIGNOFF OPEN, 29 passed, open goals (nets_rerouted 2099 > 1748); own scripts all pass; views built"
 release-eco1-1,fbed839,tmb_top_eco1,GDS,+23.0,0,+11.9,0,0,207914,"release-3: signoff run --release, SIGNOFF FAIL: 30 passed, goals failed (nets_rerouted 2099 > 1748, open items fail the release bars)"
+eco1-trial-r1,fa970d8,tmb_top_eco1,ECO GDS,,,,,,207914,"trial: new cones take over the start's buffer chains, nets freed by pins spanning the new cells: 697 new, 202 gone, 1,345 changed nets (2,244, diagnosis script)"
+eco1-trial-r3,fa970d8,tmb_top_eco1,ECO GDS,,,,,,207914,"trial: nets freed by wires on M1 to M3 over the new cells, chains not taken over: 757 new, 257 gone, 770 changed (1,784, diagnosis script)"
+eco1-trial-r2,fa970d8,tmb_top_eco1,ECO GDS,+23.2,0,+19.6,0,0,207914,"trial: both changes: 728 new, 202 gone, 674 changed (1,604, diagnosis script); DEF fc66b15d, as eco1-21 and eco1-trial-r4"
+eco1-21,fa970d8,tmb_top_eco1,ECO GDS,+23.2,0,+19.6,0,0,207914,"stage as committed: 437 patch and 291 repair cells, 202 old-cone cells removed, 1,132 nets routed, 0 router violations; new paths only"
+q_r2,fa970d8,tmb_top_eco1,GDS,,,,,,207914,"--only frozen,goals on eco1-21: frozen passed, cells added 728, removed 202, moved 0, resized 0, nets_rerouted 1600 <= 1748"
