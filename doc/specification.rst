@@ -875,15 +875,17 @@ the routed top of release 1.0:
 
 1. Synthesize the patched RTL.
 2. Take the new registers' cones, and the read-path and identifier gates that
-   change, from that netlist into the routed database, and place the new
-   cells in free sites beside the cells that they connect to. No unchanged
-   cell moves.
+   change, from that netlist into the routed database, hang them on the
+   start's buffer chains where the old cones read their signals, and place
+   the new cells in free sites beside the cells that they connect to. No
+   unchanged cell moves.
 3. Hang ``u_sequencer.u_record_gate`` on an ungated ``core_clk`` leaf net
    beside the sequencer and drive the 15 record flops from it, and hang the
    two tlast registers on ungated ``core_clk`` leaf nets.
 4. Stitch the new flops into the top's ``core_clk`` scan chains.
 5. Repair the new paths alone, route incrementally with the start's other
-   nets fixed except near the cells being wired, fill and write the GDS.
+   nets fixed except those with wires on the cells being wired or at places
+   that the router cannot clear, fill and write the GDS.
 
 The ECO has its own sign-off configuration, ``signoff/tmb_top_eco1.toml``. It
 includes the locked limits of ``tmb_top_eco1``, which are the top's limits
