@@ -155,25 +155,28 @@ views: views-inputs
 
 CI_DIR := build/ci
 
-# The top's bench, coverage and mutants take about 12 minutes on 8 cores, so they run beside the tile's checks, layout
-# and early sign-off, which get the other 7
+# The two tops' bench, coverage and mutants are the longest branch (1,237 s at 4 threads each, while the tile's checks,
+# layout and early sign-off took about 7 minutes at 7), so the tops take 6 threads each and the tile branch the other 3
+CI_TOP_THREADS  := 6
+CI_TILE_THREADS := 3
+
 ci: check-tools
 	@mkdir -p $(CI_DIR)
 	@$(MAKE) --no-print-directory ci-top > $(CI_DIR)/ci-top.log 2>&1 & top=$$!; \
-	$(MAKE) --no-print-directory ci-tile SIGNOFF_THREADS=7 LAYOUT_THREADS=7; tile=$$?; \
+	$(MAKE) --no-print-directory ci-tile SIGNOFF_THREADS=$(CI_TILE_THREADS) LAYOUT_THREADS=$(CI_TILE_THREADS); tile=$$?; \
 	wait $$top; top=$$?; cat $(CI_DIR)/ci-top.log; \
 	echo "ci: tile branch exit $$tile, top branch exit $$top"; \
 	test $$tile -eq 0 -a $$top -eq 0
 	@echo "ci: 2 passed, 0 failed"
 
-# The release 1.0 top and the ECO's patched copy side by side, four threads each
+# The release 1.0 top and the ECO's patched copy side by side
 ci-top:
 	@$(MAKE) --no-print-directory ci-top-eco1 > $(CI_DIR)/ci-top-eco1.log 2>&1 & eco=$$!; \
-	signoff run signoff/tmb_top.toml -j 4 --only lock,design,bench,coverage,mutants --out $(CI_DIR)/tmb_top_bench; top=$$?; \
+	signoff run signoff/tmb_top.toml -j $(CI_TOP_THREADS) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/tmb_top_bench; top=$$?; \
 	wait $$eco; eco=$$?; cat $(CI_DIR)/ci-top-eco1.log; test $$top -eq 0 -a $$eco -eq 0
 
 ci-top-eco1: eco1-src
-	signoff run signoff/tmb_top_eco1.toml -j 4 --only lock,design,bench,coverage,mutants --out $(CI_DIR)/tmb_top_eco1_bench
+	signoff run signoff/tmb_top_eco1.toml -j $(CI_TOP_THREADS) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/tmb_top_eco1_bench
 
 ci-tile: ci-units ci-tile-bench ci-layout ci-early ci-bumps
 
