@@ -40,7 +40,7 @@ tmb_top_eco1,bench_load_end_ns,37509.3
 tmb_top_eco1,bench_load_start_ns,1214.02
 tmb_top_eco1,bench_partial_end_ns,23686.2
 tmb_top_eco1,bench_partial_start_ns,5686.9
-tmb_top_eco1,cell_area_um2,15751
+tmb_top_eco1,cell_area_um2,15746.1
 tmb_top_eco1,core_area_um2,203913
 tmb_top_eco1,die_area_um2,207914
 tmb_top_eco1,excepted_endpoints,594
@@ -48,8 +48,8 @@ tmb_top_eco1,exceptions,22
 tmb_top_eco1,hold_slack_ns,0.011877
 tmb_top_eco1,max_delays_ns,11.111
 tmb_top_eco1,period_ns,1.111
-tmb_top_eco1,power_mw,362.337
-tmb_top_eco1,setup_slack_ns,0.023024
+tmb_top_eco1,power_mw,362.354
+tmb_top_eco1,setup_slack_ns,0.0205
 tmb_top_eco1,synth_cells,47812
 tmb_top_eco1,timed_endpoints,89169
-tmb_top_eco1,wire_length_um,1.31722e+06
+tmb_top_eco1,wire_length_um,1.31482e+06
