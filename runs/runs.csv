@@ -59,7 +59,7 @@ eco1-trial-r2,fa970d8,tmb_top_eco1,ECO GDS,+23.2,0,+19.6,0,0,207914,"trial: both
 eco1-21,fa970d8,tmb_top_eco1,ECO GDS,+23.2,0,+19.6,0,0,207914,"stage as committed: 437 patch and 291 repair cells, 202 old-cone cells removed, 1,132 nets routed, 0 router violations; new paths only"
 q_r2,fa970d8,tmb_top_eco1,GDS,,,,,,207914,"--only frozen,goals on eco1-21: frozen passed, cells added 728, removed 202, moved 0, resized 0, nets_rerouted 1600 <= 1748"
 eco1-full-5,fa970d8,tmb_top_eco1,GDS,+20.5,0,+11.9,0,0,207914,"whole sign-off on eco1-21, stopped after 19 checks had passed (frozen, equiv, slack, corners, electrical, LVS among them) to leave memory for release-4; no verdict"
-eco1-trial-hc,0ae9ed7,tmb_top_eco1,ECO GDS,+22.0,0,+19.7,0,0,207914,"trial, not committed: clock nets held in the freeing rounds (4 threads): 721 new, 202 gone, 642 changed, 81 clock nets still moved by the last all-free round"
+eco1-trial-hc,fa970d8,tmb_top_eco1,ECO GDS,+22.0,0,+19.7,0,0,207914,"trial, not committed: clock nets held in the freeing rounds (4 threads): 721 new, 202 gone, 642 changed, 81 clock nets still moved by the last all-free round"
 signoff-tile-10,f7440ca,tmb_tile,GDS,+31.2,0,+16.7,0,0,14577,"release-4 (release run of 1.1): SIGNOFF PASS, GDS equal to release 1.0"
 release-tile-4,f7440ca,tmb_tile,GDS,+31.2,0,+16.7,0,0,14577,"release-4: signoff run --release, SIGNOFF PASS, exit 0"
 eco1-full-6,f7440ca,tmb_top_eco1,GDS,+20.5,0,+11.9,0,0,207914,"release-4: SIGNOFF PASS, 30 passed; cells added 728, removed 202, moved 0, resized 0, nets_rerouted 1600 <= 1748; own scripts all pass; views built"
