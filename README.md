@@ -15,52 +15,50 @@ is specified in `doc/specification.rst` and its ports and registers in
 The picture shows the routed top of the release build (run release-2 at
 commit cbdee82), with supply wires hidden (`flow/scripts/save_picture.tcl`).
 
-## Release 1.1 (ECO 1), not signed off
+## Release 1.1 (ECO 1)
 
-Release 1.1 adds the read-only register `TLAST_INFO` at 0x01C, which records
-the streams and the beat of the first transfer that breaks the TLAST rule,
-and raises `ID` to 0x544D4202 (`doc/interface.rst`, sections 3.6 and 5.2).
-It is made as an ECO on the routed top of release 1.0: the 1.0 RTL, bench,
-scripts and tile stay as they are, the RTL and bench changes are patches in
-`eco/` that make applies to copies, and the scripted stage
-`make eco1-layout` (`flow/scripts/eco1.tcl`) puts the patched synthesis's
-new cones into the routed top without moving a start cell, and routes them
-with the start's other nets fixed but near the cells it wires
-(`doc/specification.rst`, section 11; records `runs/09_eco1.rst` and
-`runs/10_release_1_1.rst`).
+Release 1.1 is commit f7440ca (tag `v1.1`). It adds the read-only register
+`TLAST_INFO` at 0x01C, which records the streams and the beat of the first
+transfer that breaks the TLAST rule, and raises `ID` to 0x544D4202
+(`doc/interface.rst`, sections 3.6 and 5.2). It is made as an ECO on the
+routed top of release 1.0: the 1.0 RTL, bench, scripts and tile stay as they
+are, the RTL and bench changes are patches in `eco/` that make applies to
+copies, and the scripted stage `make eco1-layout` (`flow/scripts/eco1.tcl`)
+puts the patched synthesis's new cones into the routed top without moving a
+start cell, hangs them on the start's buffer chains where the old cones read
+their signals, and routes them with the start's other nets fixed but for
+those with wires on the new cells (`doc/specification.rst`, section 11;
+records `runs/09_eco1.rst` and `runs/10_release_1_1.rst`).
 
 ![ECO 1's added cells in the routed top](doc/images/tmb_top_eco1.png)
 
 The picture shows the cells that the ECO added (highlighted) in the lower
-left of the routed top, from the stage at commit fa970d8 (run eco1-21;
-`make eco1-picture`): most stand by the read path at the left and by the
-sequencer, with few along the channel between them, since the new cones now
-read the start's buffer chains there.
+left of the routed top, from the stage at commit fa970d8 (run eco1-21, the
+same DEF as the release run; `make eco1-picture`): most stand by the read
+path at the left and by the sequencer, with few along the channel between
+them, since the new cones read the start's buffer chains there.
 
-The release run of 1.1 (run release-3) is one clean checkout of commit
-fbed839 with `build/` linked to an empty cache folder, running
-`make signoff views SIGNOFF_FLAGS=--record`, then `signoff run --release` at
-both levels. It rebuilt both 1.0 layouts to the bytes of release 1.0 and the
-ECO's top to the bytes of the stage's earlier run, and gave:
+The release run of 1.1 (run release-4) is one clean checkout of commit
+f7440ca with `build/` linked to an empty cache folder, running
+`make signoff views SIGNOFF_FLAGS=--record` (142 min, exit status 0), then
+`signoff run --release` at both levels. It rebuilt both 1.0 layouts to the
+bytes of release 1.0 and the ECO's top to the bytes of the stage's earlier
+runs, and gave:
 
-- `tmb_tile`: `SIGNOFF PASS` (signoff-tile-9) and `--release` PASS
-  (release-tile-3).
-- `tmb_top_eco1`: `SIGNOFF OPEN` (eco1-full-4), 29 checks passed, among them
-  frozen (no start cell moved or resized, 833 cells added, 257 removed),
-  equivalence with the patched synthesis, clocks, slack (+23.0 ps setup at
-  SS, +11.9 ps hold at FF), DRC, LVS, IR and the patched bench's coverage and
-  mutants. `--release` (release-eco1-1): `SIGNOFF FAIL`, 30 passed, failed only goals, since the release bars allow nothing open.
+- `tmb_tile`: `SIGNOFF PASS` (signoff-tile-10) and `--release` PASS
+  (release-tile-4).
+- `tmb_top_eco1`: `SIGNOFF PASS` (eco1-full-6), 30 checks passed: frozen
+  (no start cell moved or resized, 728 cells added, 202 removed), the ECO's
+  four goals (1,600 nets routed again against 1,748), equivalence with the
+  patched synthesis, clocks, slack (+20.5 ps setup at SS, +11.9 ps hold at
+  FF), DRC, LVS, IR and the patched bench's coverage and mutants.
+  `--release` PASS (release-eco1-2, 31 passed).
 - Every own script passed on the ECO's top, and `make views` built the
   views of release 1.1 with the manifest.
 
-Release 1.1 is not signed off, and there is no tag `v1.1`. In release-3 the
-ECO's own goal `nets_rerouted` read 2,099 against 1,748. The stage of commit
-fa970d8 meets it: its new cones take over the start's buffer chains, and the
-router frees only the held nets with wires on the new cells, so that sign-off
-counts 1,600 nets rerouted (run q_r2, `--only frozen,goals`, frozen passing;
-`runs/09_eco1.rst`, section 4). The release run of that stage (commit
-f7440ca) has not been recorded yet; until it passes, the release stands in
-`signoff/pending`, and the figures above are those of release-3.
+The earlier release run release-3 (commit fbed839) had ended OPEN on the
+`nets_rerouted` goal alone (2,099); the stage now keeps the start's buffer
+chains and frees fewer held nets (`runs/09_eco1.rst`, section 4).
 
 ## Release 1.0
 
@@ -76,10 +74,9 @@ levels on that build (`release-tile-2`, `release-top-1`). The record is
 
 ## Status
 
-Release 1.0: both levels are signed off. Release 1.1: the tile is signed off;
-the ECO's top was open in release-3 on its `nets_rerouted` goal alone, which
-the stage of fa970d8 meets (1,600 against 1,748, run q_r2), and its release
-run is not recorded yet (see above). The RTL is frozen
+Release 1.0 (tag `v1.0`) and release 1.1 (tag `v1.1`) are signed off at
+both levels, each by one `make signoff views` from an empty build folder and
+`--release` at both levels; `signoff/pending` is empty. The RTL is frozen
 at commit 88b1248 (Specification, RTL Freeze). The release build gave the
 same figures and byte-identical GDS as the two closure runs before it
 (make-signoff-1 at 24c23d1 and make-signoff-2 at 8d30be8).
@@ -109,9 +106,12 @@ Closed:
 
 Open or thin:
 
-- Release 1.1 is not signed off until the release run of commit f7440ca
-  passes; the whole sign-off of the ECO's top on the stage of fa970d8 has not
-  been recorded yet (`runs/09_eco1.rst`, section 4).
+- In release 1.1 the ECO's route moved the wires (not the pins) of 270
+  start nets in its last round, 86 clock nets among them; the clocks check
+  passed (worst slew 52.7 ps). The handshake fanout took no load, and its
+  worst setup path at SS reads +21.2 ps (release 1.0: +23.8 ps); the ECO
+  top's worst path is a rebuilt read-answer path at +20.5 ps
+  (`runs/10_release_1_1.rst`, section 3).
 - The SRAM timing and power views are typical only, so paths and power that
   touch the SRAMs are estimates. The kit's SRAMs have no layout, so the top's
   GDS holds empty SRAM cells that the chip's merge must fill.
@@ -157,28 +157,28 @@ and its record is `runs/08_release.rst`.
 
 ### Release 1.1
 
-The table gives the targets with the figures of run release-3 at commit
-fbed839 (`runs/10_release_1_1.rst`). The tile is that of release 1.0, with
-the same figures as above (signoff-tile-9, release-tile-3); the top is the
-ECO's (eco1-full-4).
+The table gives the targets with the figures of run release-4 at commit
+f7440ca (`runs/10_release_1_1.rst`). The tile is that of release 1.0, with
+the same figures as above (signoff-tile-10, release-tile-4); the top is the
+ECO's (eco1-full-6).
 
 | Target | Limit | Top after ECO 1 | Run |
 |---|---|---|---|
-| Core clock at SS, setup | 1.111 ns, slack >= 0 | +23.0 ps (new paths +152.9 ps) | eco1-full-4 |
-| Hold, all corners | slack >= 0 | +11.9 ps (new paths +28.1 ps at FF) | eco1-full-4 |
-| Sequence time | about 17,000 cycles | 16,467 cycles | eco1-full-4 bench |
-| Static IR drop | 1.8% | 1.43% VDD, 1.58% VSS | eco1-full-4 |
-| Router violations, DRC, LVS | 0 | 0, passed, passed | eco1-full-4 |
-| Coverage, lines and branches | 90% | 100%, 99.7% | eco1-full-4 |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 15 of 20 | eco1-full-4 |
-| Frozen start (pins, pin order, outline, placement, clock tree) | unchanged but for listed exceptions | passed; 0 cells moved or resized | eco1-full-4 |
-| ECO goals: cells added, removed, moved | 2,622, 1,748, 0 | 833, 257, 0 | eco1-full-4 |
-| ECO goal: nets routed again | 1,748 | 2,099 (missed) | eco1-full-4 |
+| Core clock at SS, setup | 1.111 ns, slack >= 0 | +20.5 ps (new flops +39.6 ps; handshake fanout +21.2 ps) | eco1-full-6 |
+| Hold, all corners | slack >= 0 | +11.9 ps (new flops +26.5 ps at FF) | eco1-full-6 |
+| Sequence time | about 17,000 cycles | 16,467 cycles | eco1-full-6 bench |
+| Static IR drop | 1.8% | 1.43% VDD, 1.58% VSS | eco1-full-6 |
+| Router violations, DRC, LVS | 0 | 0, passed, passed | eco1-full-6 |
+| Coverage, lines and branches | 90% | 100%, 99.7% | eco1-full-6 |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 15 of 20 | eco1-full-6 |
+| Frozen start (pins, pin order, outline, placement, clock tree) | unchanged but for listed exceptions | passed; 0 cells moved or resized | eco1-full-6 |
+| ECO goals: cells added, removed, moved | 2,622, 1,748, 0 | 728, 202, 0 | eco1-full-6 |
+| ECO goal: nets routed again | 1,748 | 1,600 | eco1-full-6 |
 | Scan chains | 500 flops, within 10% | 43 chains of 445 or 446; all 171 shift | own-scan-chains, own-scan-shift |
-| Flat timing of both levels | slack >= 0 | SS setup +19.2 ps, hold +21.7 ps; FF hold +11.9 ps | own-flat-timing |
+| Flat timing of both levels | slack >= 0 | SS setup +17.1 ps, hold +19.8 ps; FF hold +11.9 ps | own-flat-timing |
 | Idle and two-tile power | 15%, 35% of full load | 3.6%, 29.6% (estimates, sampled at TT) | own-power |
-| Full-load power (TT) | none | 362.3 mW | eco1-full-4 |
-| Release bars | nothing open | failed on the open goal alone (30 passed) | release-eco1-1 |
+| Full-load power (TT) | none | 362.4 mW | eco1-full-6 |
+| Release bars | nothing open | passed (31 passed) | release-eco1-2 |
 
 ## Building and testing
 
