@@ -807,13 +807,15 @@ every other gate. The hand-off views of release 1.1 (``make views``) are the
 tile's views of release 1.0 with the top's GDS, netlist, SPEF, LEF, Liberty
 and resolved constraints made from the ECO's database.
 
-Release 1.1 is not signed off. In its release run (release-3 at commit
-fbed839, runs/10_release_1_1.rst) the tile passed, and the ECO's top passed
-every check but one of its own ECO goals, the count of nets routed again
-(2,099 against 1,748): +23.0 ps of setup slack at SS and +11.9 ps of hold
-slack at FF, a static drop of 1.43% and 1.58%, 362.3 mW at full load at TT,
-clocks, DRC and LVS passed. Every own script passed on the ECO's top. The
-handshake fanout gained no load; its worst path at SS reads +23.0 ps, against
-+23.8 ps in release 1.0. The views of release 1.1 carry the top's verdict,
-OPEN, and its open item in their power summary.
+Release 1.1 is signed off at commit f7440ca (tag ``v1.1``). In its release
+run (release-4, runs/10_release_1_1.rst) both levels gave ``SIGNOFF PASS``
+and passed ``--release``: the ECO's top keeps +20.5 ps of setup slack at SS
+and +11.9 ps of hold slack at FF, a static drop of 1.43% and 1.58% and
+362.4 mW at full load at TT, with its frozen checks, clocks, DRC and LVS
+passed and 1,600 nets routed again against the ECO's goal of 1,748. Every
+own script passed on the ECO's top. The handshake fanout gained no load; its
+worst path at SS reads +21.2 ps, against +23.8 ps in release 1.0, and the
+top's worst path is a rebuilt path of the read answer (``u_regs.u_cdc.b_hold``)
+at +20.5 ps. The views of release 1.1 carry the top's verdict, PASS, in their
+power summary.
 
