@@ -194,8 +194,19 @@ about 1 minute 20 s on 8 threads and the merge 30 s.
 3 Sign-off
 ==========
 
-The stage as committed (fixed-neighbour routing, commit fbed839) was signed
-off in the release run of 1.1 (eco1-full-4, ``runs/10_release_1_1.rst``):
+The stage of commit fa970d8 (buffer chains taken over and wire-based
+freeing, section 4) was signed off in release run release-4 of commit
+f7440ca (eco1-full-6, ``runs/10_release_1_1.rst``, section 1):
+``SIGNOFF PASS tmb_top_eco1: 30 passed``, with setup +20.5 ps at SS (the
+rebuilt path ``u_ckpt_store.staging_full`` to ``u_regs.u_cdc.b_hold[0]``),
+hold +11.9 ps at FF, worst clock slew 52.7 ps, 728 cells added, 202 removed,
+none moved or resized and 1,600 nets routed again; its ``--release`` run
+(release-eco1-2) passed. An earlier whole run on the same layout
+(eco1-full-5, on eco1-21) was stopped after 19 checks had passed, to leave
+the memory to the release run.
+
+The stage of commit fbed839 (fixed-neighbour routing) was run in the release
+run release-3 (eco1-full-4):
 ``SIGNOFF OPEN tmb_top_eco1 (not signed off): 29 passed; open: goals``, with
 ``nets_rerouted`` at 2,099 the only open item, clocks passed (worst clock
 slew 46.0 ps), setup +23.0 ps at SS, hold +11.9 ps at FF, 833 cells added and
@@ -477,7 +488,11 @@ of 1,748, and frozen passes.
 5 Not Done
 ==========
 
-- The new paths' setup at SS in the stage (+23.2 ps) is now about as tight
-  as the handshake fanout (+23.0 ps in release-3); pass 1's longer chains of
-  eco1-20 had left +142.7 ps.
+- The new and rebuilt paths' setup at SS is now the top's tightest: +20.5 ps
+  in sign-off (eco1-full-6) and +23.2 ps in the stage, where pass 1's longer
+  chains of eco1-20 had left +142.7 ps. The handshake fanout reads +21.2 ps.
+- The route's last round frees every held net where violations remain; in
+  eco1-21 it moved the wires of 86 clock nets (no pin or cell). Holding clock
+  nets in the earlier rounds did not stop that (eco1-trial-hc: 81); a last
+  round that frees a wider box instead of every net was not tried.
 - The shift constraints name no chain length, so they were not changed.
