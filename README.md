@@ -77,12 +77,16 @@ levels on that build (`release-tile-2`, `release-top-1`). The record is
 Release 1.0 (tag `v1.0`) and release 1.1 (tag `v1.1`) are signed off at
 both levels, each by one `make signoff views` from an empty build folder and
 `--release` at both levels; `signoff/pending` is empty. The RTL is frozen
-at commit 88b1248 (Specification, RTL Freeze). The release build gave the
-same figures and byte-identical GDS as the two closure runs before it
-(make-signoff-1 at 24c23d1 and make-signoff-2 at 8d30be8).
+at commit 88b1248 (Specification, RTL Freeze). The release build of 1.0
+gave the same figures and byte-identical GDS as the two closure runs before
+it (make-signoff-1 at 24c23d1 and make-signoff-2 at 8d30be8), and that of 1.1
+rebuilt both 1.0 GDS to the bytes of release 1.0.
 
 Closed:
 
+- ECO 1 (release 1.1): the TLAST_INFO record put into the routed top by a
+  scripted stage, with no start cell moved or resized, its [frozen] checks
+  and four goals met, and two runs of the stage giving the same bytes.
 - RTL of every unit at full size, the reference model, both testbenches
   (12 top runs and 3 tile runs) and the control units' benches, all passing.
 - Synthesis, floorplan, power grid, scan insertion and stitching, clock tree,
