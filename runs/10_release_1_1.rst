@@ -267,10 +267,14 @@ output arc, against 317.4 ps in the slow view.
 2 CI
 ====
 
-``.ci/run`` was not measured again on this commit: its steps did not change
-since the measurement on a clean clone of commit 1542192 with an empty
-``HOME`` and nothing else running (1,241 s, 41 s over the aim of about 20
-minutes; section 4.5). The ECO stage is not in CI.
+After the release run, CI gave the two tops' bench, coverage and mutant runs
+6 threads each and the tile branch 3 (commit 0ae9ed7), since at 4 threads
+each the tops' mutants had been the longest branch (1,237 s) while the tile
+branch ended after about 7 minutes (section 4.5). ``.ci/run`` on a clean
+clone of commit 0ae9ed7 with an empty ``HOME``, with nothing else running,
+then passed in 1,019 s (17 min), under the aim of about 20 minutes: the tile
+branch ended after about 12 minutes, and the tops' mutant runs took 849 s and
+1,016 s. The ECO stage itself is not in CI.
 
 3 Not Done or Open
 ==================

@@ -157,7 +157,7 @@ and its record is `runs/08_release.rst`.
 | Idle and two-tile power | 15%, 35% of full load | - | 3.6%, 29.6% (estimates, sampled at TT) | own-power |
 | Full-load power (TT) | none | 34.6 mW | 362.3 mW | signoff-tile-8, signoff-top-9 |
 | Release bars | nothing open | passed | passed | release-tile-2, release-top-1 |
-| CI time | about 20 minutes | - | 786 s for `.ci/run` on a clean clone of e181f6b with an empty HOME; with the patched bench added, 1,241 s at 1542192 on a clean clone with an empty HOME and nothing else running (1,274 s and 1,347 s earlier with other runs beside it) | CI measurement |
+| CI time | about 20 minutes | - | 1,019 s for `.ci/run` on a clean clone of 0ae9ed7 with an empty HOME and nothing else running, the two tops' bench runs at 6 threads each (1,241 s at 1542192 with 4 threads each; 786 s at e181f6b before the patched bench was added) | CI measurement |
 
 ### Release 1.1
 
