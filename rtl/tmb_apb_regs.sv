@@ -25,12 +25,14 @@ module tmb_apb_regs (
   input  logic        bist_done,
   input  logic [19:0] bist_fail,
   input  logic        tlast_error,
+  input  logic [2:0]  tlast_flags,
+  input  logic [11:0] tlast_beat,
   input  logic        seq_done,
   input  logic [31:0] seq_count,
   output logic        irq
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h544D_4201;
+  localparam logic [31:0] ID_VALUE = 32'h544D_4202;
 
   // Register select, byte address bits 4:2
   localparam logic [2:0] SEL_ID         = 3'd0;
@@ -40,6 +42,7 @@ module tmb_apb_regs (
   localparam logic [2:0] SEL_BIST_FAIL  = 3'd4;
   localparam logic [2:0] SEL_IRQ_STATUS = 3'd5;
   localparam logic [2:0] SEL_SEQ_COUNT  = 3'd6;
+  localparam logic [2:0] SEL_TLAST_INFO = 3'd7;
 
   // Request {write, select, wdata[10:0]}, answer {error, rdata}; no
   // register takes more than eleven bits of a write
@@ -132,7 +135,7 @@ module tmb_apb_regs (
   // cycles of this block's reset, at the price of one wait state.
   assign start         = apb_psel && !in_transfer;
   assign select        = apb_paddr[4:2];
-  assign mapped        = (apb_paddr[11:5] == 7'd0) && (select != 3'd7);
+  assign mapped        = (apb_paddr[11:5] == 7'd0);
   assign core_in_reset = !apb_core_rst_n;
 
   always_comb begin
@@ -141,6 +144,7 @@ module tmb_apb_regs (
       SEL_STATUS:     read_only = 1'b1;
       SEL_BIST_FAIL:  read_only = 1'b1;
       SEL_SEQ_COUNT:  read_only = 1'b1;
+      SEL_TLAST_INFO: read_only = 1'b1;
       default:        read_only = 1'b0;
     endcase
   end
@@ -153,6 +157,7 @@ module tmb_apb_regs (
       SEL_BIST_FAIL:  core_access = !apb_pwrite;
       SEL_IRQ_STATUS: core_access = 1'b1;
       SEL_SEQ_COUNT:  core_access = !apb_pwrite;
+      SEL_TLAST_INFO: core_access = !apb_pwrite;
       default:        core_access = 1'b0;
     endcase
   end
@@ -297,6 +302,7 @@ module tmb_apb_regs (
       SEL_BIST:       core_rdata = 32'd0;
       SEL_BIST_FAIL:  core_rdata = {12'd0, bist_fail};
       SEL_IRQ_STATUS: core_rdata = {29'd0, irq_status};
+      SEL_TLAST_INFO: core_rdata = {4'd0, tlast_beat, 13'd0, tlast_flags};
       default:        core_rdata = seq_count;
     endcase
   end

@@ -42,6 +42,7 @@ module tmb_ckpt_store
   input  logic              staging_taken,
   input  logic [1:0]        param_taken,
   output logic              tlast_error,
+  output logic [9:0]        tlast_beat,
   output logic              ckpt_held
 );
 
@@ -101,6 +102,8 @@ module tmb_ckpt_store
       end
     end
   end
+
+  assign tlast_beat = port_beat;
 
   // ==========================================================================
   // Incoming pass

@@ -9,6 +9,7 @@ module tmb_sequencer
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   // Configuration and status
   input  logic [7:0]  cfg_tile_enable,
@@ -20,6 +21,8 @@ module tmb_sequencer
   output logic        seq_done,
   output logic [31:0] seq_count,
   output logic        tlast_error,
+  output logic [2:0]  tlast_flags,
+  output logic [11:0] tlast_beat,
 
   // Input streams
   input  logic [2:0]  fwd_count,
@@ -29,6 +32,7 @@ module tmb_sequencer
   input  logic        rev_beat,
   input  logic        rev_last,
   input  logic        ckpt_tlast_error,
+  input  logic [9:0]  ckpt_beat,
 
   // Checkpoint store
   input  logic        staging_full,
@@ -203,6 +207,65 @@ module tmb_sequencer
 
   assign fwd_present = fwd_count + {2'b00, fwd_edge};
   assign rev_present = rev_count + {2'b00, rev_edge};
+
+  // ==========================================================================
+  // TLAST error record
+  // ==========================================================================
+
+  // Judged from registers one cycle after the transfer, so that the stream
+  // handshakes gain no load. The checkpoint store flags its error at the
+  // transfer's edge, so all three streams line up on the transfer's cycle.
+  // Each position has already moved past the offending beat, and the
+  // checkpoint count has wrapped to 0 after beat 527.
+  logic        fwd_last_q;
+  logic        rev_last_q;
+  logic        fwd_offend;
+  logic        rev_offend;
+  logic        record_capture;
+  logic        record_enable;
+  logic        record_clk;
+  logic [11:0] ckpt_record_beat;
+  logic [11:0] record_beat;
+
+  always_ff @(posedge clk) begin
+    fwd_last_q <= fwd_last;
+    rev_last_q <= rev_last;
+  end
+
+  assign fwd_offend       = fwd_edge && (fwd_last_q != (fwd_position == 12'd0));
+  assign rev_offend       = rev_edge && (rev_last_q != (rev_position == 12'd0));
+  assign record_capture   = (tlast_flags == 3'd0) && (fwd_offend || rev_offend || ckpt_tlast_error);
+  assign ckpt_record_beat = (ckpt_beat == 10'd0) ? 12'd527 : {2'd0, ckpt_beat - 10'd1};
+
+  always_comb begin
+    if (fwd_offend) begin
+      record_beat = fwd_position - 12'd1;
+    end else if (rev_offend) begin
+      record_beat = rev_position - 12'd1;
+    end else begin
+      record_beat = ckpt_record_beat;
+    end
+  end
+
+  // The record's own gate, because no other gate opens on a reset or the capture
+  assign record_enable = !rst_n || record_capture;
+
+  tmb_clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (record_enable),
+    .test_enable (test_mode),
+    .gated_clk   (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
+    if (!rst_n) begin
+      tlast_flags <= 3'd0;
+      tlast_beat  <= 12'd0;
+    end else begin
+      tlast_flags <= {ckpt_tlast_error, rev_offend, fwd_offend};
+      tlast_beat  <= record_beat;
+    end
+  end
 
   // ==========================================================================
   // Job state

@@ -81,6 +81,8 @@ module tmb_top
   logic        bist_done;
   logic [19:0] bist_fail;
   logic        tlast_error;
+  logic [2:0]  tlast_flags;
+  logic [11:0] tlast_beat;
   logic        seq_done;
   logic [31:0] seq_count;
 
@@ -107,6 +109,8 @@ module tmb_top
     .bist_done       (bist_done),
     .bist_fail       (bist_fail),
     .tlast_error     (tlast_error),
+    .tlast_flags     (tlast_flags),
+    .tlast_beat      (tlast_beat),
     .seq_done        (seq_done),
     .seq_count       (seq_count),
     .irq             (irq)
@@ -123,6 +127,7 @@ module tmb_top
   logic [2:0] fwd_count;
   logic [2:0] rev_count;
   logic       ckpt_tlast_error;
+  logic [9:0] ckpt_tlast_beat;
   logic       staging_full;
   logic [1:0] param_full;
   logic       staging_taken;
@@ -157,6 +162,7 @@ module tmb_top
   ) u_sequencer (
     .clk                (core_clk),
     .rst_n              (rst_n),
+    .test_mode          (test_mode),
     .cfg_tile_enable    (cfg_tile_enable),
     .bist_request       (bist_pending || bist_start),
     .bist_busy          (bist_busy),
@@ -166,6 +172,8 @@ module tmb_top
     .seq_done           (seq_done),
     .seq_count          (seq_count),
     .tlast_error        (tlast_error),
+    .tlast_flags        (tlast_flags),
+    .tlast_beat         (tlast_beat),
     .fwd_count          (fwd_count),
     .rev_count          (rev_count),
     .fwd_beat           (fwd_tvalid && fwd_tready),
@@ -173,6 +181,7 @@ module tmb_top
     .rev_beat           (rev_tvalid && rev_tready),
     .rev_last           (rev_tlast),
     .ckpt_tlast_error   (ckpt_tlast_error),
+    .ckpt_beat          (ckpt_tlast_beat),
     .staging_full       (staging_full),
     .param_full         (param_full),
     .staging_taken      (staging_taken),
@@ -247,6 +256,7 @@ module tmb_top
     .staging_taken      (staging_taken),
     .param_taken        (param_taken),
     .tlast_error        (ckpt_tlast_error),
+    .tlast_beat         (ckpt_tlast_beat),
     .ckpt_held          (ckpt_held)
   );
 
