@@ -16,7 +16,7 @@ TOP_SDC  := constraints/tmb_top_flow.sdc
 SIGNOFF_THREADS := 8
 
 .PHONY: help model vectors synth-tile synth-top synth equiv-tile-synth equiv-tile sim-tile sim-top
-.PHONY: views bumps ci ci-top ci-top-eco1 ci-tile ci-units ci-tile-bench ci-layout ci-early ci-bumps signoff signoff-tile signoff-top
+.PHONY: views bumps ci ci-top ci-tile ci-units ci-tile-bench ci-layout ci-early ci-bumps signoff signoff-tile signoff-top
 
 help:
 	@echo "model vectors synth-tile synth-top equiv-tile-synth equiv-tile sim-tile sim-top"
@@ -76,53 +76,25 @@ proofs:
 	tests/formal/run_proofs.sh
 
 # ----------------------------------------------------------------------------
-# ECO 1: patched copies of the RTL and benches
-# ----------------------------------------------------------------------------
-
-# The release 1.0 sources stay as they are. The ECO's changes are patches that
-# apply to copies, which its synthesis, bench and sign-off read.
-ECO1_DIR     := build/eco1
-ECO1_SRC     := $(ECO1_DIR)/src
-ECO1_PATCHES := eco/eco1_rtl.patch eco/eco1_tb.patch
-
-$(ECO1_SRC)/inputs.sha256: FORCE
-	$(call content_stamp,$(ECO1_PATCHES) $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*)),)
-
-$(ECO1_SRC)/applied: $(ECO1_SRC)/inputs.sha256
-	rm -rf $(ECO1_SRC)/rtl $(ECO1_SRC)/tb
-	cp -r rtl tb $(ECO1_SRC)/
-	for patch in $(ECO1_PATCHES); do patch -s -d $(ECO1_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
-	touch $@
-
-$(SYNTH_DIR)/tmb_top_eco1/inputs.sha256: $(ECO1_SRC)/applied
-
-.PHONY: eco1-src synth-top-eco1
-eco1-src: $(ECO1_SRC)/applied
-
-synth-top-eco1: $(TOP_ECO1_NETLIST)
-
-# ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 
 VIEWS_DIR := build/views
 MODE_SDCS := $(foreach level,tmb_tile tmb_top,$(foreach mode,func shift,constraints/$(level)_$(mode).sdc))
-TILE_MODE_SDC_FILES = $(filter $(LAYOUT_ROOT)/tmb_tile/%,$(MODE_SDC_FILES))
-VIEW_REPORTS = $(SIGNOFF_OUT)/tmb_tile/report.json $(SIGNOFF_OUT)/tmb_top_eco1/report.json
+VIEW_REPORTS = $(SIGNOFF_OUT)/tmb_tile/report.json $(SIGNOFF_OUT)/tmb_top/report.json
 
-# Release 1.1: the release 1.0 tile and the top after ECO 1.
 # Each level's GDS, netlist and SPEF, the tile's LEF and Liberty for the top, the top's for the chip, the pin order
 # and the power reports. The power reports need a full sign-off and the own power check, which run here when
 # the sign-off reports are missing or were run on other GDS, or the power reports are older than them. The constraints go as written, which read the sign-off's
 # procedures, and as resolved against the routed levels.
 .PHONY: views views-inputs
-views-inputs: tile-final tile-views eco1-views $(TILE_MODE_SDC_FILES)
+views-inputs: tile-final tile-views top-final top-views $(MODE_SDC_FILES)
 	@python3 scripts/views_power.py current --report $(SIGNOFF_OUT)/tmb_tile/report.json --gds $(TILE_FINAL_GDS) || \
 	  $(MAKE) --no-print-directory signoff-tile
-	@python3 scripts/views_power.py current --report $(SIGNOFF_OUT)/tmb_top_eco1/report.json --gds $(ECO1_GDS) || \
-	  $(MAKE) --no-print-directory signoff-top-eco1
+	@python3 scripts/views_power.py current --report $(SIGNOFF_OUT)/tmb_top/report.json --gds $(TOP_FINAL_GDS) || \
+	  $(MAKE) --no-print-directory signoff-top
 	@for window in $(POWER_WINDOWS); do \
-	  test $(POWER_DIR)/$$window.rpt -nt $(SIGNOFF_OUT)/tmb_top_eco1/report.json || { $(MAKE) --no-print-directory own-power; break; }; \
+	  test $(POWER_DIR)/$$window.rpt -nt $(SIGNOFF_OUT)/tmb_top/report.json || { $(MAKE) --no-print-directory own-power; break; }; \
 	done
 
 views: views-inputs
@@ -130,21 +102,21 @@ views: views-inputs
 	cp $(TILE_FINAL_GDS) $(VIEWS_DIR)/tmb_tile.gds
 	cp $(TILE_FINAL_V) $(VIEWS_DIR)/tmb_tile.v
 	cp $(TILE_VIEW_FILES) $(VIEWS_DIR)/
-	cp $(ECO1_GDS) $(VIEWS_DIR)/tmb_top.gds
-	cp $(ECO1_V) $(VIEWS_DIR)/tmb_top.v
-	cp $(ECO1_ABSTRACT_FILES) $(VIEWS_DIR)/
+	cp $(TOP_FINAL_GDS) $(VIEWS_DIR)/tmb_top.gds
+	cp $(TOP_FINAL_V) $(VIEWS_DIR)/tmb_top.v
+	cp $(TOP_ABSTRACT_FILES) $(VIEWS_DIR)/
 	@# The kit's extraction rules hold one process corner, so both corners carry the same extraction
 	for corner in slow fast; do \
 	  cp $(TILE_RESULTS)/6_final.spef $(VIEWS_DIR)/tmb_tile_$$corner.spef && \
-	  cp $(ECO1_LAYOUT)/6_final.spef $(VIEWS_DIR)/tmb_top_$$corner.spef || exit 1; \
+	  cp $(TOP_RESULTS)/6_final.spef $(VIEWS_DIR)/tmb_top_$$corner.spef || exit 1; \
 	done
 	cp $(MODE_SDCS) $(VIEWS_DIR)/sdc/
-	mkdir -p $(VIEWS_DIR)/sdc/written && cp $(TILE_MODE_SDC_FILES) $(ECO1_SDC_FILES) $(VIEWS_DIR)/sdc/written/
+	mkdir -p $(VIEWS_DIR)/sdc/written && cp $(MODE_SDC_FILES) $(VIEWS_DIR)/sdc/written/
 	python3 scripts/pin_order.py --level tmb_tile --def $(TILE_FINAL_DEF) --doc doc/interface.rst \
 	  --table $(VIEWS_DIR)/tmb_tile_pins.csv
-	python3 scripts/pin_order.py --level tmb_top --def $(ECO1_DEF) --doc doc/interface.rst \
+	python3 scripts/pin_order.py --level tmb_top --def $(TOP_FINAL_DEF) --doc doc/interface.rst \
 	  --table $(VIEWS_DIR)/tmb_top_pins.csv
-	python3 scripts/views_power.py write --reports $(VIEW_REPORTS) --gds $(TILE_FINAL_GDS) $(ECO1_GDS) \
+	python3 scripts/views_power.py write --reports $(VIEW_REPORTS) --gds $(TILE_FINAL_GDS) $(TOP_FINAL_GDS) \
 	  --power $(POWER_DIR) --out $(VIEWS_DIR)/power
 	python3 scripts/views_manifest.py --views $(VIEWS_DIR)
 	cat $(VIEWS_DIR)/MANIFEST.txt
@@ -155,10 +127,9 @@ views: views-inputs
 
 CI_DIR := build/ci
 
-# The two tops' bench, coverage and mutants are the longest branch (1,237 s at 4 threads each, while the tile's checks,
-# layout and early sign-off took about 7 minutes at 7), so the tops take 6 threads each and the tile branch the other 3
-CI_TOP_THREADS  := 6
-CI_TILE_THREADS := 3
+# The top's bench, coverage and mutants are the longest branch, so it takes two thirds of the threads
+CI_TOP_THREADS  := 10
+CI_TILE_THREADS := 5
 
 ci: check-tools
 	@mkdir -p $(CI_DIR)
@@ -169,14 +140,8 @@ ci: check-tools
 	test $$tile -eq 0 -a $$top -eq 0
 	@echo "ci: 2 passed, 0 failed"
 
-# The release 1.0 top and the ECO's patched copy side by side
 ci-top:
-	@$(MAKE) --no-print-directory ci-top-eco1 > $(CI_DIR)/ci-top-eco1.log 2>&1 & eco=$$!; \
-	signoff run signoff/tmb_top.toml -j $(CI_TOP_THREADS) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/tmb_top_bench; top=$$?; \
-	wait $$eco; eco=$$?; cat $(CI_DIR)/ci-top-eco1.log; test $$top -eq 0 -a $$eco -eq 0
-
-ci-top-eco1: eco1-src
-	signoff run signoff/tmb_top_eco1.toml -j $(CI_TOP_THREADS) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/tmb_top_eco1_bench
+	signoff run signoff/tmb_top.toml -j $(CI_TOP_THREADS) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/tmb_top_bench
 
 ci-tile: ci-units ci-tile-bench ci-layout ci-early ci-bumps
 
@@ -211,8 +176,8 @@ ci-early: tile-gpl $(TOP_NETLIST)
 OWN_DIR      := build/own_checks
 SIGNOFF_OUT  := build/signoff
 OWN_TILE_V   ?= $(TILE_FINAL_V)
-OWN_TOP      ?= tmb_top_eco1
-OWN_TOP_V    ?= $(if $(filter tmb_top,$(OWN_TOP)),$(TOP_FINAL_V),$(ECO1_V))
+OWN_TOP      ?= tmb_top
+OWN_TOP_V    ?= $(TOP_FINAL_V)
 OWN_CORNERS  := SS FF
 OWN_LEVELS   := tmb_tile tmb_top
 OWN_TIMEOUT  ?= 3600
@@ -435,9 +400,8 @@ bumps:
 	  --origin $(BUMP_X0) $(BUMP_Y0) --pitch $(BUMP_PITCH) --mesh-pitch $(MESH_PITCH) --strap-offset $(BUMP_STRAP_OFFSET) \
 	  --output signoff/tmb_top_bumps.toml
 
-# Release 1.1: the tile and the top after ECO 1, with the own checks on that top.
-# The release 1.0 top keeps its own target, signoff-top (own checks with OWN_TOP=tmb_top).
-signoff: signoff-tile signoff-top-eco1
+# Both levels, then the own checks on the routed pair
+signoff: signoff-tile signoff-top
 	$(MAKE) -k own-checks
 
 # SIGNOFF_FLAGS=--record writes the figures of a full run to runs/signoff.csv
@@ -446,14 +410,3 @@ signoff-tile: tile-final tile-views
 
 signoff-top: signoff-tile top-final bumps
 	signoff run signoff/tmb_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
-
-signoff-top-eco1: signoff-tile eco1-layout bumps eco1-except
-	signoff run signoff/tmb_top_eco1.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
-
-# The [frozen] exceptions follow from the ECO stage's record of its changes,
-# and the committed file must equal them
-.PHONY: eco1-except
-eco1-except: eco1-layout
-	python3 scripts/eco_except.py --changes $(ECO1_LAYOUT)/eco1_changes.txt --output signoff/tmb_top_eco1_except.toml
-	git diff --exit-code signoff/tmb_top_eco1_except.toml
-
