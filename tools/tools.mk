@@ -86,15 +86,6 @@ $(TILE_NETLIST): $(SYNTH_DIR)/tmb_tile/inputs.sha256
 $(TOP_NETLIST): $(SYNTH_DIR)/tmb_top/inputs.sha256
 	$(call run_synthesis,tmb_top,tmb_tile,$(SYNTH_LIBS) $(SRAM_LIBS))
 
-# The top with the ECO's patches, from the patched copies
-TOP_ECO1_NETLIST := $(SYNTH_DIR)/tmb_top_eco1/tmb_top.v
-
-$(SYNTH_DIR)/tmb_top_eco1/inputs.sha256: FORCE
-	$(call content_stamp,$(call SYNTH_INPUTS,tmb_top,tmb_top_eco1),$(SYNTH_LIBS) $(SRAM_LIBS) $(SYNTH_DONT_USE) $(SYNTH_CLOCK_GATE))
-
-$(TOP_ECO1_NETLIST): $(SYNTH_DIR)/tmb_top_eco1/inputs.sha256
-	$(call run_synthesis,tmb_top,tmb_tile,$(SYNTH_LIBS) $(SRAM_LIBS),tmb_top_eco1)
-
 # ----------------------------------------------------------------------------
 # Equivalence of a tile netlist with the RTL
 # ----------------------------------------------------------------------------
