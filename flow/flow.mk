@@ -64,9 +64,9 @@ $(TILE_RESULTS)/1_2_yosys.v: $(TILE_NETLIST) $(TILE_RESULTS)/inputs.sha256
 	$(call clear_stages,$(TILE_RESULTS))
 	cp $< $@
 
-$(TILE_RESULTS)/1_2_yosys.sdc: $(TILE_SDC)
+$(TILE_RESULTS)/1_2_yosys.sdc: $(TILE_RESULTS)/inputs.sha256
 	mkdir -p $(dir $@)
-	cp $< $@
+	cp $(TILE_SDC) $@
 
 .PHONY: tile-floorplan tile-gpl tile-place tile-place-report tile-cts tile-cts-report tile-route tile-final tile-views
 tile-floorplan: $(TILE_RESULTS)/1_2_yosys.v $(TILE_RESULTS)/1_2_yosys.sdc
@@ -144,9 +144,9 @@ $(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(TOP_RESULTS)/inputs.sha256
 	$(call clear_stages,$(TOP_RESULTS))
 	cp $< $@
 
-$(TOP_RESULTS)/1_2_yosys.sdc: $(TOP_SDC)
+$(TOP_RESULTS)/1_2_yosys.sdc: $(TOP_RESULTS)/inputs.sha256
 	mkdir -p $(dir $@)
-	cp $< $@
+	cp $(TOP_SDC) $@
 
 .PHONY: top-floorplan top-gpl top-place top-place-report top-cts top-cts-report top-route top-final
 top-floorplan: $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(TILE_VIEW_FILES)
