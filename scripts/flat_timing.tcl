@@ -119,7 +119,10 @@ report_checks -path_delay min -group_path_count 10 -sort_by_slack -fields {slew 
 
 set figure [format "setup WNS %.1f ps (TNS %.1f), hold WNS %.1f ps (TNS %.1f), %d unannotated drivers" \
   $setup $setup_total $hold $hold_total $unannotated]
-if {$unannotated > 0 || $setup < 0 || $hold < 0} {
+# Release 1.2 keeps 10 ps of flat slack at each corner
+set floor [expr {[info exists ::env(FLAT_FLOOR_PS)] ? $::env(FLAT_FLOOR_PS) : 10.0}]
+append figure [format ", floor %.1f ps" $floor]
+if {$unannotated > 0 || $setup < $floor || $hold < $floor} {
   verdict FAIL $figure
 }
 verdict PASS $figure

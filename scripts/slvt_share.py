@@ -13,6 +13,9 @@ import netlist_reader
 LIMIT = 0.28
 TILES = 8
 
+# Release 1.2 keeps the share of both levels together at release 1.1's figure, to one decimal
+TOGETHER_GOAL = 0.108
+
 KIT_CELL = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
@@ -64,8 +67,10 @@ def main():
         print(f"{name:9s} {cells:8d} cells  RVT {flavours['R']:8d}  LVT {flavours['L']:8d}  SLVT {flavours['SL']:8d}  {share:6.1%}")
         if share > LIMIT:
             misses += 1
+        if name == "together" and round(share * 1000) > round(TOGETHER_GOAL * 1000):
+            misses += 1
     verdict = "FAIL" if misses else "PASS"
-    print(f"SLVT share: {verdict}, {', '.join(shares)} of cells (limit {LIMIT:.0%})")
+    print(f"SLVT share: {verdict}, {', '.join(shares)} of cells (limit {LIMIT:.0%} a level, {TOGETHER_GOAL:.1%} together)")
     sys.exit(1 if misses else 0)
 
 

@@ -79,3 +79,16 @@ to_ns    = "load_end_ns"
 
 [routing]
 top_supply_layer = "M6"
+
+# ----------------------------------------------------------------------------
+# Release 1.2 goals
+# ----------------------------------------------------------------------------
+
+# Power and area recovery keeps 15 ps of setup at SS and 10 ps of hold at FF
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.015
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.010

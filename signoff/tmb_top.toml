@@ -131,3 +131,25 @@ macro_mw = { fakeram_256x64 = 0.08, fakeram_256x128 = 0.08 }
 
 [routing]
 top_supply_layer = "M9"
+
+# ----------------------------------------------------------------------------
+# Release 1.2 goals
+# ----------------------------------------------------------------------------
+
+# The standard cells' 312 mW cut by a tenth, with the SRAMs' power unchanged
+[[goal]]
+figure = "power_mw"
+max    = 331
+
+# About 28,000 of the cells that placement, repair, hold fixing and the clock tree add
+[[goal]]
+figure = "placed_cells"
+max    = 85000
+
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.015
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.010
