@@ -30,6 +30,10 @@ layout_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # layout_run: level, script, log name, then variables for the script
 layout_run = $(call layout_make,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(2) RUN_LOG_NAME_STEM=$(3) $(4)
 
+# The flow keeps the log of a failed final report, and would take it as done
+# at the next call, so the log goes with the failure
+layout_finish = $(call layout_make,$(1)) finish || { rm -f $(LAYOUT_ROOT)/$(1)/logs/asap7/$(1)/base/6_report.log; exit 1; }
+
 # layout_def: level, stage database, name of the DEF and netlist
 layout_def = $(call layout_run,$(1),write_def.tcl,write_$(3), \
   ODB_FILE=$(call layout_results,$(1))/$(2).odb DEF_FILE=$(LAYOUT_ROOT)/$(1)/$(1)_$(3).def)
@@ -98,7 +102,7 @@ tile-route: tile-cts
 	$(call layout_def,tmb_tile,5_route,route)
 
 tile-final: tile-route
-	$(call layout_make,tmb_tile) finish
+	$(call layout_finish,tmb_tile)
 	$(call fix_gds_dates,tmb_tile)
 
 # One session a corner, from the routed tile unless VIEW_STAGE names another
@@ -177,7 +181,7 @@ top-route: top-cts
 	$(call layout_def,tmb_top,5_route,route)
 
 top-final: top-route
-	$(call layout_make,tmb_top) finish
+	$(call layout_finish,tmb_top)
 	$(call fix_gds_dates,tmb_top)
 
 # One session a corner, from the routed top. The flow's finish stage merges the
