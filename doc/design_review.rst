@@ -16,12 +16,15 @@ and the test or run that covers it. Findings R1 to R11 come from the first
 review. Findings S1 to S4 come from a second reading of the plan, and were
 taken into the specification before the RTL was written. Findings L1 to L3
 come from a review of the landed design after its first full sign-off.
-Findings E1 to E3 come from the review of the plan for release 1.1 (ECO 1).
+Findings E1 to E3 come from the review of the plan for release 1.1, which
+adds the TLAST error record.
 
 Run names are those of the top-level testbench (``test=NAME``), of the tile
-testbench (``tile:NAME``), or of a flow or sign-off step. For release 1.1 they
-are runs of the top-level testbench on the patched copies, and checks of the
-ECO's sign-off, ``tmb_top_eco1``.
+testbench (``tile:NAME``), or of a flow or sign-off step. Release 1.1 covered
+findings E1 to E3 with the top-level testbench on patched copies of the RTL
+and testbench and with the sign-off of its ECO. From release 1.2 on the record
+is part of the RTL, and the runs of the ordinary top-level testbench and the
+checks of the sign-off of ``tmb_top`` cover them.
 
 2 Findings
 ==========
@@ -175,8 +178,8 @@ The table lists every finding with its severity and the run that covers it.
      - Each level's stage stamp counts only its own settings and scripts, and
        every final GDS is written with one fixed header date.
      - Two builds of the tile from its floorplan at one commit gave identical
-       GDS, DEF, netlist and views (``runs/07_clean_signoff.rst``); the clean
-       ``make signoff`` passes ``levels``
+       GDS, DEF, netlist and views (run record Clean Sign-off at the Frozen
+       Outline), and the clean ``make signoff`` passes ``levels``
    * - L2
      - CI ran no coverage check, although the specification asks for it from
        RTL freeze on.
@@ -195,7 +198,7 @@ The table lists every finding with its severity and the run that covers it.
        multiplier's registers. Each equivalent survivor has a proof or an
        argument with the test of its premise.
      - ``test=bist``, ``test=bist_fault``, ``tmb_tile_ctrl_tb``,
-       ``tmb_fp_mul_tb`` (``doc/verification.rst``, section 6)
+       ``tmb_fp_mul_tb`` (Verification, section 6)
    * - E1
      - An unexpected fwd tlast on beat 300. Release 1.0 sets
        ``STATUS.tlast_error`` at the transfer's edge, while a capture from
@@ -208,20 +211,20 @@ The table lists every finding with its severity and the run that covers it.
        A read that follows a ``STATUS`` read showing the error still finds
        the record, because two core-domain reads are answered many core
        cycles apart.
-     - ``test=tlast_error`` on the patched bench (each stream's error read
-       back through APB right after ``STATUS`` shows it)
+     - ``test=tlast_error`` (each stream's error read back through APB right
+       after ``STATUS`` shows it)
    * - E2
      - New flops hung on a neighbour's gated leaf, for example that of
        ``fwd_position``, lose the capture at full rate. That gate opens only
        with a fwd beat, and no fwd beat follows the offending one, so the
-       record is never written and equivalence with the patched RTL fails.
+       record is never written and the layout is not equivalent to the RTL.
      - high
      - One added clock gate, ``u_sequencer.u_record_gate``, enabled by a core
-       reset or the capture and opened by ``test_mode``, on an ungated
-       ``core_clk`` leaf beside the sequencer. Its 15 flops are scan flops.
-     - ``test=tlast_error`` on the patched bench at full rate, ``equiv`` and
-       ``clocks`` of ``tmb_top_eco1``, and scan shift through the new flops
-       (``own-scan-shift`` on the ECO's top)
+       reset or the capture, opened by ``test_mode`` and fed by the ungated
+       ``core_clk``. Its 15 flops are scan flops.
+     - ``test=tlast_error`` at full rate, ``equiv`` and ``clocks`` of
+       ``tmb_top``, and scan shift through the new flops (``own-scan-shift``
+       on the top)
    * - E3
      - A ckpt error on beat 20 cannot be numbered, because the ckpt beat
        counter is inside ``tmb_ckpt_store``. On a missing tlast at beat 527
@@ -231,5 +234,5 @@ The table lists every finding with its severity and the run that covers it.
      - The checkpoint store gives its count to the sequencer. The beat is the
        count less one, and a count of 0 one cycle after a ckpt transfer is
        taken as beat 527.
-     - ``test=tlast_error`` on the patched bench (a ckpt error on beat 20 and
-       a missing tlast on beat 527, each read back from ``TLAST_INFO``)
+     - ``test=tlast_error`` (a ckpt error on beat 20 and a missing tlast on
+       beat 527, each read back from ``TLAST_INFO``)

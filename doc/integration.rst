@@ -19,9 +19,9 @@ contains eight copies of the hardened, logic-only tile ``tmb_tile``.
 
 The function is specified in Time-Mixing Recurrence Backward Engine, and the
 ports, streams and registers in Interface of the Engine. These notes give
-what chip integration needs of release 1.0, and section 14 gives what release
-1.1 changes. The macro has one supply pair,
-two clocks, two resets and no power switches.
+what chip integration needs, with the figures of release 1.0, and section 14
+gives the releases and what each changes. The macro has one supply pair, two
+clocks, two resets and no power switches.
 
 2 Outline and Pins
 ==================
@@ -738,7 +738,7 @@ runs signoff-tile-8 and signoff-top-9.
   flops, against 17,000 cells planned. Most of its flops hold the column
   parameter sets and the checkpoint and stream staging, and many are read
   through an inverter because the kit's flops have only an inverted output
-  (run record 02, Top-Level Size Reduction).
+  (run record Top-Level Size Reduction).
 - The tightest setup class is the top's handshake fanout, ``fwd_tvalid``
   and ``rev_tvalid`` to the column slices, at +23.8 ps at SS. Each valid
   selects between the held word and tdata for 192 or 256 bits across the
@@ -749,26 +749,68 @@ runs signoff-tile-8 and signoff-top-9.
 - Only static drop is analysed. The kit has no antenna rules, so sign-off
   makes no antenna check at either level.
 - The top-level testbench runs traffic with every tile enabled and with tiles
-  0 and 5 alone, and other enables are not run with traffic. TLAST errors on
-  rev and a missing TLAST at the end of a fwd or rev pass are not run
-  (Verification, section 8).
+  0 and 5 alone, and other enables are not run with traffic (Verification,
+  section 8).
 - Sign-off's mutant counts are 29 of 30 over all modules and 20 of 20 in
   control logic at the tile, and 28 of 30 and 15 of 20 at the top. Every
   survivor is caught by a unit testbench, proved equivalent or shown
   equivalent by an argument with a check of its premise (Verification,
   section 6), so none of them is a limit of the design.
 
-14 Release 1.1
-==============
+14 Releases
+===========
+
+The releases of the engine are given in the following table. Each is built
+from a clean checkout of its tag or commit with ``make signoff views``, which
+builds both levels, signs them off, runs the project's own scripts and writes
+the hand-off views of section 12.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - Release
+     - Tag or commit
+     - Content
+   * - 1.0
+     - ``v1.0``, commit cbdee82
+     - the first release, signed off in run release-2, which made the
+       figures of sections 3 to 13
+   * - 1.1
+     - ``v1.1``, commit f7440ca
+     - release 1.0 with the register ``TLAST_INFO`` and the identifier
+       0x544D4202, added by an ECO on the routed top of release 1.0
+       (section 14.2)
+   * - 1.2
+     - main line
+     - the function of release 1.1 built from RTL with less power and fewer
+       cells (section 14.3)
+
+14.1 Release 1.0
+----------------
+
+At the tag ``v1.0``, ``make signoff views`` builds and signs off
+``tmb_tile`` and ``tmb_top`` from the RTL of release 1.0, and writes the
+views from each level's own final stage. Its release run release-2 is
+recorded in the run record Release 1.0.
+
+14.2 Release 1.1
+----------------
 
 Release 1.1 adds the register ``TLAST_INFO`` and the identifier 0x544D4202
 (Interface of the Engine, sections 3.6 and 5.2). It is the tile of release
-1.0 with a top that ECO 1 makes from the routed top of release 1.0
+1.0 with a top that ECO 1 made from the routed top of release 1.0
 (Time-Mixing Recurrence Backward Engine, section 11). The ports, pin shapes
 and pin order, the outline, the bumps and supply mesh, the clocks, resets and
 modes, the port budgets and both modes' constraints are those of release 1.0.
-The sign-off configuration of the new top holds the frozen table that checks
-this.
+The ECO's sign-off configuration at the tag, ``tmb_top_eco1``, holds the
+frozen table that checks this.
+
+At the tag ``v1.1``, ``make signoff views`` builds both levels of release 1.0
+from their unchanged RTL, applies the patches in ``eco/`` to copies of the
+RTL and testbench, and runs the ECO stage on the routed top of release 1.0.
+It then signs off ``tmb_tile`` and ``tmb_top_eco1``, runs the project's own
+scripts on the ECO's top, and writes the views.
 
 The ECO adds 17 scan flops to the top's ``core_clk`` chains, one in each of
 chains 11 to 27. The top's chains after the ECO are given in the following
@@ -803,19 +845,30 @@ The tile's chains are unchanged.
 
 The shift constraints name no chain length, so they are unchanged. The new
 record's clock gate ``u_sequencer.u_record_gate`` opens on ``test_mode`` like
-every other gate. The hand-off views of release 1.1 (``make views``) are the
-tile's views of release 1.0 with the top's GDS, netlist, SPEF, LEF, Liberty
-and resolved constraints made from the ECO's database.
+every other gate. The hand-off views of release 1.1 are the tile's views of
+release 1.0 with the top's GDS, netlist, SPEF, LEF, Liberty and resolved
+constraints made from the ECO's database.
 
-Release 1.1 is signed off at commit f7440ca (tag ``v1.1``). In its release
-run (release-4, runs/10_release_1_1.rst) both levels gave ``SIGNOFF PASS``
-and passed ``--release``: the ECO's top keeps +20.5 ps of setup slack at SS
-and +11.9 ps of hold slack at FF, a static drop of 1.43% and 1.58% and
-362.4 mW at full load at TT, with its frozen checks, clocks, DRC and LVS
-passed and 1,600 nets routed again against the ECO's goal of 1,748. Every
+Release 1.1 is signed off at commit f7440ca (tag ``v1.1``). In its release run
+release-4 (run record Release Runs of 1.1, section 1) both levels gave
+``SIGNOFF PASS`` and passed ``--release``: the ECO's top keeps +20.5 ps of
+setup slack at SS and +11.9 ps of hold slack at FF, a static drop of 1.43% and
+1.58% and 362.4 mW at full load at TT, with its frozen checks, clocks, DRC and
+LVS passed and 1,600 nets routed again against the ECO's goal of 1,748. Every
 own script passed on the ECO's top. The handshake fanout gained no load; its
 worst path at SS reads +21.2 ps, against +23.8 ps in release 1.0, and the
-top's worst path is a rebuilt path of the read answer (``u_regs.u_cdc.b_hold``)
-at +20.5 ps. The views of release 1.1 carry the top's verdict, PASS, in their
-power summary.
+top's worst path is a rebuilt path of the read answer
+(``u_regs.u_cdc.b_hold``) at +20.5 ps. The views of release 1.1 carry the
+top's verdict, PASS, in their power summary.
 
+14.3 Release 1.2
+----------------
+
+Release 1.2 is built from the main line. Its function, registers,
+identifier, ports, outlines, pins, macro places, bumps and supply mesh are
+those of release 1.1, and its targets are given in Time-Mixing Recurrence
+Backward Engine, section 12. The record of release 1.1 is part of its RTL and
+testbench, so ``make signoff views`` builds ``tmb_tile`` and ``tmb_top`` from
+RTL, signs off both levels, runs the project's own scripts on that top and
+writes the views from each level's own final stage. Release 1.2 is not yet
+signed off, so none of its figures is given.

@@ -22,9 +22,10 @@ Each beat is transferred at a rising edge of ``core_clk`` at which both tvalid
 and tready are high. The AXI4-Stream rules apply, and the sections below add
 what is particular to this engine.
 
-This specification describes release 1.1. Release 1.1 adds the register
-``TLAST_INFO`` and a new ``ID`` value (sections 3.6 and 5.2), and its ports are
-those of release 1.0.
+This specification describes release 1.2, whose ports and registers are
+those of release 1.1. Release 1.1 added the register ``TLAST_INFO`` and a new
+``ID`` value (sections 3.6 and 5.2) to the ports and registers of release 1.0,
+and from release 1.2 on both are part of the RTL.
 
 2 Top Ports
 ===========
@@ -538,13 +539,14 @@ further grad_tlast is guaranteed. The engine stays stopped until a core
 reset, after which the sender must restart every stream at the first beat of
 pass 0 of a new sequence.
 
-As of release 1.1 the first error is recorded in ``TLAST_INFO``. An offending
-transfer is one whose tlast breaks the rule above. ``TLAST_INFO`` is written
-once, for the earliest ``core_clk`` edge at which an offending transfer took
-place on any input stream. Every stream with an offending transfer at that
-edge gets its flag, and ``TLAST_INFO.beat`` is the beat number within its pass
-(section 3.3) of the offending transfer on the first flagged stream in the
-order fwd, rev, ckpt. Offending transfers at later edges change nothing.
+The first error is recorded in ``TLAST_INFO``, which release 1.0 lacks. An
+offending transfer is one whose tlast breaks the rule above. ``TLAST_INFO`` is
+written once, for the earliest ``core_clk`` edge at which an offending
+transfer took place on any input stream. Every stream with an offending
+transfer at that edge gets its flag, and ``TLAST_INFO.beat`` is the beat
+number within its pass (section 3.3) of the offending transfer on the first
+flagged stream in the order fwd, rev, ckpt. Offending transfers at later edges
+change nothing.
 
 The edges at which the error shows in each register are given in the
 following table, counted from the edge E of the offending transfer.
@@ -670,7 +672,7 @@ reads as 0).
      - 31:0
      - RO
      - 0x544D4202
-     - engine identifier as of release 1.1 (0x544D4201 in release 1.0)
+     - engine identifier (0x544D4201 in release 1.0)
    * - 0x004
      - CTRL
      - 7:0
@@ -805,15 +807,14 @@ are both set. An ``IRQ_STATUS`` bit set by an event in the same core cycle as
 a write of 1 that clears it stays set. A ``SEQ_COUNT`` read returns the value
 at one core edge during the handshake, before or after a concurrent increment.
 
-``TLAST_INFO`` is at 0x01C as of release 1.1. In release 1.0 that offset is
-unmapped and every access to it completes with PSLVERR. A ``TLAST_INFO`` read
-returns all its fields as they stood before one core edge during the
-handshake, the edge at which the core domain takes its answer. A read whose
-answer is taken at the edge that writes the record therefore returns 0, and
-every later read returns the record. The core domain takes the answer of one
-access at least four ``apb_pclk`` periods before it takes that of the next,
-because the next request leaves the APB end only after the answer has crossed
-back and its transfer has completed.
+In release 1.0 the offset 0x01C is unmapped, and every access to it completes
+with PSLVERR. A ``TLAST_INFO`` read returns all its fields as they stood
+before one core edge during the handshake, the edge at which the core domain
+takes its answer. A read whose answer is taken at the edge that writes the
+record therefore returns 0, and every later read returns the record. The core
+domain takes the answer of one access at least four ``apb_pclk`` periods
+before it takes that of the next, because the next request leaves the APB end
+only after the answer has crossed back and its transfer has completed.
 
 5.3 Accesses during a core reset
 --------------------------------

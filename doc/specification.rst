@@ -780,35 +780,42 @@ the first synthesis, and the top's scan ports carry every chain of both
 levels, ``TOP_CHAINS`` + 8 ``TILE_CHAINS`` in all. Chains stop at no
 synchronizer's first stage.
 
-The tile has 7,124 flops in 16 chains of 445 or 446, and the top 19,141 flops
-in 43 chains of 445 or 446, so the scan ports carry 43 + 8 x 16 = 171 chains
-and every chain lies within 2% of the others. The few registers clocked by
-``apb_pclk`` end two top chains, each behind a lockup latch, because a chain
-of their own would break the balance. The shift constraints keep the two
-clocks asynchronous, so the two latch paths are timed by a script of the
-project's own with the crossing's exceptions taken off.
+In release 1.0 the tile has 7,124 flops in 16 chains of 445 or 446, and the
+top 19,141 flops in 43 chains of 445 or 446, so the scan ports carry
+43 + 8 x 16 = 171 chains and every chain lies within 2% of the others. The record of
+section 11 adds 17 flops to the top, and its 19,158 flops still make 43 chains
+by this rule. The few registers clocked by ``apb_pclk`` end two top chains,
+each behind a lockup latch, because a chain of their own would break the
+balance. The shift constraints keep the two clocks asynchronous, so the two
+latch paths are timed by a script of the project's own with the crossing's
+exceptions taken off.
 
 10 RTL Freeze
 =============
 
-The RTL is frozen at commit 88b1248, the last commit that changes ``rtl/``.
-The first full sign-off of both levels called for no further RTL change, and
-its remaining misses at the top are in layout, constraints and the sign-off
-configuration. From the freeze on, an RTL change needs a reason from a report,
-a review finding or a failing test, and the commit that makes it names that
-reason. Testbenches, constraints and layout scripts can still change.
+The RTL of release 1.0 is frozen at commit 88b1248. The first full sign-off
+of both levels called for no further RTL change, and its remaining misses at
+the top were in layout, constraints and the sign-off configuration. From the
+freeze on, an RTL change needs a reason from a report, a review finding or a
+failing test, and the commit that makes it names that reason. Testbenches,
+constraints and layout scripts can still change.
 
-11 Release 1.1: TLAST Error Record (ECO 1)
-==========================================
+The TLAST error record of section 11 entered ``rtl/`` at commit f06b01e, and
+the testbench of release 1.1 replaced ``tb/`` in the same commit. That
+testbench is locked, so the sign-off's ``lock`` check fails on any change to
+it. A later RTL change needs a reason from a power or timing report, and is
+proved by equivalence or by the locked testbench.
 
-Release 1.0 tells software only that a TLAST error stopped the engine.
-Release 1.1 adds the read-only core-domain register ``TLAST_INFO`` at 0x01C,
-which records the streams and the beat of the first offending transfer, and
-raises ``ID`` from 0x544D4201 to 0x544D4202 so that software can tell the two
+11 TLAST Error Record
+=====================
+
+Release 1.0 tells software only that a TLAST error stopped the engine. From
+release 1.1 on, the read-only core-domain register ``TLAST_INFO`` at 0x01C
+records the streams and the beat of the first offending transfer, and ``ID``
+reads 0x544D4202 in place of 0x544D4201 so that software can tell the
 releases apart. The register's fields, timing and rules are given in the
-interface specification, sections 3.6, 5.2 and 6. The ports do not change and
-the tile does not change. Release 1.1 is the tile of release 1.0 with the top
-that the ECO makes from the routed top of release 1.0.
+interface specification, sections 3.6, 5.2 and 6. The ports and the tile do
+not change.
 
 11.1 Logic
 ----------
@@ -818,26 +825,26 @@ offending transfer, from registers only, because the handshake fanout from
 ``fwd_tvalid`` and ``rev_tvalid`` to the column slices is the top's tightest
 setup class (+23.8 ps at SS in run release-2) and must gain no load. The
 sequencer's registered transfers ``fwd_edge`` and ``rev_edge`` already exist,
-and two new ungated flops hold ``fwd_tlast`` and ``rev_tlast`` of the previous
+and two ungated flops hold ``fwd_tlast`` and ``rev_tlast`` of the previous
 cycle. The fwd and rev positions have then moved past the offending beat, so
 the beat is the position less one. The checkpoint store sets its own error
 flag at the transfer's edge, one edge ahead of the sequencer's
 ``tlast_error``, so judging fwd and rev one cycle late lines all three streams
 up on the cycle of the transfer.
 
-The ckpt beat counter lives in ``tmb_ckpt_store``, which now gives its count
-to the sequencer. The ckpt beat is that count less one. One cycle after a
+The ckpt beat counter lives in ``tmb_ckpt_store``, which gives its count to
+the sequencer. The ckpt beat is that count less one. One cycle after a
 transfer on beat 527 the counter has wrapped to 0, so a count of 0 is taken
 as beat 527.
 
 The record is 15 flops (three flags and a 12-bit beat). They are written when
 no flag is set yet and an offending transfer is seen, and a core reset clears
-them with priority over that write. No gate of release 1.0 opens on a core
-reset or the capture, so the record has a clock gate of its own,
+them with priority over that write. No other gate opens on a core reset or
+the capture, so the record has a clock gate of its own,
 ``u_sequencer.u_record_gate``, enabled by a core reset or the capture and
 opened by ``test_mode``. ``tmb_apb_regs`` maps word 7 as a read-only
-core-domain register and holds the new ``ID`` value. The logic added to the
-top is given in the following table.
+core-domain register and holds the ``ID`` value. The record's flops and its
+gate are given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -854,77 +861,51 @@ top is given in the following table.
      - ``core_clk``, ungated
    * - ``u_sequencer.u_record_gate``
      - 1
-     - an ungated ``core_clk`` leaf beside the sequencer
+     - ``core_clk``, ungated
 
-All 17 new flops are scan flops on the top's ``core_clk`` chains. The
-combinational cells that the capture, the read path and the identifier add
-or replace are counted by the run record of ECO 1.
+All 17 flops are scan flops on the top's ``core_clk`` chains.
 
-11.2 ECO method
----------------
+11.2 Build
+----------
 
-The RTL and scripts of release 1.0 stay as they are, so that make still
-rebuilds the database of release 1.0. The RTL change and the testbench change
-are patches in ``eco/``, which make applies to copies of ``rtl/`` and
-``tb/`` in the build folder. The patched RTL is synthesized on its own, and
-its testbench runs are those of the top's bench on the patched copies.
+Release 1.1 built the record by an ECO on the routed top of release 1.0,
+which left the RTL, the scripts and the tile of release 1.0 as they were. Its
+stage and sign-off configuration stay buildable at the tag ``v1.1``, and the
+run record *ECO 1: TLAST error record on the routed top* gives their details
+and figures. From release 1.2 on the record is part of the RTL, and the
+ordinary flow builds it with the rest of the top.
 
-The ECO is a scripted stage with a make target of its own, and ``make
-signoff`` runs it after both levels are built. The stage takes these steps on
-the routed top of release 1.0:
+12 Release 1.2: Power and Area Recovery
+=======================================
 
-1. Synthesize the patched RTL.
-2. Take the new registers' cones, and the read-path and identifier gates that
-   change, from that netlist into the routed database, hang them on the
-   start's buffer chains where the old cones read their signals, and place
-   the new cells in free sites beside the cells that they connect to. No
-   unchanged cell moves.
-3. Hang ``u_sequencer.u_record_gate`` on an ungated ``core_clk`` leaf net
-   beside the sequencer and drive the 15 record flops from it, and hang the
-   two tlast registers on ungated ``core_clk`` leaf nets.
-4. Stitch the new flops into the top's ``core_clk`` scan chains.
-5. Repair the new paths alone, route incrementally with the start's other
-   nets fixed except those with wires on the cells being wired or at places
-   that the router cannot clear, fill and write the GDS.
-
-The ECO has its own sign-off configuration, ``signoff/tmb_top_eco1.toml``. It
-includes the locked limits of ``tmb_top_eco1``, which are the top's limits
-unchanged. Its ``[frozen]`` table starts from the routed top of release 1.0
-and keeps pins, pin order, outline, placement and clock tree, with every
-added, removed or resized cell, the added clock gate and every new sink on a
-clock net listed as an exception with its reason. The configuration sets the
-ECO's own targets as goals on ``cells_added``, ``cells_removed``,
-``cells_moved`` and ``nets_rerouted``. ``make signoff`` signs off
-``tmb_tile`` and ``tmb_top_eco1`` and runs the project's own scripts on the
-ECO's top.
-
-11.3 Figures to keep
---------------------
-
-The ECO must keep the figures in the following table. The figures that it
-reaches are given by the run record of ECO 1.
+Release 1.2 rebuilds both levels from RTL with less power and fewer cells.
+Its function, registers, identifier, outlines, pins, macro places and power
+grid are those of release 1.1. Its targets are given in the following table,
+beside the figures of release 1.1 from its release run release-4 (sign-off
+runs signoff-tile-10 and eco1-full-6, with the project's own scripts on the
+same build).
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 46 27 27
 
    * - Figure
-     - Limit
-   * - every limit of the top
-     - as for ``tmb_top``, unchanged
-   * - unchanged cells moved (``cells_moved``)
-     - 0
-   * - pins, pin order, outline and clock tree
-     - those of the routed top of release 1.0, apart from the added gate and
-       the new sinks
-   * - scan chain length
-     - at most 500 flops, and every chain of both levels within 10% of the
-       others
-   * - load on the ``fwd_tvalid`` and ``rev_tvalid`` fanout
-     - none added
-
-In run release-2 every chain of both levels held 445 or 446 flops. If all
-17 new flops went into one chain it would hold 463, which is within 500 and
-about 4% longer than the shortest, so both limits hold however the stitch
-spreads them. A chain that takes an odd number of them changes whether it
-returns its pattern true or inverted at ``scan_out``.
+     - Release 1.1
+     - Release 1.2
+   * - Power at TT on the full-load workload, top with its tiles
+       (``power_mw``)
+     - 362.4 mW
+     - at most 331 mW
+   * - Placed cells of the top's own logic, without tap, fill and decap
+       (``placed_cells``)
+     - 113,334
+     - at most 85,000
+   * - Setup at SS and hold at FF in each level's sign-off
+     - +31.2 ps and +16.7 ps in the tile, +20.5 ps and +11.9 ps in the top
+     - at least +15 ps and +10 ps
+   * - Flat setup at SS and hold at FF across both levels
+     - +17.1 ps and +11.9 ps
+     - at least +10 ps each
+   * - SLVT share of all cells of both levels
+     - 10.8%
+     - at most 10.8%

@@ -141,11 +141,11 @@ last column names the findings of the design review that each run covers.
        the eighth edge
      - R5, R6, S2, S4
    * - ``test=tlast_error``
-     - unexpected TLAST on a parameter beat and on a forward beat, missing
-       TLAST on the last checkpoint beat of pass 0, each with its status,
-       interrupt, every tready low from the fourth edge and a core reset,
-       then a whole sequence
-     - S4
+     - the eleven cases of section 9.1, unexpected and missing TLAST on
+       every input stream, alone and at one edge with another stream, each
+       with its ``TLAST_INFO`` record, status, interrupt, every tready low
+       from the fourth edge and a core reset, then a whole sequence
+     - S4, E1, E2, E3
    * - ``test=bist``
      - BIST on the checkpoint store with tiles 0 to 3 and on all twenty
        SRAMs, checkpoint beats offered during the BIST taken only after it,
@@ -229,9 +229,10 @@ with the files and runs listed in ``designs/tmb_top.json`` and
    signoff run signoff/tmb_tile.toml --only design,bench
 
 A single run is repeated by building the same files with the testbench as top
-and passing the run's plusargs. The results of both benches at commit d01833b
-(``signoff run --only bench``, RTL of commit 88b1248) are given in the
-following table.
+and passing the run's plusargs. The results of both benches of release 1.0 at
+commit d01833b (``signoff run --only bench``, RTL of commit 88b1248) are given
+in the following table. Those of the top-level testbench of release 1.1, which
+is the one in ``tb/``, are given in section 9.3.
 
 .. list-table::
    :header-rows: 1
@@ -491,9 +492,6 @@ The operator benches (``tmb_fp_add_tb`` and the others) read the vectors that
 
 The following are not checked by these testbenches:
 
-- A missing TLAST at the end of a fwd or rev pass, and any TLAST error on
-  rev, because the first needs half a sequence of traffic. The testbench of
-  release 1.1 covers both (section 9.1).
 - An APB reset that catches a BIST start or an ``IRQ_STATUS`` write, for
   which the interface specification allows either outcome.
 - Tile enables other than every tile and tiles 0 and 5 with traffic, for
@@ -503,22 +501,25 @@ The following are not checked by these testbenches:
 - Scan shift, the four-state check of control outputs after reset, and the
   power figures, which other scripts make.
 
-9 Release 1.1 (ECO 1)
-=====================
+9 Release 1.1: TLAST Error Record
+=================================
 
 Release 1.1 adds the read-only register ``TLAST_INFO`` at 0x01C and the
 ``ID`` value 0x544D4202 (specification, section 11). Its top-level testbench
-is that of release 1.0 with the patch ``eco/eco1_tb.patch``, which
-``make eco1-src`` applies together with the RTL patch to copies in
-``build/eco1/src``. The patched bench keeps the twelve runs of release 1.0
-with the same plusargs, listed in ``designs/tmb_top_eco1.json``. The tile and
-its bench do not change. The bench and mutants of release 1.0 still run
-unchanged on the release 1.0 sources, and CI runs both configurations side
-by side (target ``ci-top``).
+is the one in ``tb/``. It keeps the twelve runs of release 1.0 with the same
+plusargs, listed in ``designs/tmb_top.json``, and adds the checks of sections
+9.1 and 9.2. The testbench is locked, so the sign-off's ``lock`` check fails
+on any change to it. The tile and its bench do not change. CI runs this bench
+with the top's one configuration, ``tmb_top`` (target ``ci-top``), beside the
+tile branch.
 
-All twelve runs of the patched bench end in ``BENCH PASS`` in the project's
-simulator. On the release 1.0 RTL the patched bench fails as it should,
-because ``ID`` reads 0x544D4201 and ``TLAST_INFO`` answers PSLVERR.
+Release 1.1 ran this testbench and the RTL with the record as copies patched
+in the build folder. Those copies are the same files as ``tb/`` and ``rtl/``
+from commit f06b01e on, so the results of its runs below hold for them. All
+twelve runs passed in run eco1-bench-check (section 9.3) and in the sign-off
+run eco1-full-6 of run release-4, the release run of 1.1. On the release 1.0
+RTL the testbench fails as it should, because ``ID`` reads 0x544D4201 and
+``TLAST_INFO`` answers PSLVERR.
 
 9.1 TLAST errors
 ----------------
@@ -660,14 +661,14 @@ following table.
 9.3 Sign-off
 ------------
 
-The patched copies are judged by the sign-off configuration of the ECO:
+The testbench is judged by the top's sign-off configuration, as in CI:
 
 .. code-block:: text
 
-   make eco1-src
-   signoff run signoff/tmb_top_eco1.toml --only lock,design,bench,coverage,mutants
+   signoff run signoff/tmb_top.toml --only lock,design,bench,coverage,mutants
 
-The results of run eco1-bench-check are given in the following table.
+The results of run eco1-bench-check, made in release 1.1 with the same checks
+on the patched copies, are given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -722,8 +723,9 @@ say nothing about it.
 9.4 Mutants of the new logic
 ----------------------------
 
-The new logic is therefore checked with mutants of its own. Each was applied
-to a copy of the patched RTL and run with ``test=tlast_error`` or
+The new logic is therefore checked with mutants of its own. In release 1.1
+each was applied to a copy of the patched RTL, which equals ``rtl/`` from
+commit f06b01e on, and run with ``test=tlast_error`` or
 ``test=idle_two_tiles``. The mutants and their outcomes are given in the
 following table.
 
@@ -756,7 +758,7 @@ following table.
 9.5 Not covered
 ---------------
 
-The following are not checked by the patched testbench:
+The following are not checked by the top-level testbench:
 
 - A core reset in real traffic while a record is set. After an error the
   engine takes no input, so the mid-traffic cases only keep the senders
