@@ -33,8 +33,8 @@ Check                  Limit from the specification      Make target            
 Scan shift             every chain returns its pattern   ``own-scan-shift``         ``scan shift LEVEL``
 Four-state reset       no unknown control output         ``own-xcheck``             ``four-state tmb_top``
 Memory selects, BIST   every run ends on BENCH PASS      ``own-memory``             ``memory selects and BIST``
-Flat timing            setup and hold slack >= 0         ``own-flat-timing``        ``flat timing CORNER``
-SLVT share             at most 28% of cells              ``own-slvt``               ``SLVT share``
+Flat timing            setup and hold slack >= 10 ps     ``own-flat-timing``        ``flat timing CORNER``
+SLVT share             28% a level, 10.8% together       ``own-slvt``               ``SLVT share``
 Idle, two-tile power   15% and 35% of full load          ``own-power``              ``idle and partial power``
 Scan chains            at most 500 flops, within 10%     ``own-scan-chains``        ``scan chains``
 Layout report          none, report only                 ``own-layout-report``      ``layout report``
@@ -138,8 +138,9 @@ against an ideal launch, and the top's stream inputs missed by up to 485 ps at S
 One session runs for each corner, SS with the slow RC and FF with the fast. The SDC's 5%
 derates apply to both levels.
 
-The verdict gives the worst setup and hold slack and their totals. It fails on negative slack
-at either corner, and on a loaded net whose driver has no parasitics. Unloaded nets, which are
+The verdict gives the worst setup and hold slack and their totals. It fails on slack below
+10 ps at either corner (``FLAT_FLOOR_PS``), the floor of release 1.2, and on a loaded net whose
+driver has no parasitics. Unloaded nets, which are
 never extracted (unread port bits, unused carry outputs), are left out of that count. The
 report under ``build/own_checks/flat_timing`` lists the ten worst paths of each check.
 
@@ -151,7 +152,9 @@ hold. The SRAMs keep their one Liberty view at both corners.
 
 ``scripts/slvt_share.py`` counts the kit's standard cells of each flavour in the final netlist
 of each level, without fill, tap and decap cells and without macros. The share together counts
-the top's own cells and eight copies of the tile. Each of the three shares must be at most 28%.
+the top's own cells and eight copies of the tile. Each of the three shares must be at most 28%,
+and the share together at most 10.8% to one decimal, the figure of release 1.1 that release 1.2
+keeps.
 
 8 Idle and Two-Tile Power
 =========================
