@@ -13,6 +13,7 @@ module tmb_apb_regs_tb;
   localparam logic [11:0] ADDR_BIST_FAIL  = 12'h010;
   localparam logic [11:0] ADDR_IRQ_STATUS = 12'h014;
   localparam logic [11:0] ADDR_SEQ_COUNT  = 12'h018;
+  localparam logic [11:0] ADDR_TLAST_INFO = 12'h01C;
 
   logic apb_pclk = 1'b0;
   logic core_clk = 1'b0;
@@ -48,6 +49,8 @@ module tmb_apb_regs_tb;
   logic        bist_done;
   logic [19:0] bist_fail;
   logic        tlast_error;
+  logic [2:0]  tlast_flags = 3'b101;
+  logic [11:0] tlast_beat  = 12'hA5C;
   logic        seq_done;
   logic [31:0] seq_count;
   logic        irq;
@@ -75,6 +78,8 @@ module tmb_apb_regs_tb;
     .bist_done       (bist_done),
     .bist_fail       (bist_fail),
     .tlast_error     (tlast_error),
+    .tlast_flags     (tlast_flags),
+    .tlast_beat      (tlast_beat),
     .seq_done        (seq_done),
     .seq_count       (seq_count),
     .irq             (irq)
@@ -221,7 +226,7 @@ module tmb_apb_regs_tb;
   // Sequence
   // ==========================================================================
 
-  logic [11:0] unmapped [4] = '{12'h01C, 12'h020, 12'h804, 12'hFFC};
+  logic [11:0] unmapped [4] = '{12'h020, 12'h024, 12'h804, 12'hFFC};
   int          starts_before;
 
   initial begin
@@ -244,7 +249,7 @@ module tmb_apb_regs_tb;
     #100;
 
     // Register map
-    read_register(ADDR_ID, 32'h544D_4201, 0, "ID");
+    read_register(ADDR_ID, 32'h544D_4202, 0, "ID");
     check(wait_cycles == 0, "ID read has wait states");
     read_register(ADDR_CTRL, 32'h0000_00FF, 0, "CTRL after reset");
     check(wait_cycles == 0, "CTRL read has wait states");
@@ -268,8 +273,14 @@ module tmb_apb_regs_tb;
     // Writes to read-only registers are refused
     write_register(ADDR_ID, 32'h1234_5678, 1, "write of ID");
     check(wait_cycles == 0, "refused write has wait states");
-    read_register(ADDR_ID, 32'h544D_4201, 0, "ID unchanged");
+    read_register(ADDR_ID, 32'h544D_4202, 0, "ID unchanged");
     write_register(ADDR_SEQ_COUNT, 32'h0, 1, "write of SEQ_COUNT");
+
+    // TLAST record, read from the core side
+    read_register(ADDR_TLAST_INFO, 32'h0A5C_0005, 0, "TLAST_INFO fields");
+    check(wait_cycles > 0, "TLAST_INFO read did not wait for the core");
+    write_register(ADDR_TLAST_INFO, 32'hFFFF_FFFF, 1, "write of TLAST_INFO");
+    read_register(ADDR_TLAST_INFO, 32'h0A5C_0005, 0, "TLAST_INFO unchanged by a write");
     read_register(ADDR_BIST, 32'h0, 0, "BIST reads zero");
 
     // Status and counters
@@ -337,7 +348,7 @@ module tmb_apb_regs_tb;
     write_register(ADDR_CTRL, 32'h0000_01F0, 1, "CTRL write in core reset");
     write_register(ADDR_BIST, 32'h1, 1, "BIST start in core reset");
     read_register(ADDR_CTRL, 32'h0000_01FF, 0, "CTRL copy kept in core reset");
-    read_register(ADDR_ID, 32'h544D_4201, 0, "ID in core reset");
+    read_register(ADDR_ID, 32'h544D_4202, 0, "ID in core reset");
     core_rst_n = 1'b1;
     wait (dut.apb_core_rst_n === 1'b1);
     read_register(ADDR_IRQ_STATUS, 32'h0, 0, "first access after core reset");
@@ -417,7 +428,7 @@ module tmb_apb_regs_tb;
     apb_presetn = 1'b0;
     #30;
     apb_presetn = 1'b1;
-    read_register(ADDR_ID, 32'h544D_4201, 0, "ID read in the first cycle after APB reset");
+    read_register(ADDR_ID, 32'h544D_4202, 0, "ID read in the first cycle after APB reset");
     read_register(ADDR_SEQ_COUNT, 32'hCAFE_0042, 0, "core read right after APB reset");
     @(posedge apb_pclk);
     #1;
