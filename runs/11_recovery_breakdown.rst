@@ -10,11 +10,13 @@ The merged baseline is commit e962ad1 built from RTL with release 1.1's flow
 settings (``build/`` at the baseline's cache folder). Its tile signed off
 with ``SIGNOFF PASS`` and the same GDS as releases 1.0 and 1.1 (eb6b5d2e...),
 so the tile's figures below are the baseline's. The baseline's top layout
-was finished and is counted here, but its sign-off had not reported when this
-record was written, so the top's power is that of release 1.1's top sign-off
-(tmb_top_eco1, 362.35 mW and 113,334 placed cells, the figures of
-eco1-full-6). Release 1.0's top is the top that release 1.1's build rebuilt
-from the frozen scripts as the ECO's start.
+was finished and is counted here. Its sign-off had written its power table
+but not yet its report when this record was written, so the top's power is
+given twice: from release 1.1's top sign-off (tmb_top_eco1, 362.35 mW and
+113,334 placed cells, the figures of eco1-full-6), and from the baseline
+sign-off's power table composed in the same way (363.05 mW), which is still
+to be checked against that run's ``power_mw``. Release 1.0's top is the top
+that release 1.1's build rebuilt from the frozen scripts as the ECO's start.
 
 The tables are written by these scripts, each of which fails on a missing or
 unreadable input:
@@ -68,6 +70,7 @@ therefore composed as follows, and the script checks the sum against
 .. code-block:: text
 
    tmb_top: power_mw 362.354 = instances 84.239 + macro figures 1.600 + 8 tile copies x 34.564
+   baseline: 363.055 = instances 84.940 + macro figures 1.600 + 8 tile copies x 34.564
 
 .. list-table:: Power by level, release 1.1 top sign-off with the baseline tile
    :header-rows: 1
@@ -104,7 +107,10 @@ therefore composed as follows, and the script checks the sum against
      - 
      - 362.35
 
-The tile copies carry 76% of the figure and the top's standard cells 9%, so
+The baseline's own standard cells take 33.03 mW in 111,274 cells (16.75 mW
+internal, 16.08 mW switching, 0.21 mW leakage), and its SRAMs and tile
+copies the same as release 1.1's. The tile copies carry 76% of the figure
+and the top's standard cells 9%, so
 the power target (31.4 mW less) must come mainly from the tile, about 3.9 mW
 a copy.
 
@@ -120,26 +126,34 @@ alone.
 
 .. list-table:: Power by class (mW)
    :header-rows: 1
-   :widths: 40 15 15 15 15
+   :widths: 28 12 12 12 12 12 12
 
    * - Class
      - Tile cells
      - Tile mW
-     - Top cells
-     - Top mW
+     - Top 1.1 cells
+     - Top 1.1 mW
+     - Baseline top cells
+     - Baseline top mW
    * - Combinational, synthesized
      - 47,174
      - 16.54
      - 27,615
      - 3.64
+     - 27,531
+     - 3.74
    * - Register clock pins (flop internal)
      - 7,124
      - 9.01
      - 19,160
      - 6.27
+     - 19,160
+     - 6.26
    * - Register data (flop outputs)
      - 
      - 1.34
+     - 
+     - 0.41
      - 
      - 0.41
    * - Clock tree buffers
@@ -147,44 +161,62 @@ alone.
      - 2.53
      - 2,045
      - 6.23
+     - 1,871
+     - 5.57
    * - Clock gates (ICG)
      - 435
      - 1.50
      - 1,084
      - 0.77
+     - 1,084
+     - 0.69
    * - Setup repair buffers (rebuffer, remap)
      - 3,146
      - 2.72
      - 10,137
      - 3.36
+     - 10,343
+     - 4.05
    * - Design repair buffers, slew (load_slew)
      - 3
      - 0.00
      - 28,123
      - 8.25
+     - 28,054
+     - 8.90
    * - Design repair buffers, length (max_length, wire)
      - 0
      - 0.00
      - 1,120
      - 0.87
+     - 1,174
+     - 0.88
    * - Hold buffers
      - 3,163
      - 0.54
      - 22,023
      - 1.87
+     - 19,993
+     - 1.88
    * - Port buffers
      - 582
      - 0.31
      - 2,027
      - 0.44
+     - 2,064
+     - 0.43
    * - Leakage, RVT, LVT, SLVT cells
      - 38,518, 16,945, 6,532
      - 0.00, 0.01, 0.06
      - 88,903, 10,750, 13,681
      - 0.01, 0.01, 0.19
+     - 87,833, 10,703, 12,738
+     - 0.01, 0.01, 0.18
    * - SRAMs
      - 
      - 
+     - 20
+     - 53.51
      - 20
      - 53.51
    * - Level total
@@ -192,6 +224,8 @@ alone.
      - 34.56
      - 
      - 362.35
+     - 
+     - 363.05
 
 In the tile 6,090 of the 7,124 flops have a clock pin at the full 900 MHz
 and 1,034 are behind gates that close under full load. The enable flops of
@@ -269,9 +303,9 @@ they join. Added cells are port, repair and hold buffers.
      - 0.01
      - 0.03
 
-.. list-table:: Top power by unit (mW), release 1.1 top sign-off
+.. list-table:: Top power by unit (mW), release 1.1 top sign-off and the baseline top
    :header-rows: 1
-   :widths: 28 12 10 10 10 10 10 10
+   :widths: 28 11 9 9 9 9 9 9 9
 
    * - Unit
      - Cells
@@ -281,6 +315,7 @@ they join. Added cells are port, repair and hold buffers.
      - Flops
      - Logic
      - Added
+     - Baseline total
    * - Clock tree and gates
      - 3,129
      - 
@@ -289,6 +324,7 @@ they join. Added cells are port, repair and hold buffers.
      - 
      - 
      - 
+     - 6.27
    * - g_column[0]
      - 15,727
      - 3,338
@@ -297,6 +333,7 @@ they join. Added cells are port, repair and hold buffers.
      - 1.12
      - 0.51
      - 2.60
+     - 4.79
    * - g_column[2]
      - 16,432
      - 3,338
@@ -305,6 +342,7 @@ they join. Added cells are port, repair and hold buffers.
      - 1.11
      - 0.53
      - 2.39
+     - 4.10
    * - g_column[3]
      - 15,317
      - 3,338
@@ -313,6 +351,7 @@ they join. Added cells are port, repair and hold buffers.
      - 1.11
      - 0.52
      - 2.22
+     - 4.66
    * - g_column[1]
      - 14,765
      - 3,338
@@ -321,6 +360,7 @@ they join. Added cells are port, repair and hold buffers.
      - 1.12
      - 0.54
      - 2.17
+     - 4.08
    * - u_grad_out
      - 17,471
      - 3,347
@@ -329,6 +369,7 @@ they join. Added cells are port, repair and hold buffers.
      - 1.36
      - 0.44
      - 1.92
+     - 3.61
    * - Ports to tile copies
      - 2,131
      - 
@@ -337,6 +378,7 @@ they join. Added cells are port, repair and hold buffers.
      - 
      - 
      - 1.82
+     - 1.81
    * - u_bank_mux (16)
      - 5,098
      - 240
@@ -345,6 +387,7 @@ they join. Added cells are port, repair and hold buffers.
      - 0.07
      - 0.70
      - 0.40
+     - 1.15
    * - u_ckpt_store
      - 13,527
      - 1,539
@@ -353,6 +396,7 @@ they join. Added cells are port, repair and hold buffers.
      - 0.30
      - 0.14
      - 0.71
+     - 1.26
    * - u_sequencer
      - 1,619
      - 251
@@ -361,6 +405,7 @@ they join. Added cells are port, repair and hold buffers.
      - 0.27
      - 0.04
      - 0.09
+     - 0.37
    * - Tile copies to SRAMs
      - 1,374
      - 
@@ -369,6 +414,7 @@ they join. Added cells are port, repair and hold buffers.
      - 
      - 
      - 0.37
+     - 0.29
    * - u_ckpt_mux (4)
      - 1,776
      - 60
@@ -377,6 +423,7 @@ they join. Added cells are port, repair and hold buffers.
      - 0.02
      - 0.02
      - 0.25
+     - 0.19
    * - u_regs, u_mbist, tile copies to ports and the rest
      - 4,968
      - 371
@@ -385,9 +432,11 @@ they join. Added cells are port, repair and hold buffers.
      - 0.20
      - 0.21
      - 0.03
+     - 0.45
 
 At the top, added cells take more power than the synthesized logic in every
-unit: in the four columns 9.4 mW against 2.1 mW.
+unit: in the four columns 9.4 mW against 2.1 mW (10.9 mW against 2.3 mW in
+the baseline).
 
 2 The Top's Placed Cells by Origin
 ==================================
@@ -734,10 +783,10 @@ power per cell above and are not measured.
 6 Not Done or Not Checked
 =========================
 
-- The baseline's top sign-off had not reported when this record was written,
-  so the top's power and its units are release 1.1's (tmb_top_eco1). Its
-  standard cells differ from the baseline's by ECO 1's cells and by the
-  baseline's new build (111,274 against 113,334 placed cells).
+- The baseline's top sign-off had not reported when this record was written.
+  Its figures here come from its power table with the composition of
+  release 1.1 (363.05 mW), and the script's check against ``power_mw`` has
+  still to be run on its report.
 - The baseline's top finish stage ended with a failed extraction after the
   final stage (125 layout faults, no parasitics kept), so the baseline's
   ``6_final.spef`` was not written. The DEF, netlist and GDS that this record
