@@ -538,9 +538,10 @@ violations and 4,345 long wires, but also 23,063 nets that run into or over
 the hardened blocks and that it held to a sharper slew than the 250 ps limit,
 and it inserted 30,197 buffers in 26,232 nets. The design repair buffers at
 the top are therefore set by that rule, not by the slew, capacitance or
-length limits. The tile's views give its input pins a max_transition of 220
-to 230 ps. Which of the two conditions (into a block, or over it) took each
-net is not in the log.
+length limits. The tile's slow view gives its 368 input pins a
+max_transition of 219.6 to 249.9 ps (109 of them under 240 ps), against the
+250 ps of the constraints. Which of the two conditions (into a block, or over
+it) took each net is not in the log.
 
 Hold repair after the tree and at global routing (15,684 buffers) is given by
 path in section 4.
