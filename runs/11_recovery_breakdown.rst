@@ -10,13 +10,14 @@ The merged baseline is commit e962ad1 built from RTL with release 1.1's flow
 settings (``build/`` at the baseline's cache folder). Its tile signed off
 with ``SIGNOFF PASS`` and the same GDS as releases 1.0 and 1.1 (eb6b5d2e...),
 so the tile's figures below are the baseline's. The baseline's top layout
-was finished and is counted here. Its sign-off had written its power table
-but not yet its report when this record was written, so the top's power is
-given twice: from release 1.1's top sign-off (tmb_top_eco1, 362.35 mW and
-113,334 placed cells, the figures of eco1-full-6), and from the baseline
-sign-off's power table composed in the same way (363.05 mW), which is still
-to be checked against that run's ``power_mw``. Release 1.0's top is the top
-that release 1.1's build rebuilt from the frozen scripts as the ECO's start.
+was finished and is counted here, and its sign-off (tmb_top at e962ad1,
+named baseline below) reported ``SIGNOFF FAIL`` with power_mw 363.05 mW,
+placed_cells 111,274, setup +31.2 ps at SS and hold +10.5 ps at FF. Its
+failures (section 6) are router shorts and slew, not in the power or the
+cells that this record reads. The top's power is also given for release
+1.1's top sign-off (tmb_top_eco1, 362.35 mW and 113,334 placed cells, the
+figures of eco1-full-6). Release 1.0's top is the top that release 1.1's
+build rebuilt from the frozen scripts as the ECO's start.
 
 The tables are written by these scripts, each of which fails on a missing or
 unreadable input:
@@ -111,8 +112,8 @@ The baseline's own standard cells take 33.03 mW in 111,274 cells (16.75 mW
 internal, 16.08 mW switching, 0.21 mW leakage), and its SRAMs and tile
 copies the same as release 1.1's. The tile copies carry 76% of the figure
 and the top's standard cells 9%, so
-the power target (31.4 mW less) must come mainly from the tile, about 3.9 mW
-a copy.
+the power target (32.1 mW less than the baseline) must come mainly from the
+tile, about 4.0 mW a copy.
 
 1.2 Classes
 -----------
@@ -444,8 +445,8 @@ the baseline).
 Each stage database of the baseline's top was listed through the layout
 tool, and each final cell is counted by the prefix of its name and by the
 first stage that holds it. Tap, fill, decap and macros are left out, which
-is how sign-off counts ``placed_cells``: the same count on release 1.0's top
-gives 112,808, and the 526 cells that ECO 1 added net make release 1.1's
+is how sign-off counts ``placed_cells`` (111,274 in the baseline's
+sign-off as here). The same count on release 1.0's top gives 112,808, and the 526 cells that ECO 1 added net make release 1.1's
 113,334. No cell is named ``max_cap`` or ``fanout``, so design repair's
 buffers split into slew (``load_slew``) and length (``max_length`` and
 ``wire``) alone.
@@ -726,8 +727,8 @@ SRAM pins take 730.
 5 Candidate Fixes
 =================
 
-The targets need 31.4 mW less (mostly in the tile) and 26,274 fewer placed
-cells at the baseline's top. Each fix below is to be judged at placement or
+From the baseline the targets need 32.1 mW less (mostly in the tile, about
+4.0 mW a copy) and 26,274 fewer placed cells at the top. Each fix below is to be judged at placement or
 global routing before it is routed. The estimates are from the counts and
 power per cell above and are not measured.
 
@@ -784,10 +785,13 @@ power per cell above and are not measured.
 6 Not Done or Not Checked
 =========================
 
-- The baseline's top sign-off had not reported when this record was written.
-  Its figures here come from its power table with the composition of
-  release 1.1 (363.05 mW), and the script's check against ``power_mw`` has
-  still to be run on its report.
+- The baseline's top sign-off failed on 65 router shorts and the matching
+  DRC and LVS shorts (M2 to M6, in the channel between the tile rows near
+  x = 186 to 278 um, y = 202 to 212 um) and on 4 pins over the slew limit
+  (worst ``remap60804/A1``, 0.657 ns at SS). The finish stage's extraction
+  after the final stage also stopped on 125 layout faults, so no
+  ``6_final.spef`` was written. The goals power_mw and placed_cells are
+  open, as expected before any change. None of this was looked into here.
 - The baseline's top finish stage ended with a failed extraction after the
   final stage (125 layout faults, no parasitics kept), so the baseline's
   ``6_final.spef`` was not written. The DEF, netlist and GDS that this record
