@@ -14,25 +14,25 @@ tmb_tile,synth_cells,55428
 tmb_tile,timed_endpoints,29744
 tmb_tile,wire_length_um,281219
 tmb_top,bench_cycles,16467
-tmb_top,bench_idle_end_ns,4541.46
-tmb_top,bench_idle_start_ns,1208.9
+tmb_top,bench_idle_end_ns,4701.45
+tmb_top,bench_idle_start_ns,1368.9
 tmb_top,bench_load_end_ns,37509.3
 tmb_top,bench_load_start_ns,1214.02
-tmb_top,bench_partial_end_ns,23526.2
-tmb_top,bench_partial_start_ns,5526.92
-tmb_top,cell_area_um2,15699.5
+tmb_top,bench_partial_end_ns,23686.2
+tmb_top,bench_partial_start_ns,5686.9
+tmb_top,cell_area_um2,15621
 tmb_top,core_area_um2,203913
 tmb_top,die_area_um2,207914
-tmb_top,excepted_endpoints,594
+tmb_top,excepted_endpoints,597
 tmb_top,exceptions,22
-tmb_top,hold_slack_ns,0.011877
+tmb_top,hold_slack_ns,0.010466
 tmb_top,max_delays_ns,11.111
 tmb_top,period_ns,1.111
-tmb_top,power_mw,362.267
-tmb_top,setup_slack_ns,0.023897
-tmb_top,synth_cells,47769
-tmb_top,timed_endpoints,89099
-tmb_top,wire_length_um,1.30128e+06
+tmb_top,power_mw,363.055
+tmb_top,setup_slack_ns,0.031236
+tmb_top,synth_cells,47812
+tmb_top,timed_endpoints,89168
+tmb_top,wire_length_um,1.28939e+06
 tmb_top_eco1,bench_cycles,16467
 tmb_top_eco1,bench_idle_end_ns,4701.45
 tmb_top_eco1,bench_idle_start_ns,1368.9
