@@ -8,6 +8,7 @@
     "rtl/tmb_fp_exp.sv",
     "rtl/tmb_fp_recip_table.sv",
     "rtl/tmb_fp_recip.sv",
+    "rtl/tmb_delay_buffer.sv",
     "rtl/tmb_recompute.sv",
     "rtl/tmb_gradient.sv",
     "rtl/tmb_param_accum.sv",

@@ -6,6 +6,7 @@ module tmb_gradient
   import tmb_pkg::*;
 (
   input  logic                         clk,
+  input  logic                         rst_n,
 
   input  logic [TILE_PAR_LATENCY:0]    gr_valid,
   input  logic [TILE_PAR_LATENCY:0]    gr_first,
@@ -74,72 +75,130 @@ module tmb_gradient
   logic [31:0] gaa;
   logic [31:0] gv;
 
-  logic [15:0] v_delay   [S_GB:1];
-  logic [15:0] gy_delay  [S_R:1];
-  logic [31:0] x_delay   [S_H:S_X+1];
-  logic [31:0] q_delay   [S_GB:S_Q+1];
-  logic [31:0] a_delay   [S_GA:S_READ+1];
-  logic [31:0] b_delay   [S_GB:S_READ+1];
+  // Each long delay is a circular buffer that writes one entry a token and
+  // registers its word again at every stage that reads it, so that only the
+  // written entry and the taps are clocked.
+  logic [15:0] v_tap  [3];
+  logic [15:0] gy_tap [1];
+  logic [31:0] x_tap  [2];
+  logic [31:0] q_tap  [2];
+  logic [31:0] a_tap  [2];
+  logic [31:0] b_tap  [1];
+
+  tmb_delay_buffer #(
+    .WIDTH   (16),
+    .DEPTH   (S_GB - 1),
+    .TAPS    (3),
+    .TAP_AGE ({8'(S_GB), 8'(S_GA), 8'(S_Q)})
+  ) u_v_delay (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .write      (gr_valid[0]),
+    .write_data (gr_data[31:16]),
+    .tap_load   ({gr_valid[S_GB-1], gr_valid[S_GA-1], gr_valid[S_Q-1]}),
+    .tap_data   (v_tap)
+  );
+
+  tmb_delay_buffer #(
+    .WIDTH   (16),
+    .DEPTH   (S_R - 1),
+    .TAPS    (1),
+    .TAP_AGE ({8'(S_R)})
+  ) u_gy_delay (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .write      (gr_valid[0]),
+    .write_data (gr_data[47:32]),
+    .tap_load   (gr_valid[S_R-1]),
+    .tap_data   (gy_tap)
+  );
+
+  tmb_delay_buffer #(
+    .WIDTH   (32),
+    .DEPTH   (S_H - S_X - 1),
+    .TAPS    (2),
+    .TAP_AGE ({8'(S_H - S_X), 8'(S_GA - S_X)})
+  ) u_x_delay (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .write      (gr_valid[S_X]),
+    .write_data (x),
+    .tap_load   ({gr_valid[S_H-1], gr_valid[S_GA-1]}),
+    .tap_data   (x_tap)
+  );
+
+  tmb_delay_buffer #(
+    .WIDTH   (32),
+    .DEPTH   (S_GB - S_Q - 1),
+    .TAPS    (2),
+    .TAP_AGE ({8'(S_GB - S_Q), 8'(S_READ - S_Q)})
+  ) u_q_delay (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .write      (gr_valid[S_Q]),
+    .write_data (q),
+    .tap_load   ({gr_valid[S_GB-1], gr_valid[S_READ-1]}),
+    .tap_data   (q_tap)
+  );
+
+  tmb_delay_buffer #(
+    .WIDTH   (32),
+    .DEPTH   (S_GA - S_READ - 1),
+    .TAPS    (2),
+    .TAP_AGE ({8'(S_GA - S_READ), 8'(S_QV - S_READ)})
+  ) u_a_delay (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .write      (gr_valid[S_READ]),
+    .write_data (bank_data[31:0]),
+    .tap_load   ({gr_valid[S_GA-1], gr_valid[S_QV-1]}),
+    .tap_data   (a_tap)
+  );
+
+  tmb_delay_buffer #(
+    .WIDTH   (32),
+    .DEPTH   (S_GB - S_READ - 1),
+    .TAPS    (1),
+    .TAP_AGE ({8'(S_GB - S_READ)})
+  ) u_b_delay (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .write      (gr_valid[S_READ]),
+    .write_data (bank_data[63:32]),
+    .tap_load   (gr_valid[S_GB-1]),
+    .tap_data   (b_tap)
+  );
+
+  // Words at their stages
+  logic [15:0] v_at_q;
+  logic [15:0] v_at_ga;
+  logic [15:0] v_at_gb;
+  logic [15:0] gy_at_r;
+  logic [31:0] x_at_ga;
+  logic [31:0] x_at_h;
+  logic [31:0] q_at_read;
+  logic [31:0] q_at_gb;
+  logic [31:0] a_at_qv;
+  logic [31:0] a_at_ga;
+  logic [31:0] b_at_gb;
+
+  assign v_at_q    = v_tap[0];
+  assign v_at_ga   = v_tap[1];
+  assign v_at_gb   = v_tap[2];
+  assign gy_at_r   = gy_tap[0];
+  assign x_at_ga   = x_tap[0];
+  assign x_at_h    = x_tap[1];
+  assign q_at_read = q_tap[0];
+  assign q_at_gb   = q_tap[1];
+  assign a_at_qv   = a_tap[0];
+  assign a_at_ga   = a_tap[1];
+  assign b_at_gb   = b_tap[0];
+
+  // Two-stage delays stay shift registers, where a buffer saves nothing
   logic [31:0] num_delay [S_R:S_NUM+1];
   logic [31:0] xga_delay [S_H:S_GA+3];
   logic [31:0] gaa_delay [S_H:S_GA+3];
   logic [31:0] gv_delay  [S_GK:S_HVY+1];
-
-  always_ff @(posedge clk) begin
-    if (gr_valid[0]) begin
-      v_delay[1]  <= gr_data[31:16];
-      gy_delay[1] <= gr_data[47:32];
-    end
-    for (int s = 1; s < S_GB; s++) begin
-      if (gr_valid[s]) begin
-        v_delay[s+1] <= v_delay[s];
-      end
-    end
-    for (int s = 1; s < S_R; s++) begin
-      if (gr_valid[s]) begin
-        gy_delay[s+1] <= gy_delay[s];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (gr_valid[S_X]) begin
-      x_delay[S_X+1] <= x;
-    end
-    for (int s = S_X + 1; s < S_H; s++) begin
-      if (gr_valid[s]) begin
-        x_delay[s+1] <= x_delay[s];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (gr_valid[S_Q]) begin
-      q_delay[S_Q+1] <= q;
-    end
-    for (int s = S_Q + 1; s < S_GB; s++) begin
-      if (gr_valid[s]) begin
-        q_delay[s+1] <= q_delay[s];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (gr_valid[S_READ]) begin
-      a_delay[S_READ+1] <= bank_data[31:0];
-      b_delay[S_READ+1] <= bank_data[63:32];
-    end
-    for (int s = S_READ + 1; s < S_GA; s++) begin
-      if (gr_valid[s]) begin
-        a_delay[s+1] <= a_delay[s];
-      end
-    end
-    for (int s = S_READ + 1; s < S_GB; s++) begin
-      if (gr_valid[s]) begin
-        b_delay[s+1] <= b_delay[s];
-      end
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (gr_valid[S_NUM]) begin
@@ -224,7 +283,7 @@ module tmb_gradient
     .clk (clk),
     .en  (gr_valid[S_Q] | gr_valid[S_Q+1]),
     .a   (q),
-    .b   ({v_delay[S_Q], 16'd0}),
+    .b   ({v_at_q, 16'd0}),
     .y   (qv)
   );
 
@@ -232,7 +291,7 @@ module tmb_gradient
     .clk (clk),
     .en  (gr_valid[S_READ] | gr_valid[S_READ+1]),
     .a   (bank_data[63:32]),
-    .b   (q_delay[S_READ]),
+    .b   (q_at_read),
     .sub (1'b0),
     .y   (den)
   );
@@ -240,7 +299,7 @@ module tmb_gradient
   tmb_fp_add u_num_add (
     .clk (clk),
     .en  (gr_valid[S_QV] | gr_valid[S_QV+1]),
-    .a   (a_delay[S_QV]),
+    .a   (a_at_qv),
     .b   (qv),
     .sub (1'b0),
     .y   (num)
@@ -275,7 +334,7 @@ module tmb_gradient
     .clk (clk),
     .en  (gr_valid[S_R] | gr_valid[S_R+1]),
     .a   (r),
-    .b   ({gy_delay[S_R], 16'd0}),
+    .b   ({gy_at_r, 16'd0}),
     .y   (g1)
   );
 
@@ -290,7 +349,7 @@ module tmb_gradient
   tmb_fp_mul u_h_mul (
     .clk (clk),
     .en  (gr_valid[S_GB] | gr_valid[S_GB+1]),
-    .a   (q_delay[S_GB]),
+    .a   (q_at_gb),
     .b   (g1),
     .y   (h)
   );
@@ -298,7 +357,7 @@ module tmb_gradient
   tmb_fp_add u_vy_sub (
     .clk (clk),
     .en  (gr_valid[S_GB] | gr_valid[S_GB+1]),
-    .a   ({v_delay[S_GB], 16'd0}),
+    .a   ({v_at_gb, 16'd0}),
     .b   (y),
     .sub (1'b1),
     .y   (vy)
@@ -398,7 +457,7 @@ module tmb_gradient
   tmb_fp_mul u_xga_mul (
     .clk (clk),
     .en  (gr_valid[S_GA] | gr_valid[S_GA+1]),
-    .a   (x_delay[S_GA]),
+    .a   (x_at_ga),
     .b   (ga_use),
     .y   (xga)
   );
@@ -407,7 +466,7 @@ module tmb_gradient
     .clk (clk),
     .en  (gr_valid[S_GA] | gr_valid[S_GA+1]),
     .a   (ga_use),
-    .b   ({v_delay[S_GA], 16'd0}),
+    .b   ({v_at_ga, 16'd0}),
     .y   (gav)
   );
 
@@ -415,7 +474,7 @@ module tmb_gradient
     .clk (clk),
     .en  (gr_valid[S_GA] | gr_valid[S_GA+1]),
     .a   (ga_use),
-    .b   (a_delay[S_GA]),
+    .b   (a_at_ga),
     .y   (gaa)
   );
 
@@ -432,14 +491,14 @@ module tmb_gradient
     .clk (clk),
     .en  (gr_valid[S_GB] | gr_valid[S_GB+1]),
     .a   (gb_use),
-    .b   (b_delay[S_GB]),
+    .b   (b_at_gb),
     .y   (gbb)
   );
 
   tmb_fp_mul u_xgavb_mul (
     .clk (clk),
     .en  (gr_valid[S_H] | gr_valid[S_H+1]),
-    .a   (x_delay[S_H]),
+    .a   (x_at_h),
     .b   (gavb),
     .y   (xgavb)
   );

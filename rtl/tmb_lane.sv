@@ -6,6 +6,7 @@ module tmb_lane
   import tmb_pkg::*;
 (
   input  logic                         clk,
+  input  logic                         rst_n,
 
   input  logic [1:0]                   channel,
   input  logic [FP_EXP_LATENCY+3:0]    rc_valid,
@@ -48,6 +49,7 @@ module tmb_lane
 
   tmb_gradient u_gradient (
     .clk          (clk),
+    .rst_n        (rst_n),
     .gr_valid     (gr_valid),
     .gr_first     (gr_first),
     .gr_pass      (gr_pass),

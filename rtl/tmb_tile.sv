@@ -173,6 +173,7 @@ module tmb_tile
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     tmb_lane u_lane (
       .clk          (core_clk),
+      .rst_n        (rst_n),
       .channel      (channel),
       .rc_valid     (rc_valid_pipe),
       .rc_first     (rc_first_pipe),
