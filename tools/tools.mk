@@ -184,3 +184,8 @@ own_sim = $(SIM) sim --threads 4 --seed 1 -nospecify $(foreach top,$(1),--top $(
 
 # Flat timing, power and the layout reports are OpenROAD Tcl, which the layout tool runs
 TIMING_RUN := $(LAYOUT_EXE) -exit -no_init
+
+# The router's own settings and options, which the top's layout scripts take
+# by these names
+ROUTER_GRT_TCL   := $(CURDIR)/tools/router_grt.tcl
+ROUTER_HOLD_ARGS := -hold_missed_only
