@@ -23,6 +23,7 @@ layout_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   TILE_NETLIST=$(abspath $(TILE_NETLIST)) TILE_SDC=$(abspath $(TILE_SDC)) \
   TOP_NETLIST=$(abspath $(TOP_NETLIST)) TOP_SDC=$(abspath $(TOP_SDC)) \
   TILE_VIEWS=$(TILE_VIEWS) TILE_GDS=$(TILE_FINAL_GDS) \
+  ROUTER_GRT_TCL=$(ROUTER_GRT_TCL) ROUTER_HOLD_ARGS=$(ROUTER_HOLD_ARGS) \
   $(LAYOUT_FLAGS) \
   -o $(call layout_results,$(1))/1_2_yosys.v \
   -o $(call layout_results,$(1))/1_2_yosys.sdc
@@ -54,7 +55,7 @@ TILE_SCRIPTS = flow/floorplan.mk $(addprefix flow/scripts/,tile_pins.tcl pin_pro
   tile_pdn.tcl scan_stitch.tcl cts_setup.tcl post_cts.tcl write_def.tcl tile_views.tcl)
 TOP_SCRIPTS  = flow/floorplan.mk $(addprefix flow/scripts/,top_pins.tcl pin_procs.tcl top_plan.tcl scan_swap.tcl \
   top_macros.tcl top_gates.tcl top_pdn.tcl scan_stitch.tcl place_repair.tcl cts_setup.tcl post_cts.tcl \
-  bank_clock.tcl final_eco.tcl final_rc.tcl write_def.tcl)
+  bank_clock.tcl final_eco.tcl final_rc.tcl write_def.tcl) $(ROUTER_GRT_TCL)
 clear_stages = rm -f $(1)/1_synth.* $(1)/[2-6]_* $(1)/route.guide $(1)/updated_clks.sdc
 
 # GDS headers carry the time of writing: give them one fixed date
@@ -141,7 +142,7 @@ TOP_VIEW_FILES  = $(TILE_FINAL_GDS) $(TOP_FINAL_GDS) $(TOP_FINAL_V) $(TOP_FINAL_
 
 $(TOP_RESULTS)/inputs.sha256: $(TILE_VIEW_FILES) $(TILE_FINAL_GDS) FORCE
 	$(call content_stamp,$(TOP_NETLIST) $(TOP_SDC) flow/tmb_top/config.mk $(TOP_SCRIPTS) \
-	  $(TILE_VIEW_FILES) $(TILE_FINAL_GDS),threads $(LAYOUT_THREADS))
+	  $(TILE_VIEW_FILES) $(TILE_FINAL_GDS),threads $(LAYOUT_THREADS) $(ROUTER_HOLD_ARGS))
 
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(TOP_RESULTS)/inputs.sha256
 	mkdir -p $(dir $@)

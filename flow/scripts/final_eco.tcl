@@ -141,7 +141,7 @@ if {[dict size $eco_drivers] + [dict size $eco_trims] + $eco_hold_ends > 0} {
   }
 
   if {$eco_hold_ends > 0} {
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_HOLD_SETUP_KEEP) -verbose
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_HOLD_SETUP_KEEP) {*}$::env(ECO_HOLD_ARGS) -verbose
   }
 
   detailed_placement

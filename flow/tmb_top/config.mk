@@ -79,6 +79,8 @@ export SETUP_SLACK_MARGIN   = 0
 # ----------------------------------------------------------------------------
 # Routing and reports
 # ----------------------------------------------------------------------------
+# The router's own settings for global routing stand with the tools
+export PRE_GLOBAL_ROUTE_TCL = $(ROUTER_GRT_TCL)
 export SKIP_REPORT_METRICS  = 1
 export PRE_FINAL_REPORT_TCL = $(LAYOUT_DIR)/scripts/final_eco.tcl
 export ECO_FILL_CELLS       = $(FILL_CELLS)
@@ -88,3 +90,6 @@ export ECO_HOLD_COST        = 16
 export ECO_HOLD_KEEP        = 15
 export ECO_HOLD_MARGIN      = 10
 export ECO_HOLD_SETUP_KEEP  = 10
+# Only endpoints under the margin take buffers. Without that, release 1.0's
+# final stage padded 4,129 buffers on paths that met, for 67 that did not.
+export ECO_HOLD_ARGS        = $(ROUTER_HOLD_ARGS)
