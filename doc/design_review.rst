@@ -24,7 +24,9 @@ testbench (``tile:NAME``), or of a flow or sign-off step. Release 1.1 covered
 findings E1 to E3 with the top-level testbench on patched copies of the RTL
 and testbench and with the sign-off of its ECO. From release 1.2 on the record
 is part of the RTL, and the runs of the ordinary top-level testbench and the
-checks of the sign-off of ``tmb_top`` cover them.
+checks of the sign-off of ``tmb_top`` cover them. Finding P1 is the hazard
+of the one RTL change of release 1.2, found in the change's own analysis
+before it was written. No reviewer outside the change read it.
 
 2 Findings
 ==========
@@ -236,3 +238,17 @@ The table lists every finding with its severity and the run that covers it.
        taken as beat 527.
      - ``test=tlast_error`` (a ckpt error on beat 20 and a missing tlast on
        beat 527, each read back from ``TLAST_INFO``)
+   * - P1
+     - The lane's operand delay lines become circular buffers whose slot
+       advances on every edge. If the token pipeline ever stalled, or a
+       bubble's stale value were read, a tap would return another token's
+       operand, while a shift register would not.
+     - high
+     - ``gr_valid_pipe`` is a pure delay of the input valid with no stall
+       term, and the tile's root clock gate stops the slot ring with the
+       whole tile. Each tap register keeps the enable of the stage that it
+       replaces, so it holds what that stage held in every cycle, bubbles
+       included.
+     - tile testbench, coverage and mutants (run tile_bench), top testbench
+       on the RTL (run top_bench, 16,467 cycles), four-state run of the top,
+       ``equiv`` of the routed tile (run tile_power)

@@ -64,3 +64,9 @@ signoff-tile-10,f7440ca,tmb_tile,GDS,+31.2,0,+16.7,0,0,14577,"release-4 (release
 release-tile-4,f7440ca,tmb_tile,GDS,+31.2,0,+16.7,0,0,14577,"release-4: signoff run --release, SIGNOFF PASS, exit 0"
 eco1-full-6,f7440ca,tmb_top_eco1,GDS,+20.5,0,+11.9,0,0,207914,"release-4: SIGNOFF PASS, 30 passed; cells added 728, removed 202, moved 0, resized 0, nets_rerouted 1600 <= 1748; own scripts all pass; views built"
 release-eco1-2,f7440ca,tmb_top_eco1,GDS,+20.5,0,+11.9,0,0,207914,"release-4: signoff run --release, SIGNOFF PASS, 31 passed, exit 0; release 1.1 tagged v1.1"
+baseline-tile,e962ad1,tmb_tile,GDS,+31.2,0,+16.7,0,0,14577,"merged baseline: SIGNOFF PASS, same GDS as release 1.1, 34.56 mW"
+baseline-top,e962ad1,tmb_top,GDS,+31.2,0,+10.5,,258,207914,"merged baseline: SIGNOFF FAIL on routing, DRC, LVS, electrical (65 shorts in the row channel); 363.05 mW, 111,274 placed cells; own scripts pass"
+t1_noise,e962ad1,tmb_top,global route,+31.0,,+10.2,,119,207914,"crosstalk buffering off: 79,171 placed cells at global route; not routed clean"
+tile_power,d6d5df3,tmb_tile,GDS,+34.0,0,+15.6,0,0,14577,"delay buffers: partial sign-off PASS (power, slack, clocks, electrical, equiv), 33.43 mW"
+T13_hold25,e962ad1,tmb_tile,GDS,+37.9,0,+18.5,0,0,14577,"tree slew 60 ps, RVT port buffers, no Vt swap, hold margin 25: 34.36 mW; not kept"
+trB,908eacb,tmb_top,detailed route,,,,,226,207914,"t1 settings with the row channel's M2-M5 capacity cut 60%: 226 violations"
