@@ -909,3 +909,55 @@ same build).
    * - SLVT share of all cells of both levels
      - 10.8%
      - at most 10.8%
+
+12.1 Changes
+------------
+
+The lane's operand delay lines in ``tmb_gradient`` are circular buffers
+(``tmb_delay_buffer``) in place of shift registers. Each buffer writes one
+entry a cycle, behind its own enable, and each stage that is read has a tap
+register loaded under that stage's enable from the entry that the slot
+selects. The slot ring advances on every edge and comes out of the tile's
+core reset at entry 0. This holds the same value as the shift register in
+every cycle, because the token pipeline never stalls and the tile's root
+clock gate stops the ring with the rest of the tile. The depths and taps are
+given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Line
+     - Written at stage
+     - Depth
+     - Taps (stage, age)
+   * - v (16 bits)
+     - 0
+     - 13
+     - 6 (6), 12 (12), 14 (14)
+   * - gy (16 bits)
+     - 0
+     - 11
+     - 12 (12)
+   * - x
+     - 4
+     - 11
+     - 12 (8), 16 (12)
+   * - q
+     - 6
+     - 7
+     - 7 (1), 14 (8)
+   * - a
+     - 7
+     - 4
+     - 8 (1), 12 (5)
+   * - b
+     - 7
+     - 6
+     - 14 (7)
+
+At the top, design repair at global routing leaves out the router's
+crosstalk buffering of nets over the hardened tiles, which no limit asks for,
+and the final stage's hold repair buffers only endpoints under its margin.
+The figures that release 1.2 reaches, and what is not met, are given in the
+run record *Power and Area Recovery 1.2*.
