@@ -775,7 +775,9 @@ both levels lie within 10% of each other in length. Each level's chain count
 is its flop count divided by 455, rounded up, which leaves 10% of headroom for
 a later fix. With N chains at this rule every chain holds between
 455 (N - 1) / N and 455 flops, so levels of 10 chains or more are balanced
-within 10%. The tile's count is fixed in its RTL ports (``TILE_CHAINS``) from
+within 10%. A later fix may fill that headroom, so the floorplan check takes
+any count from the flops divided by 500 to the flops divided by 455, both
+rounded up. The tile's count is fixed in its RTL ports (``TILE_CHAINS``) from
 the first synthesis, and the top's scan ports carry every chain of both
 levels, ``TOP_CHAINS`` + 8 ``TILE_CHAINS`` in all. Chains stop at no
 synchronizer's first stage.
@@ -784,7 +786,8 @@ In release 1.0 the tile has 7,124 flops in 16 chains of 445 or 446, and the
 top 19,141 flops in 43 chains of 445 or 446, so the scan ports carry
 43 + 8 x 16 = 171 chains and every chain lies within 2% of the others. The record of
 section 11 adds 17 flops to the top, and its 19,158 flops still make 43 chains
-by this rule. The few registers clocked by ``apb_pclk`` end two top chains,
+by this rule. The delay buffers of section 12.1 add 180 flops to the tile,
+whose 7,304 flops fill its 16 chains with 456 or 457 each. The few registers clocked by ``apb_pclk`` end two top chains,
 each behind a lockup latch, because a chain of their own would break the
 balance. The shift constraints keep the two clocks asynchronous, so the two
 latch paths are timed by a script of the project's own with the crossing's

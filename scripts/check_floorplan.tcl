@@ -436,8 +436,12 @@ puts "Scan: $chained of $flops_total flops in $chains chains"
 if {$chained != $flops_total} {
   miss "[expr {$flops_total - $chained}] flops are on no chain"
 }
-if {$chains > 0 && $chains != int(ceil($flops_total / 455.0))} {
-  miss "$chains chains for $flops_total flops, not [expr {int(ceil($flops_total / 455.0))}]"
+# The count is set at 455 flops a chain, and a later fix may fill the
+# headroom up to 500 without new scan ports
+set fewest [expr {int(ceil($flops_total / 500.0))}]
+set most   [expr {int(ceil($flops_total / 455.0))}]
+if {$chains > 0 && ($chains < $fewest || $chains > $most)} {
+  miss "$chains chains for $flops_total flops, not $fewest to $most"
 }
 
 set all_lengths $lengths
