@@ -85,7 +85,7 @@ folder.
 | `make units` | the control units' benches in the simulator |
 | `make proofs` | the induction proof of the exp shift mutant |
 
-`.ci/run` installs what CI needs and calls `make ci`.
+`.ci/run` installs what CI needs and calls `make ci`; on a clean clone of 9837ed1 with an empty HOME and nothing else running it passed in 773 s.
 
 ## Documents
 
