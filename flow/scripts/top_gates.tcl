@@ -8,7 +8,6 @@ source [file join [file dirname [info script]] top_plan.tcl]
 
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
-set row_h 0.27
 set site  0.054
 
 # Lower left corner of the free stretch nearest x in the row at y
@@ -69,17 +68,13 @@ proc place_beside {inst x y} {
 # ----------------------------------------------------------------------------
 # Each stands just south of its tile's clock pin, with the register that
 # holds its enable beside it.
-set tile_master [[insts_named u_tile0] getMaster]
-set clock_box   [[$tile_master findMTerm core_clk] getBBox]
-set clock_x     [expr {([$clock_box xMin] + [$clock_box xMax]) / 2.0 / $dbu}]
-
 for {set tile 0} {$tile < 8} {incr tile} {
   set column [expr {$tile % 4}]
   set row    [expr {$tile / 4}]
   set gate   [insts_named u_root_gate$tile ICG*]
   set enable [insts_named "root_enable\[$tile\]"]
-  set x [floor_to [expr {[lindex $tile_x $column] + $clock_x}] $site]
-  set y [expr {$core_y0 + [floor_to [expr {[lindex $tile_y $row] - $::env(MACRO_ROWS_HALO_Y) - 2 * $row_h - $core_y0}] $row_h]}]
+  set x [root_gate_x $tile]
+  set y [root_gate_y $row]
   place_beside $gate $x $y
   place_beside $enable $x [expr {$y - $row_h}]
 }
@@ -99,3 +94,60 @@ for {set tile 0} {$tile < 8} {incr tile} {
   place_beside $gate $x $y
   place_beside $enable $x [expr {$y - $row_h}]
 }
+
+# ----------------------------------------------------------------------------
+# Row channel
+# ----------------------------------------------------------------------------
+# Every north tile's pins face the channel between the rows, so the channel
+# is kept for wires by a hard blockage. Only the north tiles' root gates and
+# their enable registers stand in it, and the blockage leaves out just their
+# own sites. The taps under it go, since detailed placement refuses a fixed
+# cell inside a hard blockage.
+set channel_x0 [expr {[lindex $tile_x 0] - $channel}]
+set channel_y0 [expr {[lindex $tile_y 0] + $tile_h}]
+set channel_y1 [lindex $tile_y 1]
+set band_y0 [expr {[root_gate_y 1] - $row_h}]
+set band_y1 [expr {[root_gate_y 1] + $row_h}]
+
+proc hard_blockage {x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDefUnits]
+  odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+}
+
+hard_blockage $channel_x0 $channel_y0 $core_x1 $band_y0
+hard_blockage $channel_x0 $band_y1 $core_x1 $channel_y1
+set x $channel_x0
+for {set tile 4} {$tile < 8} {incr tile} {
+  set left  {}
+  set right {}
+  foreach inst [list [insts_named u_root_gate$tile ICG*] [insts_named "root_enable\[$tile\]"]] {
+    set box [$inst getBBox]
+    lappend left  [expr {double([$box xMin]) / $dbu}]
+    lappend right [expr {double([$box xMax]) / $dbu}]
+  }
+  hard_blockage $x $band_y0 [tcl::mathfunc::min {*}$left] $band_y1
+  set x [tcl::mathfunc::max {*}$right]
+}
+hard_blockage $x $band_y0 $core_x1 $band_y1
+
+set removed 0
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    continue
+  }
+  set area [$blockage getBBox]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(TAP_CELL_NAME)} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMin] < [$area xMax] && [$box xMax] > [$area xMin] &&
+        [$box yMin] < [$area yMax] && [$box yMax] > [$area yMin]} {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+}
+puts "Row channel: $removed taps removed under hard blockages"

@@ -32,20 +32,8 @@ place_fixed [insts_named u_ckpt1 $::env(CKPT_MACRO)] $ckpt_west_x $ckpt_high_y M
 place_fixed [insts_named u_ckpt2 $::env(CKPT_MACRO)] $ckpt_east_x $ckpt_low_y  R0
 place_fixed [insts_named u_ckpt3 $::env(CKPT_MACRO)] $ckpt_east_x $ckpt_high_y R0
 
-# ----------------------------------------------------------------------------
-# Row channel
-# ----------------------------------------------------------------------------
-# Every north tile's pins face the channel between the rows, so the channel
-# is kept for wires. The blockage is soft: global placement leaves the
-# channel empty, and repair buffers may still stand in it.
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
-set channel_y0 [expr {[lindex $tile_y 0] + $tile_h}]
-set channel_y1 [lindex $tile_y 1]
-set blockage [odb::dbBlockage_create $block \
-  [expr {round(($column_x0 - $channel) * $dbu)}] [expr {round($channel_y0 * $dbu)}] \
-  [expr {round($core_x1 * $dbu)}] [expr {round($channel_y1 * $dbu)}]]
-$blockage setSoft
 
 # ----------------------------------------------------------------------------
 # West block logic

@@ -87,3 +87,25 @@ set north_edge [expr {[lindex $tile_y end] + $tile_h}]
 if {$east_edge > $core_x1 + 1e-6 || $north_edge > $core_y1 + 1e-6} {
   error "tiles reach x $east_edge, y $north_edge beyond the core ($core_x1, $core_y1)"
 }
+
+# ----------------------------------------------------------------------------
+# Root gates
+# ----------------------------------------------------------------------------
+# Each stands two rows south of its tile's clock pin
+set row_h 0.27
+
+# The hooks are sourced inside a procedure, so the plan's variables are the
+# caller's, not global.
+proc root_gate_y {row} {
+  upvar 1 core_y0 core_y0 tile_y tile_y row_h row_h
+  set y [expr {[lindex $tile_y $row] - $::env(MACRO_ROWS_HALO_Y) - 2 * $row_h - $core_y0}]
+  return [expr {$core_y0 + [floor_to $y $row_h]}]
+}
+
+proc root_gate_x {tile} {
+  upvar 1 tile_x tile_x plan_dbu plan_dbu
+  set master [[insts_named u_tile$tile] getMaster]
+  set pin    [[$master findMTerm core_clk] getBBox]
+  set pin_x  [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $plan_dbu}]
+  return [floor_to [expr {[lindex $tile_x [expr {$tile % 4}]] + $pin_x}] 0.054]
+}
