@@ -676,7 +676,11 @@ A tile's bank pair stands east of it as a column of two 16.72 x 42 um
 macros in R0 orientation, whose pins are on their west edge and face the
 tile across a 6 um gap. The gap holds the bank multiplexers and hold
 buffers. Channels between tiles are at most 12 um wide, between a bank column
-and the next tile and between the rows. A strip about 40 um high along the
+and the next tile and between the rows. The channel between the rows holds
+no cells but the north tiles' root gates and their enable registers, each
+abutting a tap near the tile's clock pin. The north tiles' pins all face
+that channel, and repair buffers standing in it left the router unable to
+turn wires round the tiles' corners. A strip about 40 um high along the
 south edge holds the stream registers, the column logic and the output
 gathering under each column. The west block holds the four checkpoint SRAMs
 in two columns, the western one mirrored (MY) and the eastern one in R0, with

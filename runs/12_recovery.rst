@@ -155,6 +155,60 @@ grew from 368 to 547 buffers, so the tile reads 33.43 mW, 1.13 mW less a
 copy. The change is in the main line; no whole sign-off of the tile or the
 top was run with it.
 
+2.2 Tile layout on the new RTL
+------------------------------
+
+With the delay buffers nearly every clock gate got a buffer of its own
+between it and its 16 registers (429 of 443 gates, against 197 of 435 in
+release 1.1), because an ICGx4 reaches about 48 ps at SS at those loads and
+the tree aims at 37.5 ps. Those buffers are the whole growth of the tree.
+The trials below start from commit b463e35 and were measured by partial
+sign-off runs (``--only power,slack,clocks,electrical``) in folders of their
+own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 46 14 16 12
+
+   * - Trial
+     - Change
+     - Power
+     - Setup / hold
+     - SLVT
+   * - tile_power
+     - release 1.1 settings
+     - 33.43 mW
+     - +34.0 / +15.6
+     - 13.0%
+   * - E
+     - no SLVT cells, tree leaves aimed at 60 ps (318 tree buffers)
+     - 32.76 mW
+     - +18.4 / +13.4
+     - 0%
+   * - P2
+     - E, hold mended on the extracted wires in the final stage at 17 ps
+     - 32.76 mW
+     - +18.4 / +16.7
+     - 0%
+   * - S
+     - P2 with a hold margin of 15 ps after the tree (kept)
+     - 32.64 mW
+     - +18.5 / +16.0
+     - 0%
+
+Smaller clock gates (ICGx2) brought the tree back to 525 buffers, larger
+ones (ICGx5) cost more in the gates than they saved, and an 80 ps aim, a
+negative setup margin and fewer cells in setup repair gained nothing. The
+repair after the tree resizes 7,000 to 33,000 cells from run to run, which
+moves the power by 0.3 to 0.5 mW. Synthesis in RVT alone gave 18% more
+cells and missed the clock by 80 ps. Without SLVT cells the tile's LEF keeps
+its outline, pins and routing obstructions but no longer carries the SLVT
+implant obstructions. The register clock pins (7.87 mW, 4,990 registers
+clocked every cycle) and the synthesized logic (16.4 mW) are set by the
+netlist, so the remaining 0.7 mW a copy needs an RTL change, for example
+write-once buffers for the short delay lines that are still shifted every
+cycle.
+
 3 Top
 =====
 
@@ -229,6 +283,123 @@ channel itself is short of tracks for the north tiles' pins with the merged
 RTL. The crosstalk setting and the final stage's hold option are in the main
 line (their options stand in ``tools/``); they cut the cells, but the top
 still does not route.
+
+3.1 Row channel
+---------------
+
+The route guides of t1_noise show the cause of the shorts at the corners
+of tile 5. 652 nets cross the line x = 186.1 um, tile 5's west edge, inside
+the channel between the rows, on M2 (282), M4 (221) and M6 (181), while
+only 6 nets cross the south tile beneath on M7. Most of them join repair
+buffers that stand in the channel, or registers of ``g_column[1]`` that the
+placer pulled up the channel beside tile 5. The router's passage there is
+the channel's height, so the count of its violations follows the cells
+standing in the channel and the seed. The trials on the merged RTL with the
+lane's delay buffers, all from the same netlists and started at the
+floorplan, are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 46 42
+
+   * - Trial
+     - Change from t1 settings
+     - Result
+   * - r1
+     - hard blockage over the channel with an 8 um window under each north
+       tile's clock pin
+     - global routing stopped (``GRT-0116``, 154% at 148.2, 212.0 um); 281
+       cells, clock gates and tree buffers among them, crowded into the
+       windows
+   * - r2
+     - as r1 with exact windows, and each column's staging registers held
+       in the strip beneath it by an inclusive region
+     - global routing stopped with 742,198 tracks of overflow, up to 2640%
+       over tile 2; the strip could not hold the registers
+   * - r3
+     - exact windows, and the columns' and output gathering's registers
+       held below the channel
+     - stopped at placement: repair inserted 84,970 buffers in 30,174 nets
+       at a worst slack of -1.7 ns
+   * - rA
+     - exact windows: the blockage leaves out only the north tiles' root
+       gates and enable registers, and the taps under it are removed
+     - detailed route 0 violations; the final stage's repair (27 hold
+       buffers, 79 slew drivers resized, 470 nets routed again) closed
+       clean
+   * - rB
+     - none (soft blockage, as t1), same netlists as rA
+     - 185 violations at round 10 of the detailed route; stopped
+
+Run s1 signed off rA at commit 8690ac8 (the tile with release 1.1's
+settings, ``SIGNOFF PASS`` at 33.43 mW). The top reported ``SIGNOFF FAIL``
+with these results::
+
+   routing, drc          0 router violations, 0 DRC violations
+   placement (taps)      12 cells lie on a well with no tap cell: load_slew38831 at (360.45, 211.14) ...
+   lvs (wells)           8 n-wells reach no tap (fill every row): 106.083,211.3425 um ...
+   slack (setup/func/SS) -0.13429 ns, u_ckpt_store.u_exp.s2_linear[3] to s3_sig[8]; 56 of 43847 endpoints miss
+   electrical (slew)     44 pins over at SS; worst load_slew38773/A 0.4418 ns (at most 0.25)
+   goals                 power_mw 351.78 (at most 331), hold 0.008168 ns at FF in shift mode (at least 0.01)
+   placed_cells          79,879 (goal at most 85,000, passed)
+
+The tap and well failures come from the windows, whose rows lost their taps
+with the rest of the channel. The 44 slew failures are nets between the
+west block and tile 4's bank column, which run about 180 um along the
+blocked channel with no site for a repeater; upsizing their drivers to
+BUFx24 moved the worst slew only from 455 to 424 ps in a trial timing run,
+since the wire sets it. The setup miss is a 26-stage adder path inside the
+checkpoint store's exponent unit, which setup repair at global routing had
+met at +25 ps before its last step left it at -171 ps. The following trials
+on the tile of section 2.2 tried to mend the taps and the slew.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 46 42
+
+   * - Trial
+     - Change from rA
+     - Result
+   * - l2
+     - taps kept in the channel, and a stretch without hard blockage under
+       the middle of every tile for repeaters (soft blockage over the
+       channel)
+     - 178 violations at round 11 of the detailed route, again at tile 5's
+       corners; stopped
+   * - l3
+     - as l2 with the stretch under tile 4 alone
+     - global routing stopped (``GRT-0116``, 141% at 185.8, 212.0 um)
+   * - l4
+     - taps kept, no stretch
+     - 112 violations at round 10 of the detailed route; stopped
+   * - l5
+     - none (rA's scripts with the tile of section 2.2)
+     - detailed route 0 violations
+   * - l6
+     - each north root gate and enable register abuts the tap nearest to
+       the clock pin in its row, and only those 8 taps stay in the channel
+     - see section 4
+
+Regions that hold whole units in the strip are not used, since the strip is
+too small for them.
+
+3.2 Top clock tree
+------------------
+
+The top's tree took 5.58 mW in the baseline's sign-off, of which 4.45 mW
+are the 478 buffers above the clock gates, which run at the full clock and
+drive 2,268 ungated registers and the 1,084 gates' clock pins. A gate's
+clock pin (2.19 fF) loads the tree about four times as much as a register's
+(0.48 fF). On the baseline's placement with the current settings, trial o1
+aimed the tree's leaves at 60 ps (as the tile's T9f did) and cut the tree
+from 1,972 to 1,696 buffers at global routing. The top's standard cells
+read 28.49 mW against 29.80 mW by an estimate at TT with the baseline's
+activity, of which about 0.7 mW is settled and the rest is within the
+spread of the hold buffers' power between trials. Two register clock pins
+read over 55 ps at TT in the estimate (worst 60.8 ps against the 60 ps
+limit), and the trial was not routed or signed off, so it is not in the
+main line. A tree without BUFx12f, a 50 ps aim, and wider leaf clusters
+each cost 3,900 to 5,200 more hold buffers or setup slack.
 
 4 Not Done or Open
 ==================
