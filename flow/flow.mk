@@ -52,7 +52,7 @@ TILE_FINAL_V    := $(TILE_RESULTS)/6_final.v
 # Each level's stamp counts only the scripts that its own settings name and
 # those they source, so that a change at the top leaves the tile's GDS alone
 TILE_SCRIPTS = flow/floorplan.mk $(addprefix flow/scripts/,tile_pins.tcl pin_procs.tcl scan_swap.tcl \
-  tile_pdn.tcl scan_stitch.tcl cts_setup.tcl post_cts.tcl write_def.tcl tile_views.tcl)
+  tile_pdn.tcl scan_stitch.tcl cts_setup.tcl post_cts.tcl final_eco.tcl final_rc.tcl write_def.tcl tile_views.tcl)
 TOP_SCRIPTS  = flow/floorplan.mk $(addprefix flow/scripts/,top_pins.tcl pin_procs.tcl top_plan.tcl scan_swap.tcl \
   top_macros.tcl top_gates.tcl top_pdn.tcl scan_stitch.tcl place_repair.tcl cts_setup.tcl post_cts.tcl \
   bank_clock.tcl final_eco.tcl final_rc.tcl write_def.tcl) $(ROUTER_GRT_TCL)
