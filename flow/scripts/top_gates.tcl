@@ -68,15 +68,53 @@ proc place_beside {inst x y} {
 # ----------------------------------------------------------------------------
 # Each stands just south of its tile's clock pin, with the register that
 # holds its enable beside it.
-for {set tile 0} {$tile < 8} {incr tile} {
-  set column [expr {$tile % 4}]
-  set row    [expr {$tile / 4}]
+for {set tile 0} {$tile < 4} {incr tile} {
   set gate   [insts_named u_root_gate$tile ICG*]
   set enable [insts_named "root_enable\[$tile\]"]
   set x [root_gate_x $tile]
-  set y [root_gate_y $row]
+  set y [root_gate_y 0]
   place_beside $gate $x $y
   place_beside $enable $x [expr {$y - $row_h}]
+}
+
+# The north tiles' gates stand in the channel between the rows, where no
+# other cell does. Each gate and enable register abuts the tap nearest to
+# the clock pin in its row, so that its well has a tap.
+proc tap_near {x y} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDefUnits]
+  set best ""
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(TAP_CELL_NAME)} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box yMin] != round($y * $dbu)} {
+      continue
+    }
+    set distance [expr {abs([$box xMax] - round($x * $dbu))}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no tap in the row at $y"
+  }
+  return $best
+}
+
+proc place_on_tap {inst x y} {
+  set dbu [[ord::get_db_block] getDefUnits]
+  set tap [tap_near $x $y]
+  place_fixed $inst [expr {double([[$tap getBBox] xMax]) / $dbu}] $y [$tap getOrient]
+}
+
+for {set tile 4} {$tile < 8} {incr tile} {
+  set x [root_gate_x $tile]
+  set y [root_gate_y 1]
+  place_on_tap [insts_named u_root_gate$tile ICG*] $x $y
+  place_on_tap [insts_named "root_enable\[$tile\]"] $x [expr {$y - $row_h}]
 }
 
 # ----------------------------------------------------------------------------
@@ -99,10 +137,11 @@ for {set tile 0} {$tile < 8} {incr tile} {
 # Row channel
 # ----------------------------------------------------------------------------
 # Every north tile's pins face the channel between the rows, so the channel
-# is kept for wires by a hard blockage. Only the north tiles' root gates and
-# their enable registers stand in it, and the blockage leaves out just their
-# own sites. The taps under it go, since detailed placement refuses a fixed
-# cell inside a hard blockage.
+# is kept for wires by a hard blockage. With repair buffers standing in it,
+# the router could not turn wires round the tiles' corners. The blockage
+# leaves out only the sites of the north tiles' root gates and enable
+# registers and of the taps they abut, and the taps under it go, since
+# detailed placement refuses a fixed cell inside a hard blockage.
 set channel_x0 [expr {[lindex $tile_x 0] - $channel}]
 set channel_y0 [expr {[lindex $tile_y 0] + $tile_h}]
 set channel_y1 [lindex $tile_y 1]
@@ -118,19 +157,20 @@ proc hard_blockage {x0 y0 x1 y1} {
 
 hard_blockage $channel_x0 $channel_y0 $core_x1 $band_y0
 hard_blockage $channel_x0 $band_y1 $core_x1 $channel_y1
-set x $channel_x0
-for {set tile 4} {$tile < 8} {incr tile} {
-  set left  {}
-  set right {}
-  foreach inst [list [insts_named u_root_gate$tile ICG*] [insts_named "root_enable\[$tile\]"]] {
-    set box [$inst getBBox]
-    lappend left  [expr {double([$box xMin]) / $dbu}]
-    lappend right [expr {double([$box xMax]) / $dbu}]
+foreach {y0 kind} [list $band_y0 enable [expr {$band_y0 + $row_h}] gate] {
+  set x $channel_x0
+  for {set tile 4} {$tile < 8} {incr tile} {
+    if {$kind eq "gate"} {
+      set box [[insts_named u_root_gate$tile ICG*] getBBox]
+    } else {
+      set box [[insts_named "root_enable\[$tile\]"] getBBox]
+    }
+    set tap [tap_near [expr {double([$box xMin]) / $dbu}] $y0]
+    hard_blockage $x $y0 [expr {double([[$tap getBBox] xMin]) / $dbu}] [expr {$y0 + $row_h}]
+    set x [expr {double([$box xMax]) / $dbu}]
   }
-  hard_blockage $x $band_y0 [tcl::mathfunc::min {*}$left] $band_y1
-  set x [tcl::mathfunc::max {*}$right]
+  hard_blockage $x $y0 $core_x1 [expr {$y0 + $row_h}]
 }
-hard_blockage $x $band_y0 $core_x1 $band_y1
 
 set removed 0
 foreach blockage [$block getBlockages] {
