@@ -871,8 +871,10 @@ Backward Engine, section 12. The record of release 1.1 is part of its RTL and
 testbench, so ``make signoff views`` builds ``tmb_tile`` and ``tmb_top`` from
 RTL, signs off both levels, runs the project's own scripts on that top and
 writes the views from each level's own final stage. Release 1.2 is not yet
-signed off, so none of its figures is given. On the main line the tile
-builds and signs off, but no layout of the top routes the channel between
-the tile rows clean, so the top fails sign-off on routing, DRC and LVS (run
-record *Power and Area Recovery 1.2*). Chip integration should take release
-1.1 until release 1.2 is tagged.
+signed off, so none of its figures is given here. On the main line the tile
+signs off, and the top now routes clean with the channel between the tile
+rows kept free of cells, but the top's power stays over its target of
+331 mW (run record *Power and Area Recovery 1.2*). The tile's LEF keeps its
+outline, pins and routing obstructions and no longer carries SLVT implant
+obstructions, because the tile holds no SLVT cell. Chip integration should
+take release 1.1 until release 1.2 is tagged.

@@ -10,9 +10,10 @@ The trials start from the merged baseline (commit e962ad1, release 1.1's
 flow settings), whose breakdown is the run record *Power and Cell Breakdown
 of the 1.2 Baseline*. Each trial was judged at the tree or at global routing,
 and the tile's trials were routed and measured by partial sign-off runs
-(``--only power,slack,clocks,electrical``) in folders of their own. No trial
-of the top routed clean, so no top figure below comes from sign-off except
-the baseline's. Release 1.2 is not released (section 4).
+(``--only power,slack,clocks,electrical``) in folders of their own. The
+top's figures come from sign-off for the baseline, for run s1 (section 3.1)
+and for commit 0237ef9 (section 4), and elsewhere from the flow's logs.
+Release 1.2 is not released (section 5).
 
 1 Baseline
 ==========
@@ -401,19 +402,86 @@ limit), and the trial was not routed or signed off, so it is not in the
 main line. A tree without BUFx12f, a 50 ps aim, and wider leaf clusters
 each cost 3,900 to 5,200 more hold buffers or setup slack.
 
-4 Not Done or Open
+4 Sign-off of Commit 0237ef9
+============================
+
+Trial l6 is commit 0237ef9: the tile of section 2.2 and the row channel of
+section 3.1. Both levels were signed off in the build of that commit with
+``--record`` (``runs/signoff.csv``), and the own scripts ran on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Baseline (e962ad1)
+     - 0237ef9
+     - Target
+   * - Power at TT, full load (top sign-off)
+     - 363.05 mW
+     - 343.30 mW
+     - at most 331 mW
+   * - Tile power, one copy
+     - 34.56 mW
+     - 32.64 mW
+     -
+   * - Placed cells of the top's own logic
+     - 111,274
+     - 75,954
+     - at most 85,000
+   * - Tile setup SS / hold FF
+     - +31.2 / +16.7 ps
+     - +18.5 / +16.0 ps
+     - +15 / +10 ps
+   * - Top setup SS / hold FF
+     - +31.2 / +10.5 ps
+     - +4.95 / +9.16 ps
+     - +15 / +10 ps
+   * - Flat setup SS / hold FF (own script)
+     - +27.4 / +10.4 ps
+     - -3.6 / +9.1 ps
+     - +10 / +10 ps
+   * - SLVT share of both levels (own script)
+     - 10.7%
+     - 0.6%
+     - at most 10.8%
+   * - Router violations, DRC, LVS at the top
+     - 258, 65 shorts
+     - 0, passed
+     - 0
+
+The tile reported ``SIGNOFF PASS`` (27 checks). The top reported::
+
+   SIGNOFF FAIL tmb_top (not signed off): 28 passed; failed: goals
+   power_mw        343.3 (at most 331)
+   setup_slack_ns  0.004952 (at least 0.015)
+   hold_slack_ns   0.009155 (at least 0.01)
+   placed_cells    75954 (at most 85000)
+
+Every path meets its check, so the top misses only the margins that the
+release asks for. Flat timing misses its floor on two input-port paths,
+ckpt_tvalid to ``u_ckpt_store.u_stream.edge_data[119]`` (setup -3.6 ps at
+SS) and rev_tvalid to ``g_column[3]`` edge data (hold +9.1 ps at FF). The
+other own scripts passed: scan shift of 16 tile and 171 top chains, the
+four-state runs, memory selects and BIST, idle 3.3% and two tiles 29.2% of
+full load, chains of 445 to 457 flops, the lockup latches' timing and the
+top's pin order. The top's tree was not changed,
+and the final stage's hold and port repair were not rerun against the new
+margins.
+
+5 Not Done or Open
 ==================
 
-- No layout of the merged top routes clean, so the top has no signed-off
-  figure for power or cells, and release 1.2 was not built from a clean
-  checkout, not run with ``--release`` and not tagged. signoff/pending lists
-  each miss with its figure.
-- The power target needs about 32 mW. The delay buffers give about 9 mW over
-  eight copies, the top's crosstalk buffers about 8.9 mW at most; the rest
-  has no measured fix yet.
-- Untried for the row channel: moving the north tiles' root gates and enable
-  flops out of the channel so that a hard blockage can stand, crossing the
-  south tiles on M7 instead of the channels, and a wider channel, which would
-  change the outline.
-- The tile's tree grew with the delay buffers (368 to 547 buffers, about
-  0.7 mW); T9f's tree setting was not tried on the new RTL.
+- Release 1.2 is not released: the top's power (343.30 mW) and its setup
+  and hold margins are over their goals, so no ``--release`` run can pass.
+  No release build from a clean checkout, no views and no tag were made.
+  signoff/pending lists each miss with its figure.
+- The power target needs about 12 mW more. The register clock pins of the
+  tile (7.9 mW at the full clock) and its synthesized logic are set by the
+  netlist, so the next step is RTL, such as write-once buffers for the
+  lane's short delay lines.
+- The top's margins and the two flat-timing paths need a repair of the
+  input-port paths with the new tile views, at the final stage.
+- The top tree trial o1 (section 3.2) was not routed or signed off.
+- ``flow/scripts/final_eco.tcl`` now runs at both levels, but its banner
+  still names the top.

@@ -70,3 +70,9 @@ t1_noise,e962ad1,tmb_top,global route,+31.0,,+10.2,,119,207914,"crosstalk buffer
 tile_power,d6d5df3,tmb_tile,GDS,+34.0,0,+15.6,0,0,14577,"delay buffers: partial sign-off PASS (power, slack, clocks, electrical, equiv), 33.43 mW"
 T13_hold25,e962ad1,tmb_tile,GDS,+37.9,0,+18.5,0,0,14577,"tree slew 60 ps, RVT port buffers, no Vt swap, hold margin 25: 34.36 mW; not kept"
 trB,908eacb,tmb_top,detailed route,,,,,226,207914,"t1 settings with the row channel's M2-M5 capacity cut 60%: 226 violations"
+rB,8690ac8,tmb_top,detailed route,,,,,185,207914,"soft row-channel blockage with the merged RTL and release 1.1 tile settings: 185 violations at round 10; stopped"
+s1,8690ac8,tmb_top,GDS,-134.3,,+8.2,0,0,207914,"hard row-channel blockage: SIGNOFF FAIL on taps, wells, 44 slew pins, one setup path and goals; 351.78 mW, 79,879 placed cells, 0 router and DRC violations"
+S_E_hold15,d794f8d,tmb_tile,GDS,+18.5,0,+16.0,0,0,14577,"no SLVT, tree slew 60 ps, hold 15 ps with final-stage hold: partial sign-off PASS, 32.64 mW"
+l6,0237ef9,tmb_top,detailed route,,,,,0,207914,"north root gates abut kept taps; 0 router violations, 9 slew drivers for the final stage"
+signoff-0237ef9,0237ef9,tmb_tile,GDS,+18.5,0,+16.0,0,0,14577,"SIGNOFF PASS; 32.64 mW, no SLVT"
+signoff-0237ef9,0237ef9,tmb_top,GDS,+4.95,0,+9.16,0,0,207914,"SIGNOFF FAIL on goals only (power 343.30 mW, setup and hold margins); 75,954 placed cells; flat -3.6 / +9.1 ps"

@@ -1,18 +1,18 @@
 name,figure,value
 tmb_tile,bench_load_end_ns,18548
 tmb_tile,bench_load_start_ns,6.561
-tmb_tile,cell_area_um2,8632.79
+tmb_tile,cell_area_um2,8735.39
 tmb_tile,core_area_um2,14041.6
 tmb_tile,die_area_um2,14577.2
 tmb_tile,excepted_endpoints,0
 tmb_tile,exceptions,4
-tmb_tile,hold_slack_ns,0.016655
+tmb_tile,hold_slack_ns,0.015991
 tmb_tile,period_ns,1.111
-tmb_tile,power_mw,34.5644
-tmb_tile,setup_slack_ns,0.031246
-tmb_tile,synth_cells,55428
-tmb_tile,timed_endpoints,29744
-tmb_tile,wire_length_um,281219
+tmb_tile,power_mw,32.6407
+tmb_tile,setup_slack_ns,0.018523
+tmb_tile,synth_cells,55095
+tmb_tile,timed_endpoints,30480
+tmb_tile,wire_length_um,291867
 tmb_top,bench_cycles,16467
 tmb_top,bench_idle_end_ns,4701.45
 tmb_top,bench_idle_start_ns,1368.9
@@ -20,19 +20,19 @@ tmb_top,bench_load_end_ns,37509.3
 tmb_top,bench_load_start_ns,1214.02
 tmb_top,bench_partial_end_ns,23686.2
 tmb_top,bench_partial_start_ns,5686.9
-tmb_top,cell_area_um2,15621
+tmb_top,cell_area_um2,12925.8
 tmb_top,core_area_um2,203913
 tmb_top,die_area_um2,207914
 tmb_top,excepted_endpoints,597
 tmb_top,exceptions,22
-tmb_top,hold_slack_ns,0.010466
+tmb_top,hold_slack_ns,0.009155
 tmb_top,max_delays_ns,11.111
 tmb_top,period_ns,1.111
-tmb_top,power_mw,363.055
-tmb_top,setup_slack_ns,0.031236
+tmb_top,power_mw,343.304
+tmb_top,setup_slack_ns,0.004952
 tmb_top,synth_cells,47812
 tmb_top,timed_endpoints,89168
-tmb_top,wire_length_um,1.28939e+06
+tmb_top,wire_length_um,1.22576e+06
 tmb_top_eco1,bench_cycles,16467
 tmb_top_eco1,bench_idle_end_ns,4701.45
 tmb_top_eco1,bench_idle_start_ns,1368.9

@@ -12,36 +12,37 @@ is specified in `doc/specification.rst` and its ports and registers in
 
 This is release 1.2 in progress: the power and area recovery of release 1.1,
 built from RTL, with the TLAST error record of release 1.1 (ID 0x544D4202)
-now part of the RTL. **Release 1.2 is not signed off.** Released versions are
-1.0 (tag `v1.0`) and 1.1 (tag `v1.1`); `doc/integration.rst`, section 14,
-says how each is built.
+now part of the RTL. **Release 1.2 is not signed off**: the top passes every
+check of its sign-off but its goals (power and the setup and hold margins).
+Released versions are 1.0 (tag `v1.0`) and 1.1 (tag `v1.1`);
+`doc/integration.rst`, section 14, says how each is built.
 
-<img src="doc/images/tmb_top_repair.png" width="1000" alt="Merged baseline top with its repair buffers highlighted">
+<img src="doc/images/tmb_top_12.png" width="1000" alt="Routed top of commit 0237ef9">
 
-The picture is the routed top of the merged baseline (commit e962ad1, release
-1.1's flow settings) with the repair buffers highlighted by origin, from the
-run record *Power and Cell Breakdown of the 1.2 Baseline*. No layout of
-release 1.2's own settings routes clean yet, so none is shown.
+The picture is the routed top of commit 0237ef9 (supply wires hidden). The
+channel between the tile rows holds no cells but the north tiles' root gates.
 
 ## Targets and measured results
 
-The figures come from the merged baseline's build at e962ad1 (sign-off runs
-of tmb_tile and tmb_top with `--record`, and the own scripts on that build),
-unless a trial is named. Trials are in `runs/12_recovery.rst`.
+The figures come from the sign-off runs of commit 0237ef9 (the code of the
+current main line; tile `SIGNOFF PASS`, top `SIGNOFF FAIL` on goals alone,
+both with `--record`, figures in `runs/signoff.csv`) and the own scripts on
+that build. The baseline is the merged RTL with release 1.1's settings
+(commit e962ad1). Every trial is in `runs/12_recovery.rst`.
 
-| Target | Limit | Measured | Met |
-|---|---|---|---|
-| Power at TT, full load, top with its tiles (sign-off) | at most 331 mW | 363.05 mW (baseline); tile 33.43 mW a copy with the delay buffers (trial tile_power), 34.56 before | no |
-| Placed cells of the top's own logic | at most 85,000 | 111,274 (baseline); 79,171 at global route with the crosstalk buffering off (trial t1_noise, not routed clean) | no |
-| Setup at SS / hold at FF, tile sign-off | +15 / +10 ps | +31.2 / +16.7 ps (PASS); +34.0 / +15.6 ps with the delay buffers (tile_power) | yes |
-| Setup at SS / hold at FF, top sign-off | +15 / +10 ps | +31.2 / +10.5 ps, but the top fails on routing | no |
-| Flat setup at SS / hold at FF (own script) | +10 / +10 ps | +27.4 / +10.4 ps (baseline) | yes |
-| SLVT share of all cells | at most 10.8% (28% a level) | 10.7% (tile 10.5%, top 11.4%) | yes |
-| Static IR drop at full load | tile 0.6%, top 1.8% | passed in both baseline sign-offs | yes |
-| Idle / two-tile standard-cell power | 15% / 35% of full load | 3.3% / 29.4% | yes |
-| Scan chains | at most 500 flops, within 10% | 445 to 446 flops, 0.2% spread | yes |
-| Router violations and shorts at the top | 0 | 258 violations, 65 shorts in the channel between the tile rows | no |
-| Throughput (locked bench) | FIGURE cycles | 16,467 cycles a sequence | as release 1.1 |
+| Target | Limit | Baseline | Measured at 0237ef9 | Met |
+|---|---|---|---|---|
+| Power at TT, full load, top with its tiles (sign-off) | at most 331 mW | 363.05 mW | 343.30 mW (tile 32.64 mW a copy) | no |
+| Placed cells of the top's own logic | at most 85,000 | 111,274 | 75,954 | yes |
+| Setup at SS / hold at FF, tile sign-off | +15 / +10 ps | +31.2 / +16.7 ps | +18.5 / +16.0 ps | yes |
+| Setup at SS / hold at FF, top sign-off | +15 / +10 ps | +31.2 / +10.5 ps (top failed routing) | +4.95 / +9.16 ps (every path meets) | no |
+| Flat setup at SS / hold at FF (own script) | +10 / +10 ps | +27.4 / +10.4 ps | -3.6 / +9.1 ps (two input-port paths) | no |
+| SLVT share of all cells | at most 10.8% | 10.7% | 0.6% (tile 0.0%, top 4.7%) | yes |
+| Router violations, DRC, LVS at the top | 0 | 258 violations, 65 shorts | 0, passed | yes |
+| Static IR drop at full load | tile 0.6%, top 1.8% | passed | tile 0.22%, top 1.49% | yes |
+| Idle / two-tile standard-cell power (own script) | 15% / 35% of full load | 3.3% / 29.4% | 3.3% / 29.2% | yes |
+| Scan chains (own scripts) | at most 500 flops, within 10%, every chain shifts | passed | 445 to 457 flops, 2.6% spread; 16 of 16 tile and 171 of 171 top chains shift | yes |
+| Throughput (locked bench) | FIGURE cycles | 16,467 cycles | 16,467 cycles | as release 1.1 |
 
 ## Closed and open
 
@@ -49,20 +50,26 @@ Closed in release 1.2 so far:
 - ECO 1's RTL and bench changes are ordinary RTL and bench; the bench is
   release 1.1's, locked. The ECO's stage and configuration left the main line.
 - The breakdown of power and cells (`runs/11_recovery_breakdown.rst`).
-- The lane's operand delay lines are write-once circular buffers: tile
-  power 34.56 to 33.43 mW a copy, tile bench, coverage, mutants and top bench
-  passing (design review, finding P1).
-- Design repair at the top no longer adds the router's crosstalk buffers, and
-  the final stage buffers only hold endpoints under its margin.
+- The lane's operand delay lines are write-once circular buffers (design
+  review, finding P1): tile 34.56 to 33.43 mW a copy.
+- The tile's layout uses no SLVT cell, aims its tree's leaves at 60 ps and
+  mends hold on the extracted wires: 33.43 to 32.64 mW a copy, SLVT 13.0% to
+  0%. Its LEF keeps outline, pins and routing obstructions but loses its SLVT
+  implant obstructions.
+- Design repair at the top no longer adds the router's crosstalk buffers,
+  and the final stage buffers only hold endpoints under its margin.
+- The channel between the tile rows is a hard placement blockage, so the top
+  routes clean (258 violations in the baseline), with 75,954 placed cells.
 
 Open (each stands in `signoff/pending` with its figure):
-- The merged top's channel between the tile rows does not route clean in any
-  trial (119 to 899 violations), so the top fails routing, DRC, LVS and
-  electrical, and has no signed-off power or cell figure with the new
-  settings.
-- The power target lacks about 14 mW beyond the measured fixes; the cell
-  target is met at global route only.
-- No release run from a clean checkout, no `--release` run and no tag v1.2.
+- Power: 343.30 mW against 331 mW. The rest needs RTL changes, for example
+  write-once buffers for the lane's short delay lines (register clock pins
+  take 7.9 mW a tile at the full clock).
+- The top's setup margin (+4.95 ps) and hold margin (+9.16 ps) are under the
+  goals of +15 and +10 ps, and flat timing misses its 10 ps floor on two
+  input-port paths (setup -3.6 ps, hold +9.1 ps).
+- No release run from a clean checkout, no `--release` run, no views and no
+  tag v1.2 for release 1.2.
 - SRAM timing and power views are typical only, so their figures are
   estimates.
 
@@ -85,7 +92,7 @@ folder.
 | `make units` | the control units' benches in the simulator |
 | `make proofs` | the induction proof of the exp shift mutant |
 
-`.ci/run` installs what CI needs and calls `make ci`; on a clean clone of 9837ed1 with an empty HOME and nothing else running it passed in 773 s.
+`.ci/run` installs what CI needs and calls `make ci`; on a clean clone of ba19819 with an empty HOME it passed in 835 s, with the top's sign-off running beside it.
 
 ## Documents
 
