@@ -966,5 +966,9 @@ given in the following table.
 At the top, design repair at global routing leaves out the router's
 crosstalk buffering of nets over the hardened tiles, which no limit asks for,
 and the final stage's hold repair buffers only endpoints under its margin.
-The figures that release 1.2 reaches, and what is not met, are given in the
+The channel between the tile rows holds no repair cell (section 9.2). The
+tile is laid out without SLVT cells, its tree's leaves aim at 60 ps at SS so
+that most clock gates drive their registers directly, and its final stage
+mends hold on the extracted wires at a 17 ps margin after a 15 ps margin at
+the tree. The figures that release 1.2 reaches, and what is not met, are given in the
 run record *Power and Area Recovery 1.2*.
