@@ -8,7 +8,7 @@
 # level's stages whenever their content changes, and the level is redone from
 # its floorplan. make tile-clean-<stage> reruns from a later stage by hand.
 
-LAYOUT_THREADS ?= 8
+LAYOUT_THREADS ?= 4
 LAYOUT_ROOT    ?= $(CURDIR)/build/flow
 
 layout_results = $(LAYOUT_ROOT)/$(1)/results/asap7/$(1)/base

@@ -1,5 +1,5 @@
 # ============================================================================
-# final_eco.tcl : slew and port-path repair on the routed top
+# final_eco.tcl : slew, port-path and hold repair on the routed tile or top
 # ============================================================================
 
 source [file join [file dirname [info script]] final_rc.tcl]
@@ -23,7 +23,8 @@ set_propagated_clock [all_clocks]
 # The router can detour a net far from its global route (one top net ran
 # 347 um round a full channel for 42 um between its pins), and only
 # extraction shows the slew that follows. Each driver of such a net becomes
-# the strongest buffer of its footprint class, and the net is routed again.
+# the strongest buffer of its own threshold class, and the net is routed
+# again.
 set eco_report [file join $::env(REPORTS_DIR) final_eco_slew.rpt]
 report_check_types -max_slew -violators > $eco_report
 
@@ -120,7 +121,11 @@ if {[dict size $eco_drivers] + [dict size $eco_trims] + $eco_hold_ends > 0} {
       puts "final_eco: $name is a $master, which is left as it is"
       continue
     }
-    set stronger [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
+    # The driver keeps its threshold class, which its level loads
+    set stronger [[ord::get_db] findMaster BUFx6f_ASAP7_75t_$flavor]
+    if {$stronger eq "NULL" || $stronger eq ""} {
+      error "final_eco: no BUFx6f_ASAP7_75t_$flavor is loaded for $name"
+    }
     $inst swapMaster $stronger
     puts "final_eco: $name $master to [$stronger getName]"
     lappend changed $inst
