@@ -370,13 +370,17 @@ module tmb_sequencer
   assign rc_ready     = staging_full
                      && ((next_rc_chunk != 5'd31) || param_full[next_rc_pass])
                      && enables_ok;
-  assign start_slot   = can_decide && !hold && slot_boundary && (pending_gr || rc_ready);
+  // After a TLAST error no slot starts and no token is issued, since the
+  // offending beat and the beats accepted after it are in the slices' edge
+  // registers and buffers, and in the staged checkpoint or parameter set;
+  // what already entered the tiles still drains
+  assign start_slot   = can_decide && !hold && !tlast_error && slot_boundary && (pending_gr || rc_ready);
 
   assign fwd_ok   = (fwd_pending == 2'd0) ? (fwd_present >= 3'd2) : (fwd_present >= 3'd4);
   assign rev_ok   = (rev_pending == 2'd0) ? (rev_present >= 3'd2) : (rev_present >= 3'd4);
-  assign rc_issue = slot_active && rc_active && (rc_count != 7'd64) && fwd_ok;
+  assign rc_issue = slot_active && rc_active && (rc_count != 7'd64) && fwd_ok && !tlast_error;
   assign gr_token = gr_count < 7'd64;
-  assign gr_issue = slot_active && gr_active && (gr_count != gr_end) && (!gr_token || rev_ok);
+  assign gr_issue = slot_active && gr_active && (gr_count != gr_end) && (!gr_token || rev_ok) && !tlast_error;
   assign gr_real  = gr_issue && gr_token;
   assign room_ok  = ({1'b0, out_count} + {1'b0, reserved} + {2'b00, group_beats}) <= 5'(OUT_DEPTH);
 

@@ -55,6 +55,12 @@ python3 tests/units/gen_unit_vectors.py mul "$build/mul.vec" --count 5000
 run tmb_tile_ctrl tmb_tile_ctrl
 run tmb_fp_mul    tmb_fp_mul +vectors=$build/mul.vec
 
+# No grad beat uses a beat at or after a TLAST error, on each input stream
+cells="-v $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
+for stream in rev fwd ckpt; do
+  run tmb_tlast_stop.$stream tmb_tlast_stop $cells tb/tmb_apb_master.sv +case=$stream
+done
+
 if [ $failed -ne 0 ]; then
   echo "unit benches: failed"
   exit 1
