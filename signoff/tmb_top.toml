@@ -83,7 +83,7 @@ reason = "ckpt_tuser repeats what the beat count within the pass already gives (
 scheme = "other"
 from   = ["core_rst_n", "apb_presetn"]
 modes  = ["shift"]
-reason = "both resets are held released by the tester in shift, and no chain passes a reset synchronizer"
+reason = "both resets are held released by the tester in shift"
 
 [[crossing]]
 scheme = "reset"
