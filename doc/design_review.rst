@@ -238,6 +238,18 @@ The table lists every finding with its severity and the run that covers it.
        taken as beat 527.
      - ``test=tlast_error`` (a ckpt error on beat 20 and a missing tlast on
        beat 527, each read back from ``TLAST_INFO``)
+   * - E4
+     - After a TLAST error the sequencer still issued tokens from the beats in
+       the column slices' edge registers and buffers, and could start a slot,
+       so grad beats computed from the offending beat and from beats accepted
+       after it left as valid data (an unexpected tlast on rev beat 1,004 sent
+       grad beats 1,004 and 1,005 of pass 0).
+     - medium
+     - The token issue and the slot start are gated by the error flag, so no
+       token and no slot follows the error on any stream, while what is in
+       the tiles drains. The timing of section 3.6 is unchanged.
+     - ``tmb_tlast_stop_tb`` (rev, fwd and ckpt runs, each failing on the
+       sequencer before the change), ``test=tlast_error``
    * - P1
      - The lane's operand delay lines become circular buffers whose slot
        advances on every edge. If the token pipeline ever stalled, or a

@@ -448,7 +448,7 @@ against 14.4 s in signoff-top-5, with other runs on the machine.
 
 The control units also have unit testbenches in ``tests/units``, which
 ``tests/units/run_benches.sh`` runs in the four-state simulator, and ``make ci``
-runs that script (target ``ci-units``, about 1 s, where the former two-state
+runs that script (target ``ci-units``, about 4 s at commit d0cc17a, where the former two-state
 builds took 30 s). Each bench ends with a fatal error on any failed check, and
 a run passes only on a clean exit with the bench's own count line and no failed
 check. The crossing bench runs from random start states of the crossing and its
@@ -486,6 +486,23 @@ The results at commit ac24d10 are given in the following table.
 
 The operator benches (``tmb_fp_add_tb`` and the others) read the vectors that
 ``tests/units/gen_unit_vectors.py`` writes.
+
+``tmb_tlast_stop_tb`` instantiates ``tmb_top`` and offers one sequence at
+full rate on fwd, rev and ckpt with ``grad_tready`` high and
+``CTRL`` = 0x0FF. Each of its three runs breaks the TLAST rule on one beat:
+an unexpected tlast on rev beat 1,004 of pass 0, on fwd beat 1,100 of pass 0,
+or on checkpoint-stream beat 525 of pass 1, which the bench holds back until
+rev beat 1,000 has been taken. Every grad beat that leaves is checked against
+the input beats it needs (Interface of the Engine, section 3.3): a token beat
+g needs rev beats 0 to g | 1 and fwd beats 0 to g | 127 of its pass and the
+pass's whole checkpoint-stream pass, a parameter-gradient beat every beat of
+its pass. Only beats transferred at or before the offending edge E, less the
+offending beat, may be used. The bench also checks that every tready is low
+from E + 4 and that ``STATUS.tlast_error`` is set. At commit d0cc17a the runs
+pass with 1,009, 977 and 1,289 checks, and the last token beats on grad are
+1,003, 971 and 1,283 of pass 0. On the sequencer of the commit before, each
+run fails with two grad beats that need a beat at or after the error (rev:
+beats 1,004 and 1,005 of pass 0).
 
 8 Not Covered
 =============
