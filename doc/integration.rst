@@ -253,7 +253,8 @@ The engine needs two clocks, listed in the following table. The modes are
    * - ``apb_pclk``
      - 10 ns
      - 10 ns
-     - the chip's APB clock, asynchronous to ``core_clk``
+     - the chip's APB clock, asynchronous to ``core_clk``, at least 20 MHz
+       (Interface of the Engine, section 4)
 
 Both modes have 30 ps setup and 8 ps hold uncertainty and 5% on-chip
 variation on cells and wires, and 10% on the SRAMs. The slow corner is SS at
@@ -436,7 +437,9 @@ each is held low for at least four ``apb_pclk`` cycles (40 ns). Every tready
 rises at the latest at the 8th ``core_clk`` edge after ``core_rst_n`` rises,
 and ``STATUS.core_in_reset`` falls once the APB end has sent CTRL to the core
 domain. Until then an APB access that needs the core domain completes with
-PSLVERR (Interface of the Engine, section 5.3).
+PSLVERR (Interface of the Engine, section 5.3). A sender that is not reset
+with ``core_rst_n`` must not rely on the tready that it samples in the cycle
+in which ``core_rst_n`` falls.
 
 Either reset may also be applied alone while the other domain runs, with the
 effects given in Interface of the Engine, section 4. A core reset alone
@@ -461,9 +464,9 @@ The beat layouts, orders and TLAST rules are given in Interface of the
 Engine, section 3. A sender must also keep the following rules.
 
 - Each stream is offered without waiting for the acceptance of another. The
-  engine needs the checkpoint stream ahead of the forward stream, and the
-  forward stream at most one chunk ahead of the reverse stream, and it
-  applies this itself by its treadys.
+  engine needs the checkpoint stream ahead of the forward stream, and it
+  takes at most 260 fwd beats more than rev beats (two chunks and the input
+  buffer), which it applies itself by its treadys.
 - The checkpoint stream may run ahead by both passes of a sequence (1,056
   beats) before the first forward beat.
 - The grad receiver should keep ``grad_tready`` high. A low ``grad_tready``

@@ -256,8 +256,9 @@ as ``TOP_CHAINS + 8 * TILE_CHAINS``.
      - 50% of 10 ns
      - scan chain outputs
 
-Every output is driven from a register, and every stream and APB input is
-captured in a register at its first edge. The stream ports lie on the south
+Every output is driven from a register, and every tready is also gated by
+the core reset (section 3.1). Every stream and APB input is captured in a
+register at its first edge. The stream ports lie on the south
 edge with channel 0 at the west end, and the other ports on the west edge
 (section 2.1).
 ``scan_in[TOP_CHAINS + j * TILE_CHAINS +: TILE_CHAINS]`` and the same slice of
@@ -381,16 +382,18 @@ final layout and checked against this order.
 3.1 Handshake
 -------------
 
-Every tready of the engine comes directly from a register and never depends
-on the tvalid of the same cycle. ``grad_tvalid`` and the grad payload also
-come from registers, and once ``grad_tvalid`` is high it stays high with a
-stable payload until the beat is transferred. The engine may lower an input's
+Every tready of the engine comes from a register, gated by the core reset,
+and never depends on the tvalid of the same cycle. ``grad_tvalid`` and the
+grad payload also come from registers, and once ``grad_tvalid`` is high it
+stays high with a stable payload until the beat is transferred. The engine may lower an input's
 tready at any time without a transfer.
 
 No input beat is transferred while the logic behind the port is in reset or
-the memory BIST runs, because every tready is low then, and ``grad_tvalid`` is
-low while the core domain is in reset. A sender may keep tvalid high through a
-reset or a BIST run. The beat is then transferred at the first edge at which
+the memory BIST runs, because every tready is low then. Every tready falls
+as soon as ``core_rst_n`` falls, so no input beat is transferred once the
+core reset has asserted. ``grad_tvalid`` falls at the first core_clk edge
+after ``core_rst_n`` falls, so a grad beat can still be transferred at that
+edge. A sender may keep tvalid high through a reset or a BIST run. The beat is then transferred at the first edge at which
 tready is high, which is a normal transfer.
 
 3.2 Lanes and channels
@@ -494,17 +497,20 @@ At full load every tile takes one channel-token per cycle, so fwd, rev and
 grad carry one beat every two cycles and the checkpoint stream 528 beats in
 each 8,192 cycles. A sequence takes 64 slots of 256 cycles in steady state,
 plus ``GR_PASS_GAP_TOKENS`` groups of 4 cycles at each of its two pass
-changes, which is 16,392 cycles with one gap token, and 16,467 cycles as the
-workload run measures it with the four-beat output buffer. A lone sequence also
-needs the first pass's 528 checkpoint beats before it starts and the
-pipeline's fill and drain, about 17,200 cycles in all.
+changes, which is 16,392 cycles with one gap token. With the four-beat output
+buffer, back-to-back sequences at full rate take 16,467 or 16,468 cycles from
+one sequence's last grad beat to the next one's, which is what the workload
+run measures. A lone sequence also needs the first pass's 528 checkpoint
+beats before it starts and the pipeline's fill and drain, and takes 17,349
+cycles at full rate from its first beat offered to its last grad beat.
 
 The engine starts a pass's first recompute slot only when the pass's
 checkpoints and parameters are all loaded, so the checkpoint stream runs ahead
 of the forward stream. It may run ahead by both passes of one sequence (1,056
-beats) without any forward beat being sent. The forward stream runs at most
-one chunk ahead of the reverse stream, because a slot ends only when both its
-recompute and its gradient side have taken their 64 tokens. A sender must
+beats) without any forward beat being sent. The engine takes at most 260 fwd
+beats more than rev beats (two chunks and the input buffer), because a slot
+ends only when both its recompute and its gradient side have taken their 64
+tokens. A sender must
 therefore offer each stream without waiting for the acceptance of another.
 
 3.5 Tile enables
@@ -571,6 +577,9 @@ following table, counted from the edge E of the offending transfer.
      - E + 2
      - E + 3
 
+After a core reset, ``irq`` also waits for CTRL to reach the core domain
+(section 4).
+
 For a fwd or rev error there is therefore one core cycle in which
 ``STATUS.tlast_error`` is 1 and ``TLAST_INFO`` still reads 0. ``TLAST_INFO``
 is never written later than ``IRQ_STATUS.tlast_error``, so the record is in
@@ -598,9 +607,11 @@ The effect of each reset alone is given in the following table.
      - Core reset alone
      - APB reset alone
    * - Streams
-     - Every tready and ``grad_tvalid`` are low from the first core_clk edge
-       after ``core_rst_n`` falls. Every accepted input beat, held checkpoint,
-       parameter set and undelivered result is discarded.
+     - Every tready falls as soon as ``core_rst_n`` falls, so no input beat
+       is transferred once the core reset has asserted. ``grad_tvalid`` falls
+       at the first core_clk edge after ``core_rst_n`` falls, so a grad beat
+       can still be transferred at that edge. Every accepted input beat, held
+       checkpoint, parameter set and undelivered result is discarded.
      - Unaffected. A running sequence finishes with the enables that it
        copied at its start.
    * - After release
@@ -609,7 +620,8 @@ The effect of each reset alone is given in the following table.
        beat of pass 0 of a new sequence, and the receiver of grad discards
        the partial grad output of the interrupted sequence.
      - The APB end re-sends CTRL (now at its reset value) to the core
-       domain, so the next sequence uses every tile.
+       domain, so every sequence that starts after CTRL arrives uses every
+       tile.
    * - Registers
      - ``CTRL`` keeps its value and is re-sent to the core domain after the
        release. ``STATUS``, ``BIST_FAIL``, ``IRQ_STATUS``, ``SEQ_COUNT`` and
@@ -624,9 +636,16 @@ The effect of each reset alone is given in the following table.
      - Low during the reset, and low after it until an enabled event.
      - Low once the re-sent CTRL has cleared the interrupt enables.
 
-A sequence starts its first recompute slot only after the core domain has
-received CTRL from the APB end, so a sequence offered in the first cycle after
-a core reset already uses the enables held in CTRL.
+CTRL reaches the core domain within 16 ``apb_pclk`` cycles after either
+reset is released. After a core reset, ``STATUS.core_in_reset`` falls then,
+and until then the core domain holds every tile enabled and every interrupt
+disabled, so an enabled event in that time raises ``irq`` only when CTRL
+arrives. After an APB reset alone, and while the APB domain is held in
+reset, the core domain keeps its own copy, and a sequence that starts
+before CTRL arrives uses that copy. A sequence offered in the first cycle
+after a core reset still uses the enables held in CTRL, because its first
+recompute slot waits for pass 0's 528 checkpoint beats, which take longer
+than the re-send while ``apb_pclk`` runs at 20 MHz or more.
 
 5 APB Registers
 ===============
@@ -642,13 +661,14 @@ write transfers.
 ``CTRL`` and ``ID`` live in the APB domain, and every other register in the
 core domain. An access that needs the core domain is carried by a toggle
 handshake, and ``apb_pready`` stays low while it runs, for at most 16
-``apb_pclk`` cycles. Every other access completes without wait states. After
-an APB reset a core-domain access also waits until the APB end has re-sent
-CTRL. A
-``CTRL`` write needs the core domain, because it completes only once the core
+``apb_pclk`` cycles. Every other access completes without wait states. An
+access that starts at the first ``apb_pclk`` edge after ``apb_presetn`` rises
+takes one wait state. After an APB reset a core-domain access also waits
+until the APB end has re-sent CTRL. A ``CTRL`` write needs the core domain, because it completes only once the core
 domain holds the new value, but a ``CTRL`` read does not. A write to a
 read-only register and any access to an unmapped address complete with
-PSLVERR and without effect.
+PSLVERR and without effect. A write to a read-only register completes
+without wait states.
 
 5.2 Register map
 ----------------
@@ -803,7 +823,11 @@ reads as 0).
        fwd and rev, 0 to 527 on ckpt)
 
 ``irq`` is high while any ``IRQ_STATUS`` bit and its enable bit in ``CTRL``
-are both set. An ``IRQ_STATUS`` bit set by an event in the same core cycle as
+are both set. With L the edge at which the last grad beat of a sequence is
+transferred, ``IRQ_STATUS.seq_done`` and ``SEQ_COUNT`` change at L + 1 and
+``irq`` at L + 2; ``irq`` follows a change of ``IRQ_STATUS`` or of the
+interrupt enables one core_clk edge later, before the write that made it
+completes. An ``IRQ_STATUS`` bit set by an event in the same core cycle as
 a write of 1 that clears it stays set. A ``SEQ_COUNT`` read returns the value
 at one core edge during the handshake, before or after a concurrent increment.
 
@@ -820,7 +844,8 @@ only after the answer has crossed back and its transfer has completed.
 --------------------------------
 
 ``STATUS.core_in_reset`` is 1 from the time the APB end sees the core reset
-until the re-send of CTRL after its release has completed. During that time
+until the re-send of CTRL after its release has completed, within 16
+``apb_pclk`` cycles of the release (section 4). During that time
 the accesses are answered as in the following table. An access that the reset
 catches during its handshake also completes with PSLVERR.
 
@@ -897,14 +922,20 @@ the following table.
      - PSLVERR, nothing starts.
    * - Checkpoint beats of the next sequence while the running sequence
        still reads that pass's checkpoints
-     - ``ckpt_tready`` stays low until the running sequence's recompute has
-       read checkpoint 0 of that pass, so a checkpoint SRAM is never written
-       and read in one cycle.
+     - A pass's parameter and checkpoint beats of the next sequence wait until
+       the running sequence's recompute has read checkpoint 0 of that pass,
+       and its parameter beats also until the tiles have taken the pass's held
+       set. The checkpoint stream's input buffer takes up to four such beats,
+       and ``ckpt_tready`` then stays low. A checkpoint SRAM is thus never
+       written and read in one cycle.
    * - Parameter beats of a pass while that pass's held parameter set has
        not yet been taken by the tiles
-     - ``ckpt_tready`` stays low until the tiles take the set with the
-       pass's first recompute token. The set of the other pass is
-       independent.
+     - A pass's parameter and checkpoint beats of the next sequence wait until
+       the running sequence's recompute has read checkpoint 0 of that pass,
+       and its parameter beats also until the tiles have taken the pass's held
+       set. The checkpoint stream's input buffer takes up to four such beats,
+       and ``ckpt_tready`` then stays low. The tiles take the set with the
+       pass's first recompute token.
    * - Recompute write and gradient read of one tile's banks
      - Never on one bank. In every cycle one bank of the pair is written and
        the other read, and they swap at each slot start.

@@ -194,11 +194,13 @@ last token, so that the tiles' four parameter-gradient cycles never meet a
 token result. This lengthens the slot that follows by as many groups of 4
 cycles, and a sequence takes 16,384 + 2 x 4 x ``GR_PASS_GAP_TOKENS`` =
 16,392 cycles in steady state. The four-beat output buffer (section 2.4) holds
-back a group now and then where a slot or a pass changes, and the workload
-run measures 16,467 cycles a sequence, under the limit of 17,000. A lone
-sequence adds the load of pass 0's 528 checkpoint-stream beats, one slot
-without a gradient job and the pipeline's fill and drain, about 17,200 cycles
-in all.
+back a group now and then where a slot or a pass changes, so back-to-back
+sequences at full rate take 16,467 or 16,468 cycles from one sequence's last
+grad beat to the next one's, as the workload run measures, under the limit
+of 17,000. A lone sequence adds the load of pass 0's 528 checkpoint-stream
+beats, one slot without a gradient job and the pipeline's fill and drain,
+and takes 17,349 cycles at full rate from its first beat offered to its
+last grad beat.
 
 2.4 Lockstep advance, bubbles and drain
 ---------------------------------------
@@ -238,12 +240,15 @@ drains the running sequence.
 --------------
 
 The parameters of a pass reach the tiles with its first recompute token.
-``tmb_ckpt_store`` computes d = exp(w) and e = exp(u) with one FP32 exp unit as
-the pass's parameter beats arrive, and holds one set of 32 channels' {e, d}
-(2,048 bits) for each pass. A pass's parameter beats are accepted only once
-that pass's own set is free, which is when the tiles have taken it with the
-pass's first recompute token. The checkpoint stream can therefore load both
-passes of a sequence before any forward beat is sent.
+``tmb_ckpt_store`` computes d = exp(w) and e = exp(u) with one FP32 exp unit
+as the pass's parameter beats arrive, and holds one set of 32 channels' {e, d}
+(2,048 bits) for each pass. A pass's parameter and checkpoint beats of the
+next sequence wait until the running sequence's recompute has read checkpoint
+0 of that pass, and its parameter beats also until the tiles have taken the
+pass's held set. The checkpoint stream's input buffer takes up to four such
+beats, and ``ckpt_tready`` then stays low. The tiles take the held set with
+the pass's first recompute token. The checkpoint stream can therefore load
+both passes of a sequence before any forward beat is sent.
 
 A tile keeps two parameter sets, P[0] and P[1], one for each pass. A
 recompute token with ``ctl_rc_pass_first`` writes P[``ctl_rc_pass``][n], and
@@ -320,7 +325,7 @@ The units are listed in the following table, one module per file.
    * - top
      - ``tmb_stream_in``
      - edge register and skid buffer of one stream's column slice, tready
-       from a register
+       from a register, gated by the core reset
    * - top
      - ``tmb_column``
      - one column's lanes to one channel-token a cycle for each of its two
@@ -448,11 +453,13 @@ banks are never selected. Each bank pair has a clock gate of its own beside
 its tile's root gate, enabled with that gate or by the BIST, so that a
 stopped tile and its banks stop together.
 
-A checkpoint region is never written and read in one cycle. The next
-sequence's checkpoint beats for a pass are accepted only once the running
-sequence's recompute has read checkpoint 0 of that pass, and
-``ckpt_tready`` stays low until then. Within one sequence pass 1's beats go to
-``u_ckpt2`` and ``u_ckpt3`` while pass 0 reads ``u_ckpt0`` and ``u_ckpt1``.
+A checkpoint region is never written and read in one cycle. A pass's parameter
+and checkpoint beats of the next sequence wait until the running sequence's
+recompute has read checkpoint 0 of that pass, and its parameter beats also
+until the tiles have taken the pass's held set. The checkpoint stream's input
+buffer takes up to four such beats, and ``ckpt_tready`` then stays low. Within
+one sequence pass 1's beats go to ``u_ckpt2`` and ``u_ckpt3`` while pass 0
+reads ``u_ckpt0`` and ``u_ckpt1``.
 
 The BIST runs March C- on the four checkpoint SRAMs and the banks of the
 enabled tiles, all in parallel at the core clock, so a full test runs with
@@ -495,7 +502,8 @@ Liberty is typical only.
      - apb_pclk
      - 10 ns
      - 10 ns
-     - APB registers, asynchronous to core_clk
+     - APB registers, asynchronous to core_clk, at least 20 MHz (section
+       7.2)
 
 The core clock is one eighth of the 7.2 Gb/s HBM3E pin rate. The modes are
 ``func`` (scan_en = 0, test_mode = 0) and ``shift`` (scan_en = 1,
@@ -513,14 +521,21 @@ gate is held open, and advance and every tready held low, from the assertion
 of the core reset until the tiles' registered reset has been released for one
 edge, so that no tile misses its release.
 
-A core reset alone stops the engine and discards any partial sequence. The
-APB registers keep their values, and the APB end re-sends CTRL to the core
-domain after the release. A sequence's first slot waits until the core domain
-has received CTRL, so every sequence runs with the enables held in CTRL. An
-APB reset alone returns the APB registers to their reset values and leaves a
-running sequence to finish with the configuration that the core domain copied
-at its start. The port-level effect of each reset is given in the interface
-specification.
+A core reset alone stops the engine and discards any partial sequence. The APB
+registers keep their values, and the APB end re-sends CTRL to the core domain
+after the release. CTRL reaches the core domain within 16 ``apb_pclk`` cycles
+after either reset is released. After a core reset, ``STATUS.core_in_reset``
+falls then, and until then the core domain holds every tile enabled and every
+interrupt disabled, so an enabled event in that time raises ``irq`` only when
+CTRL arrives. After an APB reset alone, and while the APB domain is held in
+reset, the core domain keeps its own copy, and a sequence that starts before
+CTRL arrives uses that copy. A sequence offered in the first cycle after a
+core reset still uses the enables held in CTRL, because its first recompute
+slot waits for pass 0's 528 checkpoint beats, which take longer than the
+re-send while ``apb_pclk`` runs at 20 MHz or more. An APB reset alone returns
+the APB registers to their reset values and leaves a running sequence to
+finish with the configuration that the core domain copied at its start. The
+port-level effect of each reset is given in the interface specification.
 
 7.3 Crossings
 -------------
