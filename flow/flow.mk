@@ -55,7 +55,7 @@ TILE_SCRIPTS = flow/floorplan.mk $(addprefix flow/scripts/,tile_pins.tcl pin_pro
   tile_pdn.tcl scan_stitch.tcl cts_setup.tcl post_cts.tcl final_eco.tcl final_rc.tcl write_def.tcl tile_views.tcl)
 TOP_SCRIPTS  = flow/floorplan.mk $(addprefix flow/scripts/,top_pins.tcl pin_procs.tcl top_plan.tcl scan_swap.tcl \
   top_macros.tcl top_gates.tcl top_pdn.tcl scan_stitch.tcl place_repair.tcl cts_setup.tcl post_cts.tcl \
-  bank_clock.tcl final_eco.tcl final_rc.tcl write_def.tcl) $(ROUTER_GRT_TCL)
+  bank_clock.tcl top_grt.tcl final_eco.tcl final_rc.tcl write_def.tcl) $(ROUTER_GRT_TCL)
 clear_stages = rm -f $(1)/1_synth.* $(1)/[2-6]_* $(1)/route.guide $(1)/updated_clks.sdc
 
 # GDS headers carry the time of writing: give them one fixed date

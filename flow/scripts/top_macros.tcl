@@ -58,3 +58,37 @@ foreach inst [$block getInsts] {
   }
 }
 puts "West block: $members APB registers"
+
+# ----------------------------------------------------------------------------
+# North tiles' staging and parameter registers
+# ----------------------------------------------------------------------------
+# Each column's checkpoint staging and parameter-set registers of its north
+# tile keep to the logic channel west of the column, beside the mouth of the
+# row channel under that tile, whose pins face it. Their wires to the tile
+# then run along the row channel under that tile alone, and none crosses
+# under another tile or turns round a south tile's corner. Their
+# multiplexers follow them, as only registers keep their module's name in
+# the flat netlist.
+set north_regs_reach 24.0
+set north_y0 [expr {[lindex $tile_y 0] + $tile_h - $north_regs_reach}]
+set north_y1 [expr {[lindex $tile_y 1] + $north_regs_reach}]
+for {set column 0} {$column < 4} {incr column} {
+  set x1 [lindex $tile_x $column]
+  set x0 [expr {max($west_block_x1, $x1 - $channel)}]
+  set region [odb::dbRegion_create $block north_regs$column]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($north_y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($north_y1 * $dbu)}]
+  set group [odb::dbGroup_create $region north_regs$column]
+  set members 0
+  foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    if {[string first "g_column\[$column\].u_column.staging\[1\]" $name] == 0
+        || [regexp "^g_column\\\[$column\\\]\\.u_column\\.param_set\\\[\[01\]\\\]\\\[1\\\]" $name]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  puts [format "North tile %d: %d staging and parameter registers in x %.3f to %.3f, y %.3f to %.3f" \
+    [expr {$column + 4}] $members $x0 $x1 $north_y0 $north_y1]
+}

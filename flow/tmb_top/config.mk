@@ -79,8 +79,8 @@ export SETUP_SLACK_MARGIN   = 0
 # ----------------------------------------------------------------------------
 # Routing and reports
 # ----------------------------------------------------------------------------
-# The router's own settings for global routing stand with the tools
-export PRE_GLOBAL_ROUTE_TCL = $(ROUTER_GRT_TCL)
+# Global routing capacity, with the router's own settings that stand with the tools
+export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_DIR)/scripts/top_grt.tcl
 export SKIP_REPORT_METRICS  = 1
 export PRE_FINAL_REPORT_TCL = $(LAYOUT_DIR)/scripts/final_eco.tcl
 export ECO_FILL_CELLS       = $(FILL_CELLS)
