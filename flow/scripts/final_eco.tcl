@@ -26,6 +26,18 @@ set_propagated_clock [all_clocks]
 # the strongest buffer of its own threshold class, and the net is routed
 # again.
 set eco_report [file join $::env(REPORTS_DIR) final_eco_slew.rpt]
+
+# The kit's buffers from the strongest down
+proc eco_strongest_buffer {flavor} {
+  foreach size {24 16f 12f 12 10 8 6f 5 4f 4 3 2} {
+    set master [[ord::get_db] findMaster BUFx${size}_ASAP7_75t_$flavor]
+    if {$master ne "NULL" && $master ne ""} {
+      return $master
+    }
+  }
+  error "final_eco: no buffer of threshold class $flavor is loaded"
+}
+
 report_check_types -max_slew -violators > $eco_report
 
 set eco_drivers {}
@@ -122,9 +134,10 @@ if {[dict size $eco_drivers] + [dict size $eco_trims] + $eco_hold_ends > 0} {
       continue
     }
     # The driver keeps its threshold class, which its level loads
-    set stronger [[ord::get_db] findMaster BUFx6f_ASAP7_75t_$flavor]
-    if {$stronger eq "NULL" || $stronger eq ""} {
-      error "final_eco: no BUFx6f_ASAP7_75t_$flavor is loaded for $name"
+    set stronger [eco_strongest_buffer $flavor]
+    if {[$stronger getName] eq $master} {
+      puts "final_eco: $name is already a $master, which is left as it is"
+      continue
     }
     $inst swapMaster $stronger
     puts "final_eco: $name $master to [$stronger getName]"
