@@ -62,19 +62,21 @@ puts "West block: $members APB registers"
 # ----------------------------------------------------------------------------
 # North tiles' staging and parameter registers
 # ----------------------------------------------------------------------------
-# Each column's checkpoint staging and parameter-set registers of its north
-# tile keep to the logic channel west of the column, beside the mouth of the
-# row channel under that tile, whose pins face it. Their wires to the tile
-# then run along the row channel under that tile alone, and none crosses
-# under another tile or turns round a south tile's corner. Their
-# multiplexers follow them, as only registers keep their module's name in
-# the flat netlist.
+# The checkpoint staging and parameter-set registers of the north tiles of
+# columns 1 to 3 keep to the logic channel west of their column, beside the
+# mouth of the row channel under that tile, whose pins face it. Their wires
+# to the tile then run along the row channel under that tile alone, and
+# none crosses under another tile or turns round a south tile's corner.
+# Their multiplexers follow them, as only registers keep their module's name
+# in the flat netlist. Column 0's are left to the placer, because the logic
+# channel west of column 0 holds the checkpoint store's logic beside the
+# checkpoint SRAMs.
 set north_regs_reach 24.0
 set north_y0 [expr {[lindex $tile_y 0] + $tile_h - $north_regs_reach}]
 set north_y1 [expr {[lindex $tile_y 1] + $north_regs_reach}]
-for {set column 0} {$column < 4} {incr column} {
+for {set column 1} {$column < 4} {incr column} {
   set x1 [lindex $tile_x $column]
-  set x0 [expr {max($west_block_x1, $x1 - $channel)}]
+  set x0 [expr {$x1 - $channel}]
   set region [odb::dbRegion_create $block north_regs$column]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($north_y0 * $dbu)}] \
