@@ -55,31 +55,31 @@ close $file
 puts "final_eco: [dict size $eco_drivers] drivers of nets over the slew limit"
 
 # ----------------------------------------------------------------------------
-# Hold buffers on near-critical input paths
+# Hold buffers on near-critical paths
 # ----------------------------------------------------------------------------
-# Hold repair after the tree sees both corners in one session and buffers the
-# stream inputs' paths to the column slices for more hold than either corner
-# needs at sign-off. The buffers sit behind the multiplexer that the
-# valid input also passes, so setup there ends within a few ps. Where setup
-# at the slow corner is under ECO_SETUP_TARGET, the hold buffer next to the
-# endpoint is taken out if hold at both corners keeps ECO_HOLD_KEEP after it.
+# Hold repair after the tree sees both corners in one session, on
+# placement's wires, and pads some paths for far more hold than either corner
+# needs on the extracted wires: the stream inputs' paths to the column
+# slices, and scan hops whose registers moved between the two global
+# placements. Where setup at the slow corner is under ECO_SETUP_TARGET, the
+# path's hold buffers are taken out from the endpoint back, as many as hold
+# at both corners pays for at ECO_HOLD_COST each while it keeps
+# ECO_HOLD_KEEP. Scan data pins count, since the functional mode times them.
 set eco_trims {}
-set_case_analysis 0 [get_ports {scan_en test_mode}]
 foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 500 -endpoint_path_count 1 \
                 -slack_max $::env(ECO_SETUP_TARGET)] {
   set endpoint [get_property $path endpoint]
-  set last ""
+  set buffers {}
   foreach point [get_property $path points] {
-    set cell [get_cells -of_objects [get_property $point pin]]
-    if {[string match hold* [get_full_name $cell]]} {
-      set last [get_full_name $cell]
+    set cell [get_full_name [get_cells -of_objects [get_property $point pin]]]
+    if {[string match hold* $cell] && [lsearch -exact $buffers $cell] < 0} {
+      set loads [get_pins -of_objects [get_nets -of_objects [get_pins $cell/Y]] -filter "direction == input"]
+      if {[llength $loads] == 1} {
+        lappend buffers $cell
+      }
     }
   }
-  if {$last eq ""} {
-    continue
-  }
-  set loads [get_pins -of_objects [get_nets -of_objects [get_pins $last/Y]] -filter "direction == input"]
-  if {[llength $loads] != 1} {
+  if {[llength $buffers] == 0} {
     continue
   }
   set hold {}
@@ -92,11 +92,13 @@ foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 5
     continue
   }
   set hold [tcl::mathfunc::min {*}$hold]
-  if {$hold - $::env(ECO_HOLD_COST) >= $::env(ECO_HOLD_KEEP)} {
-    dict set eco_trims $last [list [get_full_name $endpoint] [get_property $path slack] $hold]
+  set count [expr {min([llength $buffers], int(floor(($hold - $::env(ECO_HOLD_KEEP)) / $::env(ECO_HOLD_COST))))}]
+  foreach cell [lrange [lreverse $buffers] 0 [expr {$count - 1}]] {
+    if {![dict exists $eco_trims $cell]} {
+      dict set eco_trims $cell [list [get_full_name $endpoint] [get_property $path slack] $hold]
+    }
   }
 }
-unset_case_analysis [get_ports {scan_en test_mode}]
 dict for {name figures} $eco_trims {
   puts "final_eco: remove $name before [lindex $figures 0] (setup [format %.1f [lindex $figures 1]], hold [format %.1f [lindex $figures 2]])"
 }
@@ -158,7 +160,8 @@ if {[dict size $eco_drivers] + [dict size $eco_trims] + $eco_hold_ends > 0} {
     remove_buffers [dict keys $eco_trims]
   }
 
-  if {$eco_hold_ends > 0} {
+  # Hold is mended after the trims too, where an endpoint misses it
+  if {$eco_hold_ends + [dict size $eco_trims] > 0} {
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_HOLD_SETUP_KEEP) {*}$::env(ECO_HOLD_ARGS) -verbose
   }
 
