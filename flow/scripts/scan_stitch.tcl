@@ -144,34 +144,38 @@ for {set k 0} {$k < $chains} {incr k} {
   set south [lsort -integer -decreasing -index 2 [lrange $stripe $half end]]
   set chain [concat $north $south]
 
-  # One clock after another, largest first, with a lockup latch between
+  # One clock after another, largest first, with a lockup latch between.
+  # A synchronizer's first stage must feed its second stage alone, so it
+  # never ends a clock's run, where a lockup latch or the scan output would
+  # follow it.
   set clocks [dict create]
   foreach flop $chain {
     dict incr clocks [lindex $flop 3]
   }
   set grouped {}
   foreach {clock size} [lsort -stride 2 -index 1 -integer -decreasing $clocks] {
+    set run {}
     foreach flop $chain {
       if {[lindex $flop 3] eq $clock} {
-        lappend grouped $flop
+        lappend run $flop
       }
     }
+    if {[info exists ::env(SCAN_SYNC_FIRST_STAGE)]} {
+      set last [expr {[llength $run] - 1}]
+      for {set i $last} {$i > 0} {incr i -1} {
+        if {![string match $::env(SCAN_SYNC_FIRST_STAGE) [[lindex $run $i 0] getName]]} {
+          break
+        }
+      }
+      if {$i != $last} {
+        set keep [lindex $run $i]
+        set run  [lreplace $run $i $i]
+        lappend run $keep
+      }
+    }
+    set grouped [concat $grouped $run]
   }
 
-  # No chain ends on a synchronizer's first stage
-  if {[info exists ::env(SCAN_SYNC_FIRST_STAGE)]} {
-    set last [expr {[llength $grouped] - 1}]
-    for {set i $last} {$i > 0} {incr i -1} {
-      if {![string match $::env(SCAN_SYNC_FIRST_STAGE) [[lindex $grouped $i 0] getName]]} {
-        break
-      }
-    }
-    if {$i != $last} {
-      set keep    [lindex $grouped $i]
-      set grouped [lreplace $grouped $i $i]
-      lappend grouped $keep
-    }
-  }
   lappend ordered $grouped
 }
 
