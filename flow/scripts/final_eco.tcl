@@ -13,14 +13,6 @@ set eco_block [ord::get_db_block]
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
-# The extraction annotates no corner of the flow's own, so the parasitics are
-# written once and read back for each corner; without that both corners time
-# the routed wires as if they were not there
-set eco_spef [file join $::env(RESULTS_DIR) final_eco.spef]
-write_spef $eco_spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $eco_spef
-}
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
