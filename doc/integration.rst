@@ -870,7 +870,11 @@ top's verdict, PASS, in their power summary.
 Release 1.2 is built from the main line. Its function, registers,
 identifier, ports, outlines, pins, macro places, bumps and supply mesh are
 those of release 1.1, and its targets are given in Time-Mixing Recurrence
-Backward Engine, section 12. The record of release 1.1 is part of its RTL and
+Backward Engine, section 12. After a TLAST error, release 1.2 sends no grad
+beat that needs the offending beat or a beat accepted after it, as Interface
+of the Engine, section 3.6, requires. The RTL of releases 1.0 and 1.1 still
+sends two such beats as valid data in each case of the TLAST stop bench (run
+record *TLAST Stop, Final-Stage Buffers and Layout*, section 1). The record of release 1.1 is part of its RTL and
 testbench, so ``make signoff views`` builds ``tmb_tile`` and ``tmb_top`` from
 RTL, signs off both levels, runs the project's own scripts on that top and
 writes the views from each level's own final stage. Release 1.2 is not yet

@@ -280,7 +280,10 @@ After a core reset the sender must restart all four streams at the first beat
 of pass 0. The engine counts the beats of every input stream in its pass, and
 TLAST must be on exactly the pass's last beat. A missing or unexpected TLAST
 sets the error status, raises the interrupt if it is enabled, and stops all
-input until the next core reset. Without this rule, the rest of a sequence
+input until the next core reset. From the decision after the error on, the
+sequencer starts no slot and issues no token, so the offending beat and the
+beats accepted after it, which wait in the column slices and the checkpoint
+store, are never used, while what is already in the tiles drains. Without this rule, the rest of a sequence
 that a core reset interrupted would be paired with the next sequence's
 checkpoints and would give wrong results without any sign. As of release 1.1
 the register ``TLAST_INFO`` also tells software which stream broke the rule
@@ -695,7 +698,13 @@ and the next tile and between the rows. The channel between the rows holds
 no cells but the north tiles' root gates and their enable registers, each
 abutting a tap near the tile's clock pin. The north tiles' pins all face
 that channel, and repair buffers standing in it left the router unable to
-turn wires round the tiles' corners. A strip about 40 um high along the
+turn wires round the tiles' corners. Global routing keeps every track of the
+channel, since no pin there needs access, and 25% of the tracks elsewhere.
+The checkpoint staging and parameter-set registers of the north tiles of
+columns 1 to 3 are held to the logic channel west of their column, within
+24 um of the row channel, so that their wires run along the row channel
+under their own tile alone. Column 0's are left to the placer, because the
+logic channel west of column 0 holds the checkpoint store's logic. A strip about 40 um high along the
 south edge holds the stream registers, the column logic and the output
 gathering under each column. The west block holds the four checkpoint SRAMs
 in two columns, the western one mirrored (MY) and the eastern one in R0, with
@@ -798,8 +807,9 @@ within 10%. A later fix may fill that headroom, so the floorplan check takes
 any count from the flops divided by 500 to the flops divided by 455, both
 rounded up. The tile's count is fixed in its RTL ports (``TILE_CHAINS``) from
 the first synthesis, and the top's scan ports carry every chain of both
-levels, ``TOP_CHAINS`` + 8 ``TILE_CHAINS`` in all. Chains stop at no
-synchronizer's first stage.
+levels, ``TOP_CHAINS`` + 8 ``TILE_CHAINS`` in all. No chain, and no run of
+one clock within a chain, ends on a synchronizer's first stage, which feeds its
+second stage alone.
 
 In release 1.0 the tile has 7,124 flops in 16 chains of 445 or 446, and the
 top 19,141 flops in 43 chains of 445 or 446, so the scan ports carry
@@ -985,5 +995,8 @@ The channel between the tile rows holds no repair cell (section 9.2). The
 tile is laid out without SLVT cells, its tree's leaves aim at 60 ps at SS so
 that most clock gates drive their registers directly, and its final stage
 mends hold on the extracted wires at a 17 ps margin after a 15 ps margin at
-the tree. The figures that release 1.2 reaches, and what is not met, are given in the
+the tree. At both levels the final stage gives a driver of a net over the
+slew limit the strongest buffer of its own threshold class, and takes out a
+near-critical path's hold buffers, scan data pins included, as far as its
+hold allows. The figures that release 1.2 reaches, and what is not met, are given in the
 run record *Power and Area Recovery 1.2*.
