@@ -85,7 +85,7 @@ export SKIP_REPORT_METRICS  = 1
 export PRE_FINAL_REPORT_TCL = $(LAYOUT_DIR)/scripts/final_eco.tcl
 export ECO_FILL_CELLS       = $(FILL_CELLS)
 # Port-path repair in the final stage, in ps
-export ECO_SETUP_TARGET     = 25
+export ECO_SETUP_TARGET     = 60
 export ECO_HOLD_COST        = 16
 export ECO_HOLD_KEEP        = 15
 export ECO_HOLD_MARGIN      = 10
