@@ -14,7 +14,7 @@ import netlist_reader
 LONGEST = 500
 BALANCE = 0.10
 
-PASS_THROUGH = re.compile(r"^(BUF|INV|DLL|HB)")
+PASS_THROUGH = re.compile(r"^(BUF|INV|CKINV|DLL|HB)")
 FLOP = re.compile(r"^(SDF|DFF)")
 
 
