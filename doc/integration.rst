@@ -629,9 +629,10 @@ inverted at ``scan_out``.
      - inverted
 
 In shift mode both clocks run at 100 MHz and must come from one tester
-clock, because the few ``apb_pclk`` flops end top chains 0 and 1, each behind
-a lockup latch. The shift constraints keep the two clocks asynchronous, so
-sign-off leaves these two latch paths untimed, and the project's lockup
+clock, because the few ``apb_pclk`` flops end the first top chains (0 to 2
+in the layout of commit 5591e04), each behind a lockup latch. The shift
+constraints keep the two clocks asynchronous, so sign-off leaves these latch
+paths untimed, and the project's lockup
 timing script times them with the crossing's exceptions taken off. On the
 layout of run release-2 they had at least 4.2 ns of setup and 5.3 ns of
 hold slack at SS and FF. Both resets are held released while the tester shifts.

@@ -45,7 +45,7 @@ Power views            reports of the GDS handed off     ``views``              
 =====================  ================================  =========================  ======================
 
 The shift constraints keep ``core_clk`` and ``apb_pclk`` asynchronous, so sign-off leaves
-untimed the two scan chains that pass from ``core_clk`` flops through a lockup latch to
+untimed the scan chains that pass from ``core_clk`` flops through a lockup latch to
 ``apb_pclk`` flops. ``scripts/lockup_timing.tcl`` reads the routed top with the shift
 constraints at SS and FF, takes the crossing's exceptions off, as one tester clock drives
 both clocks in shift, and times every path through each ``scan_lockup_*`` latch. It fails

@@ -816,10 +816,10 @@ top 19,141 flops in 43 chains of 445 or 446, so the scan ports carry
 43 + 8 x 16 = 171 chains and every chain lies within 2% of the others. The record of
 section 11 adds 17 flops to the top, and its 19,158 flops still make 43 chains
 by this rule. The delay buffers of section 12.1 add 180 flops to the tile,
-whose 7,304 flops fill its 16 chains with 456 or 457 each. The few registers clocked by ``apb_pclk`` end two top chains,
-each behind a lockup latch, because a chain of their own would break the
-balance. The shift constraints keep the two clocks asynchronous, so the two
-latch paths are timed by a script of the project's own with the crossing's
+whose 7,304 flops fill its 16 chains with 456 or 457 each. The few registers clocked by ``apb_pclk`` end the first top
+chains (three in the layout of commit 5591e04), each behind a lockup latch,
+because a chain of their own would break the balance. The shift constraints
+keep the two clocks asynchronous, so the latch paths are timed by a script of the project's own with the crossing's
 exceptions taken off.
 
 10 RTL Freeze
