@@ -998,5 +998,8 @@ mends hold on the extracted wires at a 17 ps margin after a 15 ps margin at
 the tree. At both levels the final stage gives a driver of a net over the
 slew limit the strongest buffer of its own threshold class, and takes out a
 near-critical path's hold buffers, scan data pins included, as far as its
-hold allows. The figures that release 1.2 reaches, and what is not met, are given in the
+hold allows. At the top a path counts as near-critical under 60 ps of setup
+in the stage's own timing, which takes the port budgets from a reference
+register chosen over both corners and read the checkpoint stream's port
+paths at least 29 ps better than sign-off. The figures that release 1.2 reaches, and what is not met, are given in the
 run record *Power and Area Recovery 1.2*.

@@ -76,3 +76,9 @@ S_E_hold15,d794f8d,tmb_tile,GDS,+18.5,0,+16.0,0,0,14577,"no SLVT, tree slew 60 p
 l6,0237ef9,tmb_top,detailed route,,,,,0,207914,"north root gates abut kept taps; 0 router violations, 9 slew drivers for the final stage"
 signoff-0237ef9,0237ef9,tmb_tile,GDS,+18.5,0,+16.0,0,0,14577,"SIGNOFF PASS; 32.64 mW, no SLVT"
 signoff-0237ef9,0237ef9,tmb_top,GDS,+4.95,0,+9.16,0,0,207914,"SIGNOFF FAIL on goals only (power 343.30 mW, setup and hold margins); 75,954 placed cells; flat -3.6 / +9.1 ps"
+tlast-grt,d0cc17a,tmb_top,global route,,,,23180,,207914,"mended TLAST stop, flow of 0237ef9: GRT-0116, 6,007 gcell edges short, all in the row channel"
+f1,69a8431,tmb_top,final,,,,0,0,207914,"north registers of columns 0 to 3 held west of their column, row channel at full global-route capacity: 0 router violations, 178 slew pins in the north-west"
+f3,db8c005,tmb_top,final,-148.9,,,0,0,207914,"column 0 left free: routes clean; partial sign-off fails setup on three scan hops padded with hold buffers"
+trims,b8d5efb,tmb_top,final,,,,0,0,207914,"hold trims on scan data pins too: slack passes, crossings fails on a synchronizer's first stage before a lockup latch"
+stitch,65c54d7,tmb_top,final,-4.2,,+8.9,0,0,207914,"clock runs clear of synchronizer first stages: sign-off fails slack on ckpt_tvalid to edge_data[124] and goals"
+signoff-5591e04,5591e04,tmb_tile,GDS,+18.5,0,+16.0,0,0,14577,"SIGNOFF PASS; 32.64 mW, same GDS as 0237ef9"
