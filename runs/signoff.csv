@@ -20,19 +20,19 @@ tmb_top,bench_load_end_ns,37509.3
 tmb_top,bench_load_start_ns,1214.02
 tmb_top,bench_partial_end_ns,23686.2
 tmb_top,bench_partial_start_ns,5686.9
-tmb_top,cell_area_um2,12925.8
+tmb_top,cell_area_um2,13372.6
 tmb_top,core_area_um2,203913
 tmb_top,die_area_um2,207914
-tmb_top,excepted_endpoints,597
+tmb_top,excepted_endpoints,605
 tmb_top,exceptions,22
-tmb_top,hold_slack_ns,0.009155
+tmb_top,hold_slack_ns,0.008875
 tmb_top,max_delays_ns,11.111
 tmb_top,period_ns,1.111
-tmb_top,power_mw,343.304
-tmb_top,setup_slack_ns,0.004952
-tmb_top,synth_cells,47812
-tmb_top,timed_endpoints,89168
-tmb_top,wire_length_um,1.22576e+06
+tmb_top,power_mw,343.433
+tmb_top,setup_slack_ns,0.026563
+tmb_top,synth_cells,47852
+tmb_top,timed_endpoints,89170
+tmb_top,wire_length_um,1.30319e+06
 tmb_top_eco1,bench_cycles,16467
 tmb_top_eco1,bench_idle_end_ns,4701.45
 tmb_top_eco1,bench_idle_start_ns,1368.9
