@@ -116,7 +116,7 @@ folder.
 | `make units` | the control units' benches in the simulator |
 | `make proofs` | the induction proof of the exp shift mutant |
 
-`.ci/run` installs what CI needs and calls `make ci`; on a clean clone of 5591e04 with an empty HOME it passed in 910 s, with the top's sign-off and the own scripts running beside it.
+`.ci/run` installs what CI needs and calls `make ci`; on a clean clone of afb9579 with an empty HOME and nothing else running it passed in 731 s (910 s on 5591e04 beside the top's sign-off and the own scripts).
 
 ## Documents
 
